@@ -28,6 +28,10 @@ package rast_pkg;
   // ENTRY FIELDS
   localparam int E_LINK_LSB = 42;
   localparam int E_LINK_VALID = 52;
+  localparam int E_LINK2_LSB = 53;
+  localparam int E_LINK2_VALID = 63;
+  localparam int HEAD_DIST_LSB = 10;
+  localparam int HEAD_DIST_W = 6;
   localparam int ENTRY_W = 64;
 
   // TILE ENGINE
