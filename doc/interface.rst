@@ -169,7 +169,8 @@ is not taken. The block places no other rule on ``smp_valid``, and every value
 of ``smp_x`` and ``smp_y`` is legal.
 
 ``smp_ready`` is 0 during a core reset and the image clear that follows it,
-and while the binner stalls for a free buffer once the skid buffer is full.
+while a flush is pending, and while the binner stalls for a free buffer once the
+skid buffer is full.
 
 Readout
 -------
@@ -461,8 +462,9 @@ Where requests meet
        when the core reset began gets no response.
    * - flush at a batch swap (a full batch closes in the cycle the flush
        arrives)
-     - Two closes. The full batch closes for lack of slots, the piece in hand
-       goes into the new batch, and the pending flush then closes that batch.
+     - Two closes. The full batch closes for lack of slots, the piece that did
+       not fit goes into the new batch, and once the front end has drained the
+       pending flush closes that batch too.
    * - flush while the binner stalls for a free buffer
      - If the stalled close is for a full batch, the flush stays pending. When
        the buffer frees, the stalled close happens, and the flush closes the

@@ -158,11 +158,13 @@ next piece arrives or a flush is served.
 
 Flush requests come from a CONTROL.FLUSH write, the idle timeout and the decay
 timer. Each sets one pending flag in the binner, and requests that arrive while
-it is set are absorbed into it. The binner first finishes the piece in hand
-(which may close a full batch on its own), then closes the open batch, empty or
-not, and clears the flag. A close for lack of slots never clears the flag, and
-the entries of one piece are never split between batches. An empty batch still
-merges, which decays the image.
+it is set are absorbed into it. While the flag is set the sample port takes no
+new sample. The binner bins every sample already accepted, closing full batches
+on the way as usual, then closes the open batch, empty or not, and clears the
+flag. The batch a flush closes therefore ends exactly with the last sample
+accepted before the flush reached the binner. A close for lack of slots never
+clears the flag, and the entries of one piece are never split between batches.
+An empty batch still merges, which decays the image.
 
 A batch closes only when the other buffer is free, that is when replay has read
 all of its entries. Until then the binner stalls, the front end fills and
