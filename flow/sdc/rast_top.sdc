@@ -1,0 +1,104 @@
+source /opt/signoff/sdc.tcl
+
+# RAST_MODE is func or shift for sign-off. The flow leaves it unset and closes both at once, with the
+# functional clocks and scan_en and test_mode free, so that shift paths also get hold repair.
+set mode flow
+if {[info exists ::env(RAST_MODE)]} {
+  set mode $::env(RAST_MODE)
+}
+
+# CLOCKS
+set clk_period 8.70
+set reg_clk_period 20.0
+if {$mode eq "shift"} {
+  set clk_period 20.0
+}
+create_clock -name clk -period $clk_period [get_ports clk]
+create_clock -name reg_clk -period $reg_clk_period [get_ports reg_clk]
+set_clock_uncertainty -setup 0.30 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# ON-CHIP VARIATION
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# MODE
+if {$mode eq "func"} {
+  # Functional mode keeps the SRAMs enabled and every flop on its functional data input.
+  set_case_analysis 0 [get_ports test_mode]
+  # Scan shift is off in functional mode, so the scan data inputs of every flop are idle.
+  set_case_analysis 0 [get_ports scan_en]
+} elseif {$mode eq "shift"} {
+  # Test mode holds every SRAM's MEN low during scan, so no macro is written by shift data.
+  set_case_analysis 1 [get_ports test_mode]
+  # Scan shift mode holds the enable high, so every flop takes its scan data input.
+  set_case_analysis 1 [get_ports scan_en]
+}
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
+set_load 0.010 [all_outputs]
+set_load 0.020 [get_ports {rd_ready rd_rsp_valid rd_rsp_data[*]}]
+
+# PORT BUDGETS
+# Budgets count from the mean clock arrival at the registers. Minimum delays are zero.
+proc port_budget {outside max inputs outputs} {
+  if {[llength $inputs]} {
+    set_input_delay {*}$outside -max $max $inputs
+    set_input_delay {*}$outside -min 0.0 $inputs
+  }
+  if {[llength $outputs]} {
+    set_output_delay {*}$outside -max $max $outputs
+    set_output_delay {*}$outside -min 0.0 $outputs
+  }
+}
+
+# In shift mode every port has half of the 20 ns period.
+set core_outside [at_mean_arrival clk]
+set reg_outside [at_mean_arrival reg_clk]
+set sample_budget 3.5
+set read_budget 4.7
+set control_budget 3.5
+set reg_budget 10.0
+if {$mode eq "shift"} {
+  set sample_budget 10.0
+  set read_budget 10.0
+  set control_budget 10.0
+}
+
+# SAMPLE INPUT
+port_budget $core_outside $sample_budget \
+  [get_ports {smp_valid smp_x[*] smp_y[*] smp_intensity[*] smp_blank}] [get_ports smp_ready]
+
+# READOUT
+port_budget $core_outside $read_budget \
+  [get_ports {rd_valid rd_addr[*]}] [get_ports {rd_ready rd_rsp_valid rd_rsp_data[*]}]
+
+# RESET AND TEST CONTROL
+port_budget $core_outside $control_budget [get_ports {rst_n scan_en test_mode}] {}
+
+# REGISTER PORT
+port_budget $reg_outside $reg_budget \
+  [get_ports {reg_rst_n reg_req reg_we reg_addr[*] reg_wdata[*]}] [get_ports {reg_ack reg_rdata[*]}]
+
+# SCAN
+# The last chain holds the reg_clk flops, so its ports are timed against that clock.
+set scan_bits [llength [get_ports {scan_in[*]}]]
+set reg_chain [expr {$scan_bits - 1}]
+for {set bit 0} {$bit < $reg_chain} {incr bit} {
+  port_budget $core_outside $control_budget [get_ports "scan_in\[$bit\]"] [get_ports "scan_out\[$bit\]"]
+}
+port_budget $reg_outside $control_budget [get_ports "scan_in\[$reg_chain\]"] [get_ports "scan_out\[$reg_chain\]"]
+
+# REGISTER PORT CROSSING
+# The request and acknowledge levels cross through two-flop synchronizers, with address and data held
+# stable behind them, and each reset is synchronized into the other domain. The clocks are asynchronous,
+# so each direction is bounded by one core period from launch to capture, whatever the tree latencies.
+set_max_delay -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk] $clk_period
+set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk] $clk_period
+# Hold between asynchronous clocks has no fixed edge to check against, and the synchronizers take the
+# metastable window.
+set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
