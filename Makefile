@@ -1,0 +1,146 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eu -o pipefail -c
+
+NUM_CORES ?= 8
+FLOW_VARIANT ?= base
+BUILD := $(CURDIR)/build
+FLOW_WORK := $(BUILD)/flow
+PLATFORM := ihp-sg13g2
+STAMP := $(CURDIR)/scripts/content_stamp
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_WORK) -f $(FLOW_HOME)/Makefile WORK_HOME=$(FLOW_WORK) \
+       FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES)
+
+# Trial placements of the top use views of the placed tile; sign-off uses the finished one.
+TILE_VIEW_SOURCE ?= 6_final
+
+.PHONY: help
+help:
+	@echo "Levels tile and top, stages synth floorplan place cts route final, e.g. make tile-place."
+	@echo "Also: tile-gpl, tile-views, check-floorplan, early, signoff, ci."
+
+# LEVELS
+tile_design := rast_tile
+top_design := rast_top
+
+tile_synth_in := $(wildcard rtl/rast_pkg.sv rtl/rast_tile*.sv rtl/rast_clock_gate.sv) \
+                 flow/sdc/rast_tile.sdc flow/rast_tile/config.mk flow/scripts/synth.tcl
+tile_floorplan_in := $(addprefix flow/scripts/,tile_floorplan.tcl scan_replace.tcl make_tracks.tcl \
+                     fastroute.tcl tile_pins.tcl tile_pdn.tcl)
+top_synth_in := $(wildcard rtl/*.sv) flow/sdc/rast_top.sdc flow/rast_top/config.mk flow/scripts/synth.tcl
+top_floorplan_in := $(addprefix flow/scripts/,top_floorplan.tcl scan_replace.tcl make_tracks.tcl \
+                    fastroute.tcl top_macros.tcl top_pins.tcl top_pdn.tcl)
+place_in := $(addprefix flow/scripts/,scan_stitch.tcl check_global_place.tcl)
+cts_in := flow/scripts/post_cts.tcl
+route_in := flow/scripts/route_layers.tcl
+
+# One rule set for each level. A stage whose own inputs changed in content is cleaned first, and the
+# flow's make then rebuilds it and every stage after it.
+define level_rules
+$(1)_config := $(CURDIR)/flow/$($(1)_design)/config.mk
+$(1)_results := $(FLOW_WORK)/results/$(PLATFORM)/$($(1)_design)/$(FLOW_VARIANT)
+$(1)_stamps := $(BUILD)/$($(1)_design)/stamps/$(FLOW_VARIANT)
+$(1)_orfs = $$(ORFS) DESIGN_CONFIG=$$($(1)_config)
+
+.PHONY: $(1)-netlist $(1)-synth $(1)-floorplan $(1)-place $(1)-gpl $(1)-cts $(1)-route $(1)-final
+$(1)-netlist:
+	@mkdir -p $(FLOW_WORK)
+	$(STAMP) $$($(1)_stamps)/synth $$($(1)_synth_in)
+	if [ $$($(1)_stamps)/synth -nt $$($(1)_results)/1_2_yosys.v ]; then $$($(1)_orfs) clean_synth; fi
+	$$($(1)_orfs) $$($(1)_results)/1_2_yosys.v
+
+$(1)-synth: $(1)-netlist $(1)-views-in
+	$$($(1)_orfs) synth
+
+$(1)-floorplan: $(1)-synth
+	$(STAMP) $$($(1)_stamps)/floorplan $$($(1)_floorplan_in)
+	if [ $$($(1)_stamps)/floorplan -nt $$($(1)_results)/2_floorplan.odb ]; then $$($(1)_orfs) clean_floorplan; fi
+	$$($(1)_orfs) floorplan
+
+$(1)-gpl: $(1)-floorplan
+	$(STAMP) $$($(1)_stamps)/place $(place_in)
+	if [ $$($(1)_stamps)/place -nt $$($(1)_results)/3_3_place_gp.odb ]; then $$($(1)_orfs) clean_place; fi
+	$$($(1)_orfs) $$($(1)_results)/3_3_place_gp.odb
+
+$(1)-place: $(1)-gpl
+	$$($(1)_orfs) place
+
+$(1)-cts: $(1)-place
+	$(STAMP) $$($(1)_stamps)/cts $(cts_in)
+	if [ $$($(1)_stamps)/cts -nt $$($(1)_results)/4_cts.odb ]; then $$($(1)_orfs) clean_cts; fi
+	$$($(1)_orfs) cts
+
+$(1)-route: $(1)-cts
+	$(STAMP) $$($(1)_stamps)/route $(route_in)
+	if [ $$($(1)_stamps)/route -nt $$($(1)_results)/5_route.odb ]; then $$($(1)_orfs) clean_route; fi
+	$$($(1)_orfs) route
+
+$(1)-final: $(1)-route
+	$$($(1)_orfs) finish
+endef
+
+$(eval $(call level_rules,tile))
+$(eval $(call level_rules,top))
+
+.PHONY: tile-views-in top-views-in
+tile-views-in:
+top-views-in: tile-views
+
+# TILE VIEWS
+# Each corner's Liberty is written in an OpenROAD session of its own. With several corners loaded,
+# the fast view would get the slow clock-to-output and hide hold misses at the top.
+tile_views := $(BUILD)/rast_tile/views
+.PHONY: tile-views
+tile-views: $(if $(filter 6_final,$(TILE_VIEW_SOURCE)),tile-final,tile-place)
+	@mkdir -p $(tile_views)
+	for corner in slow typ fast; do \
+	  RAST_VIEW_DB=$(tile_results)/$(TILE_VIEW_SOURCE).odb RAST_VIEW_CORNER=$$corner \
+	  RAST_VIEW_OUT=$(tile_views) RAST_SDC=$(CURDIR)/flow/sdc/rast_tile.sdc RAST_VIEWS=1 \
+	  openroad -no_init -exit -threads $(NUM_CORES) flow/scripts/write_views.tcl \
+	    > $(tile_views)/write_views_$$corner.log 2>&1 || { tail -20 $(tile_views)/write_views_$$corner.log; exit 1; }; \
+	done
+	ls -l $(tile_views)
+
+# TIMING REPORTS
+# One corner and mode of a stage's database, for example make tile-timing STAGE=3_place MODE=func.
+STAGE ?= 3_place
+MODE ?= func
+CORNER ?= slow
+.PHONY: tile-timing top-timing
+tile-timing top-timing: %-timing:
+	@mkdir -p $(BUILD)/$($*_design)/reports
+	RAST_REPORT_DB=$($*_results)/$(STAGE).odb RAST_REPORT_CORNER=$(CORNER) RAST_MODE=$(MODE) \
+	RAST_REPORT_VIEWS=$(tile_views) RAST_SDC=$(CURDIR)/flow/sdc/$($*_design).sdc \
+	openroad -no_init -exit -threads $(NUM_CORES) flow/scripts/report_timing.tcl \
+	  > $(BUILD)/$($*_design)/reports/timing_$(STAGE)_$(MODE)_$(CORNER).rpt 2>&1
+	grep -A2 "^MODE\|^worst slack\|^tns" $(BUILD)/$($*_design)/reports/timing_$(STAGE)_$(MODE)_$(CORNER).rpt
+
+# CHECKS
+.PHONY: check-floorplan early signoff
+# The tile is checked on its latest placement (global at least); the top on its settings, and also on
+# a placed database once TOP_CHECK_STAGE names one (for example 3_place).
+TOP_CHECK_STAGE ?=
+check-floorplan:
+	db=$$(ls -t $(tile_results)/3_place.odb $(tile_results)/3_3_place_gp.odb 2>/dev/null | head -1); \
+	test -n "$$db" || { echo "FLOORPLAN CHECK FAILED: tile has no placed database"; exit 1; }; \
+	RAST_CHECK_LEVEL=tile RAST_CHECK_CONFIG=$(tile_config) RAST_CHECK_DB=$$db \
+	openroad -no_init -exit scripts/check_floorplan.tcl
+	RAST_CHECK_LEVEL=top RAST_CHECK_CONFIG=$(top_config) \
+	RAST_CHECK_DB=$(if $(TOP_CHECK_STAGE),$(top_results)/$(TOP_CHECK_STAGE).odb) \
+	openroad -no_init -exit scripts/check_floorplan.tcl
+
+early: tile-gpl top-netlist
+	signoff run signoff/rast_tile.toml --early $(tile_results)/3_3_place_gp.odb
+	signoff run signoff/rast_top.toml --early $(top_results)/1_2_yosys.v
+
+signoff: tile-final top-final
+	signoff run signoff/rast_tile.toml
+	signoff run signoff/rast_top.toml
+
+# CONTINUOUS INTEGRATION
+.PHONY: ci
+ci:
+	signoff run signoff/rast_tile.toml --only lock,design,bench --out $(BUILD)/ci/rast_tile
+	signoff run signoff/rast_top.toml --only lock,design,bench --out $(BUILD)/ci/rast_top
+	$(MAKE) tile-gpl
+	$(MAKE) early
+	$(MAKE) check-floorplan
