@@ -18,7 +18,7 @@
     "files": ["tb/rast_model_pkg.sv", "tb/rast_tile_tb.sv"],
     "inc": [],
     "data": [],
-    "plusargs": ["+test=directed", "+test=random +seed=1", "+test=workload"]
+    "plusargs": ["+test=workload", "+test=edges", "+test=credits +seed=1", "+test=credits +seed=2", "+test=credits +seed=3", "+test=saturate", "+test=tiles", "+test=reset"]
   },
   "spec": "doc/plan.rst",
   "model": "tb/rast_model_pkg.sv",
