@@ -7,8 +7,9 @@ SRAMS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x16_c2_bm_bist
 export PLATFORM = ihp-sg13g2
 export DESIGN_NAME = rast_top
 export DESIGN_NICKNAME = rast_top
-export VERILOG_FILES = $(RAST_ROOT)/rtl/rast_pkg.sv \
-                       $(filter-out $(RAST_ROOT)/rtl/rast_pkg.sv,$(sort $(wildcard $(RAST_ROOT)/rtl/*.sv)))
+RAST_TOP_RTL ?= $(RAST_ROOT)/rtl/rast_pkg.sv \
+                $(filter-out $(RAST_ROOT)/rtl/rast_pkg.sv,$(sort $(wildcard $(RAST_ROOT)/rtl/*.sv)))
+export VERILOG_FILES = $(RAST_TOP_RTL)
 export SDC_FILE = $(RAST_FLOW)/sdc/rast_top.sdc
 export RAST_SDC = $(SDC_FILE)
 

@@ -39,5 +39,14 @@ tee -o $::env(REPORTS_DIR)/synth_check.txt check
 tee -o $::env(REPORTS_DIR)/synth_stat.txt stat {*}$lib_args
 check -assert -mapped
 
+# Hardened blocks stay black boxes, but slang gives their instances the local parameters of the
+# block's RTL, which OpenROAD's Verilog reader rejects.
+foreach box [env_var_or_empty SYNTH_BLACKBOXES] {
+  set dump [tee -q -s result.string dump t:$box]
+  foreach {line name} [regexp -all -inline -line {^\s*parameter \\(\S+)} $dump] {
+    setparam -unset $name t:$box
+  }
+}
+
 write_verilog -nohex -nodec $::env(RESULTS_DIR)/1_2_yosys.v
 log_cmd exec cp $::env(SDC_FILE) $::env(RESULTS_DIR)/1_synth.sdc

@@ -9,8 +9,8 @@ lassign [master_size rast_tile] tile_width tile_height
 
 # Macros go on the track grid, 0.48 um across and 0.42 um upward, and stay where they are put.
 proc place {inst x y orient} {
-  set x [expr {round($x / 0.48) * 0.48}]
-  set y [expr {round($y / 0.42) * 0.42}]
+  set x [expr {floor($x / 0.48) * 0.48}]
+  set y [expr {floor($y / 0.42) * 0.42}]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
   $inst setPlacementStatus FIRM
 }
