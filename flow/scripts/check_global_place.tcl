@@ -2,38 +2,23 @@
 # macro or a supply pin on no net, before any later stage spends time on them.
 set faults {}
 
-# CONSTRAINTS
-# The committed SDC is read again with every object query counted. An empty match is a fault, since
-# the constraint on it would silently vanish from the flow's own copy.
-set ::rast_empty_queries {}
-foreach query {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
-  rename ::$query ::rast_plain_$query
-  proc ::$query {args} [string map [list QUERY $query] {
-    set found [::rast_plain_QUERY {*}$args]
-    if {![llength $found] && "-quiet" ni $args} {
-      lappend ::rast_empty_queries "QUERY $args"
-    }
-    return $found
-  }]
+# CONSTRAINTS AND ENDPOINTS
+# The committed SDC is judged in a fresh session on this database, because the flow's own copy was
+# rewritten at the floorplan and no longer shows what matched nothing.
+set ::env(RAST_CHECK_DB) $::env(OBJECTS_DIR)/3_3_place_gp_check.odb
+set ::env(RAST_CHECK_REPORT) $::env(REPORTS_DIR)/3_3_check_setup.rpt
+write_db $::env(RAST_CHECK_DB)
+set openroad [expr {[info exists ::env(OPENROAD_EXE)] ? $::env(OPENROAD_EXE) : "openroad"}]
+if {[catch {exec $openroad -no_init -exit -threads 1 $::env(RAST_FLOW)/scripts/check_constraints.tcl} output]} {
+  set found [regexp -all -inline -line {^FAULT: .*$} $output]
+  if {![llength $found]} {
+    lappend faults "the constraint check did not run:\n$output"
+  }
+  foreach line $found {
+    lappend faults [string range $line 7 end]
+  }
 }
-source $::env(RAST_SDC)
-foreach query {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
-  rename ::$query {}
-  rename ::rast_plain_$query ::$query
-}
-foreach query $::rast_empty_queries {
-  lappend faults "constraint matches nothing: $query"
-}
-
-# ENDPOINTS
-set report [file join $::env(REPORTS_DIR) 3_3_check_setup.rpt]
-check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks > $report
-set handle [open $report]
-set text [string trim [read $handle]]
-close $handle
-if {$text ne ""} {
-  lappend faults "check_setup reports problems, see $report:\n$text"
-}
+file delete $::env(RAST_CHECK_DB)
 
 # MACROS
 # Hard macros and hardened blocks are placed by script, fixed, inside the core, in R0 or MX, and
