@@ -19,6 +19,37 @@ name = "shift"
 sdc = ["flow/sdc/rast_tile.sdc"]
 vars = { RAST_MODE = "shift" }
 
+# PORT BUDGETS
+# Every pc_ and res_ port is registered on both sides of the boundary, and the tile keeps 2.2 ns of
+# each such path. Scan ports cross the top on plain wires and keep half the period.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 4.35]
+output_ns = [0.0, 4.35]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 6.5]
+output_ns = [0.0, 6.5]
+driver = "sg13g2_buf_2"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 17.8]
+output_ns = [0.0, 17.8]
+driver = "sg13g2_buf_2"
+load_ff = 10
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
