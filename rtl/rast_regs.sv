@@ -84,23 +84,33 @@ module rast_regs #(
   end
 
   // DECAY TIMER
-  // The request is combinational and held off in the cycle of a close, so a
-  // request never meets the close it would otherwise reopen.
+  // The timer makes one request per period and then waits for the close. The
+  // binner clears its pending flag a cycle before batch_close reaches us, so a
+  // request repeated in that cycle would open a second, empty batch.
   logic [23:0] decay_count;   // cycles since the last batch close or the end of the image clear
+  logic        decay_fired;
   logic        decay_fire;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       decay_count <= 24'd0;
+      decay_fired <= 1'b0;
     end else if (batch_close || sweep_busy) begin
       decay_count <= 24'd0;
-    end else if (decay_count != 24'hFFFFFF) begin
-      decay_count <= decay_count + 24'd1;
+      decay_fired <= 1'b0;
+    end else begin
+      if (decay_count != 24'hFFFFFF) begin
+        decay_count <= decay_count + 24'd1;
+      end
+      if (decay_fire) begin
+        decay_fired <= 1'b1;
+      end
     end
   end
 
   assign decay_fire = (decay_period != 24'd0)
                    && (decay_count >= decay_period - 24'd1)
+                   && !decay_fired
                    && !batch_close
                    && !sweep_busy;
 
