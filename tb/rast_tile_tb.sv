@@ -675,6 +675,9 @@ module rast_tile_tb;
         drain_and_check();
         $display("FIGURE accept_rate_pct %0.2f", 100.0 * offer_sent / offer_cycles);
         $display("FIGURE cycles %0d", cycle);
+        // The engine must take a piece in every cycle that the bench holds a credit and offers one.
+        if (offer_sent != offer_cycles)
+          fail($sformatf("accepted %0d pieces in %0d offering cycles", offer_sent, offer_cycles));
       end
 
       "edges": begin
