@@ -21,7 +21,8 @@ vars = { RAST_MODE = "shift" }
 
 # PORT BUDGETS
 # Every pc_ and res_ port is registered on both sides of the boundary, and the tile keeps 2.2 ns of
-# each such path. Scan ports cross the top on plain wires and keep half the period.
+# each such path. The reset, which meets no register first, and the scan ports, which cross the top
+# on plain wires, keep half the period.
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
@@ -29,10 +30,20 @@ input_ns = [0.0, 4.35]
 output_ns = [0.0, 4.35]
 
 [[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 4.35]
+
+[[timing.port]]
 name = "scan_*"
 modes = ["shift"]
 input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = "rst_n"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
 
 [[timing.port]]
 name = "*"

@@ -43,17 +43,18 @@ set_load 0.010 [all_outputs]
 # then gets the cycle less clock skew, and the tile keeps 2.2 ns of it for its own side of each port path.
 set outside [at_mean_arrival clk]
 set tile_share 2.2
-set data_inputs [get_ports {rst_n pc_valid pc_last pc_piece[*] res_row_sel[*] res_release}]
+set data_inputs [get_ports {pc_valid pc_last pc_piece[*] res_row_sel[*] res_release}]
 set data_outputs [get_ports {pc_credit res_valid res_seq res_row[*]}]
 set_input_delay {*}$outside -max [expr {$clk_period - $tile_share}] $data_inputs
 set_input_delay {*}$outside -min 0.0 $data_inputs
 set_output_delay {*}$outside -max [expr {$clk_period - $tile_share}] $data_outputs
 set_output_delay {*}$outside -min 0.0 $data_outputs
 
-# Scan ports pass through the top on wires with no register, so each side gets half the period.
-set scan_inputs [get_ports {scan_en scan_in[*]}]
-set scan_outputs [get_ports {scan_out[*]}]
-set_input_delay {*}$outside -max [expr {$clk_period / 2.0}] $scan_inputs
-set_input_delay {*}$outside -min 0.0 $scan_inputs
-set_output_delay {*}$outside -max [expr {$clk_period / 2.0}] $scan_outputs
-set_output_delay {*}$outside -min 0.0 $scan_outputs
+# The reset reaches every flop of the tile without a register of its own, and scan ports pass through
+# the top on wires with no register, so each side of these paths gets half the period.
+set half_inputs [get_ports {rst_n scan_en scan_in[*]}]
+set half_outputs [get_ports {scan_out[*]}]
+set_input_delay {*}$outside -max [expr {$clk_period / 2.0}] $half_inputs
+set_input_delay {*}$outside -min 0.0 $half_inputs
+set_output_delay {*}$outside -max [expr {$clk_period / 2.0}] $half_outputs
+set_output_delay {*}$outside -min 0.0 $half_outputs
