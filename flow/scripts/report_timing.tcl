@@ -27,3 +27,11 @@ report_tns -digits 3
 report_check_types -violators -max_slew -max_capacitance -max_fanout
 report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -fields {slew cap fanout} -digits 3
 report_checks -path_delay min -group_path_count 2 -digits 3
+
+# REGISTER TO REGISTER
+# The port paths above count the outside budget. The logic's own worst paths are reported apart.
+set internal [find_timing_paths -from [all_registers -clock_pins] -to [all_registers -data_pins] \
+  -path_delay max -group_path_count 1]
+puts "worst internal slack [format %.3f [get_property [lindex $internal 0] slack]]"
+report_checks -from [all_registers -clock_pins] -to [all_registers -data_pins] -path_delay max \
+  -group_path_count 5 -endpoint_path_count 1 -fields {slew cap fanout} -digits 3
