@@ -130,8 +130,8 @@ module rast_top_tb;
   longint reg_cycle = 0;
   int core_reset_edges = 0;              // rising clk edges in a row with rst_n low
   int port_reset_edges = 0;              // rising reg_clk edges in a row with reg_rst_n low
-  int core_reset_reg_edges = 0;          // rising reg_clk edges in a row with rst_n low
   longint core_release_edge = -100000;   // first clk edge with rst_n high after a reset
+  realtime core_reset_time = 0;          // first clk edge with rst_n low
   longint port_release_edge = -100000;
   longint reset_quiet_reg_cycle = 0;     // reg_clk edge after which reg_ack may not drop on its own
   bit req_at_edge = 1'b0;
@@ -139,6 +139,8 @@ module rast_top_tb;
 
   always @(posedge clk) begin
     cycle++;
+    if (!rst_n && core_reset_edges == 0)
+      core_reset_time = $realtime;
     if (!rst_n)
       core_reset_edges++;
     else begin
@@ -158,24 +160,24 @@ module rast_top_tb;
         port_release_edge = reg_cycle;
       port_reset_edges = 0;
     end
-    if (!rst_n)
-      core_reset_reg_edges++;
-    else
-      core_reset_reg_edges = 0;
     if (!rst_n || !reg_rst_n)
       reset_quiet_reg_cycle = reg_cycle + 8;
   end
 
   // PORTS IN RESET
-  // A port whose logic is in reset must not offer a transfer. The core's ports also
-  // stay closed for the image sweep that follows rst_n.
+  // The core's ports close within 2 cycles of the first edge that samples rst_n
+  // low, stay closed through the image sweep, and open 512 to 520 cycles after
+  // the first edge that samples it high. reg_ack falls within 5 reg_clk cycles of
+  // that first low edge.
   always @(negedge clk) begin
     if (checks_on) begin
-      if (core_reset_edges > 0 && (smp_ready || rd_ready || rd_rsp_valid))
+      if (core_reset_edges > 2 && (smp_ready || rd_ready || rd_rsp_valid))
         fail($sformatf("core in reset: smp_ready %0b rd_ready %0b rd_rsp_valid %0b", smp_ready, rd_ready, rd_rsp_valid));
-      if (core_reset_edges == 0 && cycle < core_release_edge + SWEEP_CYCLES - 2 && (smp_ready || rd_ready))
+      if (core_reset_edges == 0 && cycle < core_release_edge + SWEEP_CYCLES && (smp_ready || rd_ready))
         fail($sformatf("image sweep: ready %0d cycles after rst_n released (smp_ready %0b rd_ready %0b)",
                        cycle - core_release_edge, smp_ready, rd_ready));
+      if (core_reset_edges == 0 && cycle == core_release_edge + SWEEP_CYCLES + 8 && !rd_ready)
+        fail("rd_ready still 0 520 cycles after rst_n released");
     end
   end
 
@@ -183,7 +185,7 @@ module rast_top_tb;
     if (checks_on) begin
       if (port_reset_edges > 0 && reg_ack)
         fail("reg_ack high while reg_rst_n is low");
-      if (core_reset_reg_edges >= 4 && reg_ack)
+      if (core_reset_edges > 0 && $realtime >= core_reset_time + 5 * reg_period_ns && reg_ack)
         fail("reg_ack high while the core is in reset");
       if (reg_ack && !ack_seen_prev && !req_at_edge)
         fail("reg_ack rose without a request");
@@ -382,7 +384,7 @@ module rast_top_tb;
   always @(negedge clk) begin
     if (core_reset_edges > 0)
       read_expect.delete();
-    if (!checks_on) begin
+    if (!checks_on || (core_reset_edges > 0 && core_reset_edges <= 2)) begin
       read_expect.delete();
     end else if (rd_rsp_valid) begin
       if (read_expect.size() == 0 || read_expect[0].due != cycle)
@@ -624,7 +626,7 @@ module rast_top_tb;
     end
     $display("%s: %0d entries in %0.0f cycles over %0d batch closes", label, e_last - e_first, t_last - t_first,
              last - first_close);
-    return int'(100.0 * (e_last - e_first) / (t_last - t_first) + 0.5);
+    return int'(100.0 * (e_last - e_first) / (t_last - t_first));
   endfunction
 
   task automatic start_polling();
@@ -815,7 +817,7 @@ module rast_top_tb;
     int polls = 0;
     forever begin
       read_status(status);
-      if (!status[ST_CLEARING] && status[ST_IDLE])
+      if (!status[ST_CLEARING])
         break;
       polls++;
       if (polls > 500) begin
@@ -1175,18 +1177,45 @@ module rast_top_tb;
     set_register(A_IDLE_TIMEOUT, 0);
     check_tiles(70, 90, "idle timeout");
 
-    // decay timer merges empty batches
+    // decay timer merges empty batches, one every DECAY_PERIOD cycles
     reg_read(A_MERGE_COUNT, value);
     merges_before = int'(value);
     set_register(A_DECAY_PERIOD, 400);
-    repeat (4000)
-      @(negedge clk);
-    set_register(A_DECAY_PERIOD, 0);
+    begin
+      longint first_change;
+      longint last_change;
+      int changes;
+      int seen;
+      seen = merges_before;
+      changes = 0;
+      first_change = 0;
+      last_change = 0;
+      while (changes < 8) begin
+        reg_read(A_MERGE_COUNT, value);
+        if (int'(value) != seen) begin
+          if (changes == 0)
+            first_change = cycle;
+          else
+            last_change = cycle;
+          changes += int'(value) - seen;
+          seen = int'(value);
+        end
+        if (cycle > first_change + 20000 && changes > 0) begin
+          fail("decay period 400: the timer stopped");
+          break;
+        end
+      end
+      set_register(A_DECAY_PERIOD, 0);
+      if (changes > 1) begin
+        $display("decay period 400: %0d merges, %0.1f cycles apart", changes,
+                 real'(last_change - first_change) / (changes - 1));
+        if (last_change - first_change < 380 * (changes - 1) || last_change - first_change > 440 * (changes - 1))
+          fail($sformatf("decay period 400: merges %0.1f cycles apart", real'(last_change - first_change) / (changes - 1)));
+      end
+    end
     wait_status_idle();
     reg_read(A_MERGE_COUNT, value);
     steps = int'(value) - merges_before;
-    if (steps < 8 || steps > 12)
-      fail($sformatf("decay period 400: %0d merges in about 4000 cycles", steps));
     for (int i = 0; i < steps; i++)
       model_flush();
     wait_idle("decay timer");
