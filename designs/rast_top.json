@@ -39,7 +39,8 @@
     "files": ["tb/rast_model_pkg.sv", "tb/rast_top_tb.sv"],
     "inc": [],
     "data": [],
-    "plusargs": ["+test=directed", "+test=resets", "+test=workload", "+test=slow_trace"]
+    "plusargs": ["+test=workload", "+test=slow", "+test=rates", "+test=fade", "+test=geometry", "+test=engines",
+                 "+test=reg_cut_core", "+test=reg_cut_port", "+test=reset_traffic"]
   },
   "spec": "doc/plan.rst",
   "model": "tb/rast_model_pkg.sv",
