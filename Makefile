@@ -16,7 +16,8 @@ TILE_VIEW_SOURCE ?= 6_final
 .PHONY: help
 help:
 	@echo "Levels tile and top, stages synth floorplan place cts route final, e.g. make tile-place."
-	@echo "Also: tile-gpl, tile-views, check-floorplan, early, signoff, ci."
+	@echo "Also: tile-gpl, tile-abstract, tile-timing, top-timing, check-floorplan, early,"
+	@echo "tile-signoff, top-signoff, signoff and ci."
 
 # LEVELS
 tile_design := rast_tile
@@ -115,7 +116,7 @@ tile-timing top-timing: %-timing:
 	grep -A2 "^MODE\|^worst slack\|^tns" $(BUILD)/$($*_design)/reports/timing_$(STAGE)_$(MODE)_$(CORNER).rpt
 
 # CHECKS
-.PHONY: check-floorplan early signoff
+.PHONY: check-floorplan early signoff tile-abstract tile-signoff top-signoff
 # The tile is checked on its latest placement (global at least); the top on its settings, and also on
 # a placed database once TOP_CHECK_STAGE names one (for example 3_place).
 TOP_CHECK_STAGE ?=
@@ -132,9 +133,15 @@ early: tile-gpl top-netlist
 	signoff run signoff/rast_tile.toml --early $(tile_results)/3_3_place_gp.odb
 	signoff run signoff/rast_top.toml --early $(top_results)/1_2_yosys.v
 
-signoff: tile-final top-final
+tile-abstract: tile-views
+
+tile-signoff: tile-final
 	signoff run signoff/rast_tile.toml
+
+top-signoff: top-final
 	signoff run signoff/rast_top.toml
+
+signoff: tile-signoff top-signoff
 
 # CONTINUOUS INTEGRATION
 .PHONY: ci

@@ -32,6 +32,6 @@ report_checks -path_delay min -group_path_count 2 -digits 3
 # The port paths above count the outside budget. The logic's own worst paths are reported apart.
 set internal [find_timing_paths -from [all_registers -clock_pins] -to [all_registers -data_pins] \
   -path_delay max -group_path_count 1]
-puts "worst internal slack [format %.3f [get_property [lindex $internal 0] slack]]"
+puts "worst internal slack [format %.3f [tcl::mathfunc::min {*}[lmap path $internal {get_property $path slack}]]]"
 report_checks -from [all_registers -clock_pins] -to [all_registers -data_pins] -path_delay max \
   -group_path_count 5 -endpoint_path_count 1 -fields {slew cap fanout} -digits 3
