@@ -79,6 +79,7 @@ module rast_top_tb;
   wire rd_rsp_valid;
   wire [63:0] rd_rsp_data;
   logic reg_req = 1'b0;
+  logic test_mode = 1'b0;
   logic reg_we = 1'b0;
   logic [5:0] reg_addr = '0;
   logic [31:0] reg_wdata = '0;
@@ -108,7 +109,7 @@ module rast_top_tb;
     .reg_ack(reg_ack),
     .reg_rdata(reg_rdata),
     .scan_en(1'b0),
-    .test_mode(1'b0),
+    .test_mode(test_mode),
     .scan_in('0),
     .scan_out()
   );
@@ -133,6 +134,7 @@ module rast_top_tb;
   longint core_release_edge = -100000;   // first clk edge with rst_n high after a reset
   realtime core_reset_time = 0;          // first clk edge with rst_n low
   longint port_release_edge = -100000;
+  longint core_release_reg_cycle = -100000;  // reg_clk edges counted when rst_n was released
   longint reset_quiet_reg_cycle = 0;     // reg_clk edge after which reg_ack may not drop on its own
   bit req_at_edge = 1'b0;
   bit ack_seen_prev = 1'b0;
@@ -144,8 +146,10 @@ module rast_top_tb;
     if (!rst_n)
       core_reset_edges++;
     else begin
-      if (core_reset_edges > 0)
+      if (core_reset_edges > 0) begin
         core_release_edge = cycle;
+        core_release_reg_cycle = reg_cycle;
+      end
       core_reset_edges = 0;
     end
   end
@@ -484,8 +488,6 @@ module rast_top_tb;
   int host_ticket = 0;       // tickets keep the host fair between processes
   int host_serving = 0;
   bit host_drop_on_reset = 1'b0;
-  realtime host_raise_time = 0;
-  longint host_raise_cycle = 0;
   event host_raised;
 
   always @(negedge reg_clk) begin
@@ -499,6 +501,9 @@ module rast_top_tb;
   task automatic reg_transfer(input bit we, input int addr, input bit [31:0] wdata, output reg_result_t result);
     int waited;
     int ticket;
+    longint raise_reg_cycle;
+    longint lower_reg_cycle;
+    bit reset_during;
     ticket = host_ticket;
     host_ticket++;
     while (host_serving != ticket)
@@ -512,15 +517,26 @@ module rast_top_tb;
     reg_wdata = wdata;
     reg_req = 1'b1;
     result.raise_cycle = cycle;
-    host_raise_time = $realtime;
-    host_raise_cycle = cycle;
+    raise_reg_cycle = reg_cycle;
+    reset_during = 1'b0;
     ->host_raised;
 
+    // reg_ack within 8 reg_clk cycles of the first edge that samples the request,
+    // or within 12 of the end of a reset that came between
     waited = 0;
     forever begin
       @(negedge reg_clk);
-      if (reg_ack)
+      if (!rst_n || !reg_rst_n || core_reset_edges > 0 || port_reset_edges > 0)
+        reset_during = 1'b1;
+      if (reg_ack) begin
+        if (!reset_during && reg_cycle - (raise_reg_cycle + 1) > 8)
+          fail($sformatf("reg_ack rose %0d reg_clk cycles after the request", reg_cycle - raise_reg_cycle - 1));
+        if (reset_during && rst_n && reg_rst_n && core_reset_edges == 0 && port_reset_edges == 0
+            && reg_cycle - core_release_reg_cycle > 12 && reg_cycle - port_release_edge > 12)
+          fail($sformatf("reg_ack rose %0d reg_clk cycles after a reset ended",
+                         reg_cycle - (core_release_reg_cycle > port_release_edge ? core_release_reg_cycle : port_release_edge)));
         break;
+      end
       if (host_drop_on_reset && !reg_rst_n) begin
         reg_req = 1'b0;
         while (!reg_rst_n)
@@ -546,12 +562,19 @@ module rast_top_tb;
     reg_we = 1'($urandom);
     reg_addr = 6'($urandom);
     reg_wdata = $urandom;
+    lower_reg_cycle = reg_cycle;
+    reset_during = 1'b0;
 
     waited = 0;
     forever begin
       @(negedge reg_clk);
-      if (!reg_ack)
+      if (!rst_n || !reg_rst_n)
+        reset_during = 1'b1;
+      if (!reg_ack) begin
+        if (!reset_during && reg_cycle - (lower_reg_cycle + 1) > 8)
+          fail($sformatf("reg_ack fell %0d reg_clk cycles after the request", reg_cycle - lower_reg_cycle - 1));
         break;
+      end
       waited++;
       if (waited > 5000) begin
         fail($sformatf("reg_ack stuck high after address %h", addr));
@@ -1234,11 +1257,24 @@ module rast_top_tb;
     tile_stroke(5, 30, 255);
     flush_and_wait("after counter clear");
     check_counters("after counter clear");
+
+    // FLUSH and CLEAR_COUNTERS in one write: both act, and the merge counts after the clear
+    tile_stroke(6, 25, 255);
+    drain();
+    reg_write(A_CONTROL, 32'h3);
+    model_flush();
+    entry_base = model.entries_binned;
+    merge_base = model.merges - 1;
+    sample_base = samples_accepted;
+    wait_idle("flush with counter clear");
+    check_counters("flush with counter clear");
     check_image("fade image");
   endtask
 
   // TEST: GEOMETRY
   task automatic test_geometry();
+    sample_gap_pct = 30;
+    read_gap_pct = 30;
     set_register(A_COV_SHIFT, 0);
     set_register(A_DECAY_SHIFT, 0);
 
@@ -1326,6 +1362,14 @@ module rast_top_tb;
     flush_and_wait("random segments");
     check_counters("geometry");
     check_image("random segments");
+
+    // test_mode while idle holds the SRAMs off and must leave the image as it was
+    @(negedge clk);
+    test_mode = 1'b1;
+    repeat (64)
+      @(negedge clk);
+    test_mode = 1'b0;
+    check_image("after test_mode");
   endtask
 
   // TEST: DEALING TO ENGINES, HELD MERGE
@@ -1333,6 +1377,9 @@ module rast_top_tb;
     for (int i = 0; i < tiles.size(); i++)
       tile_stroke(tiles[i], counts[i], intensity);
   endtask
+
+  bit status_watch = 1'b0;
+  bit [4:0] status_seen;
 
   task automatic test_engines();
     int tiles[$];
@@ -1400,9 +1447,24 @@ module rast_top_tb;
     trace_step = 0;
     repeat (20)
       @(negedge clk);
+    status_watch = 1'b1;
+    status_seen = '0;
+    fork
+      while (status_watch) begin
+        bit [31:0] status;
+        read_status(status);
+        status_seen |= status[4:0];
+        if (status[ST_IDLE] && status[3:0] != 4'b0000)
+          fail($sformatf("STATUS %h: IDLE with busy bits", status));
+      end
+    join_none
     for (int i = 0; i < 900; i++)
       lissajous_sample();
     wait_reads_done();
+    status_watch = 1'b0;
+    if (status_seen[3:1] != 3'b111)
+      fail($sformatf("held merge: STATUS never showed %s%s%s", status_seen[ST_OPEN] ? "" : "OPEN ",
+                     status_seen[ST_REPLAY] ? "" : "REPLAY ", status_seen[ST_MERGE] ? "" : "MERGE"));
     flush_and_wait("held merge");
     reg_read(A_BIN_STALL, bin_stall);
     reg_read(A_MERGE_STALL, merge_stall);
@@ -1627,6 +1689,23 @@ module rast_top_tb;
     for (int k = 0; k <= reg_cycles + 2; k++) begin
       cut_by_port_reset(k, 1'b1, 1'b1);
       cut_by_port_reset(k, 1'b0, 1'b1);
+    end
+
+    // writes to read-only and unused addresses are ignored
+    begin
+      bit [31:0] held [13];
+      bit [31:0] value;
+      for (int a = A_STATUS; a <= A_CONFIG; a++)
+        reg_read(a, held[a]);
+      for (int a = A_STATUS; a < 64; a++)
+        if (a <= A_CONFIG || a == 13 || a == 14 || a == 31 || a == 63)
+          reg_write(a, 32'hFFFF_FFFF);
+      for (int a = A_STATUS; a <= A_CONFIG; a++) begin
+        reg_read(a, value);
+        if (value != held[a])
+          fail($sformatf("read-only register %h changed from %h to %h on a write", a, held[a], value));
+      end
+      check_registers("after writes to read-only addresses", -1, 0, 0, 1'b0);
     end
 
     // an access raised in the first reg_clk cycle after reg_rst_n ends
