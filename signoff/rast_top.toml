@@ -45,28 +45,25 @@ reason = "the top's flops become scan flops before the floorplan and are stitche
 # REGISTER PORT CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
-from = ["*req_level*"]
+from = ["u_reg_port.req_level"]
+modes = ["func"]
 reason = "request level from reg_clk into clk through rast_sync"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["*ack_level*"]
+from = ["u_reg_port.ack_level"]
+modes = ["func"]
 reason = "acknowledge level from clk back into reg_clk through rast_sync"
 
 [[crossing]]
 scheme = "qualified"
-from = ["*hold_write*", "*hold_addr*", "*hold_wdata*", "*core_rdata*"]
-reason = "address, data and read data are held stable while the request level is up and are used only behind its synchronizer"
+from = ["u_reg_port.access_addr", "u_reg_port.access_wdata", "u_reg_port.access_write", "u_reg_port.core_rdata"]
+modes = ["func"]
+reason = "the held address, write data and read data stay stable while the request level is up and are used only behind its synchronizer"
 
 # RESET CROSSINGS
 [[crossing]]
 scheme = "reset"
-from = ["rst_n", "reg_rst_n"]
+from = ["core_rst_n"]
 modes = ["func"]
-reason = "each reset reaches the other clock domain only through rast_reset_sync"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "reg_rst_n"]
-modes = ["shift"]
-reason = "scan shift moves data along chains of one clock each, so no reset crosses a domain through a chain"
+reason = "the registered core reset reaches the reg_clk side only through rast_reset_sync; reg_rst_n stays in its own domain"
