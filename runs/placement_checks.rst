@@ -42,7 +42,7 @@ Global placement check
 ----------------------
 
 The hook was run by hand on the tile's ``3_3_place_gp.odb`` with the committed
-SDC and with two damaged copies, and on the trial top's with one macro turned
+SDC and with two damaged copies, and on a trial top's with one macro turned
 and unhooked.
 
 ==========================================================  =========================================================
@@ -62,8 +62,8 @@ snapshot of the database.
 Not checked
 -----------
 
-- The keep-out and tile channels were checked only on the trial top, whose
-  netlist stands in for the real one. Routing in the keep-out can be judged only
-  once the top is routed.
+- On the placed top the keep-out, tile channels, pin sides and macro
+  orientation passed, and the scan chains failed (see the trial placement
+  record). Routing in the keep-out can be judged only once the top is routed.
 - A chain that ends on a synchronizer's first stage is avoided by name in
   ``scan_stitch.tcl`` and is not checked here.
