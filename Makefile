@@ -121,7 +121,7 @@ tile-timing top-timing: %-timing:
 # a placed database once TOP_CHECK_STAGE names one (for example 3_place).
 TOP_CHECK_STAGE ?=
 check-floorplan:
-	db=$$(ls -t $(tile_results)/3_place.odb $(tile_results)/3_3_place_gp.odb 2>/dev/null | head -1); \
+	db=$$(ls -t $(tile_results)/3_place.odb $(tile_results)/3_3_place_gp.odb 2>/dev/null | head -1 || true); \
 	test -n "$$db" || { echo "FLOORPLAN CHECK FAILED: tile has no placed database"; exit 1; }; \
 	RAST_CHECK_LEVEL=tile RAST_CHECK_CONFIG=$(tile_config) RAST_CHECK_DB=$$db \
 	openroad -no_init -exit scripts/check_floorplan.tcl
