@@ -1,6 +1,7 @@
 RAST_ROOT := $(abspath $(dir $(DESIGN_CONFIG))/../..)
 export RAST_FLOW := $(RAST_ROOT)/flow
 RAST_TILE_VIEWS ?= $(RAST_ROOT)/build/rast_tile/views
+RAST_TILE_GDS ?= $(RAST_ROOT)/build/flow/results/ihp-sg13g2/rast_tile/$(FLOW_VARIANT)/6_final.gds
 SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAMS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x16_c2_bm_bist
 
@@ -15,7 +16,7 @@ export RAST_SDC = $(SDC_FILE)
 
 # MACROS
 export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef) $(RAST_TILE_VIEWS)/rast_tile.lef
-export ADDITIONAL_GDS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds)
+export ADDITIONAL_GDS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds) $(RAST_TILE_GDS)
 export ADDITIONAL_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib)
 export SYNTH_BLACKBOXES = rast_tile
 
