@@ -77,9 +77,20 @@ it as it should::
 A fourth clk chain (``scan_in`` and ``scan_out`` one bit wider) or fewer flops
 is needed.
 
+Clock tree of the tile
+----------------------
+
+One tile run went on through the tree to try the hook that reads the SDC again
+after it. ``4_cts.sdc`` then holds 370 port delays with a ``-reference_pin`` at
+the registers' mean arrival, and repair inserted 328 hold buffers. Timed one
+corner a session, the tile has +0.459 ns of setup slack at the slow corner and
+-0.016 ns of hold at the fast one, on ``res_row`` outputs against their zero
+minimum delay. The flow repaired hold with both corners in one session and did
+not see that miss, so it is left for the repair after global routing.
+
 Not done
 --------
 
-Clock tree, routing and sign-off were not run. The top's views of the tile come
+The top's tree, routing and sign-off were not run. The top's views of the tile come
 from the placed tile, so its clock latency and output delays will move once the
 tile is routed.
