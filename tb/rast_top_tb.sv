@@ -79,12 +79,12 @@ module rast_top_tb;
   wire rd_rsp_valid;
   wire [63:0] rd_rsp_data;
   logic reg_req = 1'b0;
-  logic test_mode = 1'b0;
   logic reg_we = 1'b0;
   logic [5:0] reg_addr = '0;
   logic [31:0] reg_wdata = '0;
   wire reg_ack;
   wire [31:0] reg_rdata;
+  logic test_mode = 1'b0;
 
   rast_top dut (
     .clk(clk),
@@ -121,7 +121,7 @@ module rast_top_tb;
   function automatic void fail(string text);
     errors++;
     if (errors <= 40)
-      $display("BENCH FAIL at %0t ns: %s", $time, text);
+      $display("BENCH FAIL at %0.1f ns: %s", $realtime, text);
   endfunction
 
   // CYCLE COUNT AND RESET STATE
@@ -474,6 +474,15 @@ module rast_top_tb;
   endfunction
 
   // REGISTER HOST
+  int rw_addrs[5] = '{A_DECAY_SHIFT, A_COV_SHIFT, A_DECAY_PERIOD, A_IDLE_TIMEOUT, A_READ_WINDOW};
+
+  function automatic int rw_index(int addr);
+    for (int i = 0; i < 5; i++)
+      if (rw_addrs[i] == addr)
+        return i;
+    return 0;
+  endfunction
+
   // Four-phase host on reg_clk falling edges. The fields carry random values
   // whenever no request is held.
   typedef struct {
@@ -537,10 +546,16 @@ module rast_top_tb;
                          reg_cycle - (core_release_reg_cycle > port_release_edge ? core_release_reg_cycle : port_release_edge)));
         break;
       end
+      // A host reset with its port drops the request and leaves the fields
+      // pointing at another register, which the block must not pick up.
       if (host_drop_on_reset && !reg_rst_n) begin
         reg_req = 1'b0;
-        while (!reg_rst_n)
+        while (!reg_rst_n) begin
+          reg_we = 1'b1;
+          reg_addr = 6'(rw_addrs[(rw_index(addr) + 1 + $urandom_range(3)) % 5]);
+          reg_wdata = $urandom;
           @(negedge reg_clk);
+        end
         host_busy = 1'b0;
         host_serving++;
         return;
@@ -1490,7 +1505,6 @@ module rast_top_tb;
   endtask
 
   // TEST: REGISTER TRANSFERS CUT BY RESETS
-  int rw_addrs[5] = '{A_DECAY_SHIFT, A_COV_SHIFT, A_DECAY_PERIOD, A_IDLE_TIMEOUT, A_READ_WINDOW};
 
   function automatic bit [31:0] fresh_value(int addr, bit [31:0] avoid_a, bit [31:0] avoid_b);
     bit [31:0] v;
@@ -1862,8 +1876,8 @@ module rast_top_tb;
 
   // WATCHDOG
   initial begin
-    #3ms;
-    $display("BENCH FAIL watchdog: test %s still running at %0t", test_name, $time);
+    #1.2ms;
+    $display("BENCH FAIL watchdog: test %s still running at %0.1f ns", test_name, $realtime);
     $finish;
   end
 
