@@ -39,8 +39,10 @@
     "files": ["tb/rast_model_pkg.sv", "tb/rast_top_tb.sv"],
     "inc": [],
     "data": [],
-    "plusargs": ["+test=workload", "+test=slow", "+test=rates", "+test=fade", "+test=geometry", "+test=engines",
-                 "+test=reg_cut_core", "+test=reg_cut_port", "+test=reset_traffic"]
+    "plusargs": ["+test=workload", "+test=slow", "+test=rates", "+test=fade", "+test=geometry +seed=1", "+test=engines +seed=2",
+                 "+test=reg_cut_core", "+test=reg_cut_port", "+test=reset_traffic +seed=3",
+                 "+test=reg_cut_core +reg_phase_ps=13700", "+test=reset_traffic +seed=4 +reg_phase_ps=9300",
+                 "+test=geometry +seed=5 +reg_phase_ps=17100"]
   },
   "spec": "doc/plan.rst",
   "model": "tb/rast_model_pkg.sv",

@@ -134,7 +134,7 @@ Scan
 ----
 
 The chain ports ``scan_in`` and ``scan_out`` carry the tiles' chains in the
-low bits, then the three ``clk`` chains of the top, then the ``reg_clk`` chain
+low bits, then the four ``clk`` chains of the top, then the ``reg_clk`` chain
 in the top bit. Their widths and order are in *Flageolet-RAST ports and
 registers*, and the chain lengths in the specification (section Scan). During
 shift, ``scan_en`` and ``test_mode`` are 1. Every chain is clocked by one clock

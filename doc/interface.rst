@@ -15,7 +15,7 @@ Top ports
 ---------
 
 ``rast_top`` has one parameter, ``NUM_ENGINES`` (4 to 6, default 4).
-``SCAN_CHAINS`` is 2 * ``NUM_ENGINES`` + 4.
+``SCAN_CHAINS`` is 2 * ``NUM_ENGINES`` + 5.
 
 .. list-table::
    :header-rows: 1
@@ -154,7 +154,7 @@ Top ports
 
 Scan bits [2N-1:0] (N = ``NUM_ENGINES``) belong to the tiles, tile e chain c at
 bit 2e + c, and are wired to the tiles' ``scan_in`` and ``scan_out``. Bits 2N to
-2N + 2 are the top's three ``clk`` chains and bit 2N + 3 its ``reg_clk`` chain.
+2N + 3 are the top's four ``clk`` chains and bit 2N + 4 its ``reg_clk`` chain.
 The top's own ``scan_out`` bits are tied to 0 in RTL until the flow stitches
 the chains.
 

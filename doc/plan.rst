@@ -700,10 +700,10 @@ ports.
      - ``clk``
      - 3,300 a tile
      - 1,650
-   * - three at the top
+   * - four at the top
      - ``clk``
-     - about 5,000
-     - about 1,670
+     - 6,387 at trial synthesis
+     - about 1,600
    * - one at the top
      - ``reg_clk``
      - about 80

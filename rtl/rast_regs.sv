@@ -145,6 +145,34 @@ module rast_regs #(
   // FLUSH REQUEST
   assign flush_req = flush_write || decay_fire || idle_fire;
 
+  // EVENT REGISTERS
+  // Events and the clear are registered before the counters, so the units' pulse logic does not
+  // share a cycle with a 32-bit increment. Both move by one cycle, so their order is kept.
+  logic merge_done_event;
+  logic entry_event;
+  logic sample_event;
+  logic merge_stall_event;
+  logic bin_stall_event;
+  logic clear_event;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      merge_done_event  <= 1'b0;
+      entry_event       <= 1'b0;
+      sample_event      <= 1'b0;
+      merge_stall_event <= 1'b0;
+      bin_stall_event   <= 1'b0;
+      clear_event       <= 1'b0;
+    end else begin
+      merge_done_event  <= merge_done;
+      entry_event       <= entry_write;
+      sample_event      <= sample_accept;
+      merge_stall_event <= merge_stall;
+      bin_stall_event   <= bin_stall;
+      clear_event       <= clear_counters;
+    end
+  end
+
   // EVENT COUNTERS
   logic [31:0] merge_count;
   logic [31:0] entry_count;
@@ -153,26 +181,26 @@ module rast_regs #(
   logic [31:0] bin_stall_count;
 
   always_ff @(posedge clk) begin
-    if (!rst_n || clear_counters) begin
+    if (!rst_n || clear_event) begin
       merge_count       <= 32'd0;
       entry_count       <= 32'd0;
       sample_count      <= 32'd0;
       merge_stall_count <= 32'd0;
       bin_stall_count   <= 32'd0;
     end else begin
-      if (merge_done) begin
+      if (merge_done_event) begin
         merge_count <= merge_count + 32'd1;
       end
-      if (entry_write) begin
+      if (entry_event) begin
         entry_count <= entry_count + 32'd1;
       end
-      if (sample_accept) begin
+      if (sample_event) begin
         sample_count <= sample_count + 32'd1;
       end
-      if (merge_stall) begin
+      if (merge_stall_event) begin
         merge_stall_count <= merge_stall_count + 32'd1;
       end
-      if (bin_stall) begin
+      if (bin_stall_event) begin
         bin_stall_count <= bin_stall_count + 32'd1;
       end
     end

@@ -3,7 +3,7 @@ module rast_top
   import rast_pkg::*;
 #(
   parameter int NUM_ENGINES = 4,
-  localparam int SCAN_CHAINS = 2 * NUM_ENGINES + 4
+  localparam int SCAN_CHAINS = 2 * NUM_ENGINES + 5
 ) (
   input  logic                   clk,
   input  logic                   rst_n,

@@ -61,7 +61,7 @@ export MAX_ROUTING_LAYER = Metal5
 # PLACEMENT
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(RAST_FLOW)/scripts/scan_stitch.tcl
-export RAST_SCAN_CHAINS = clk:8 clk:9 clk:10 reg_clk:11
+export RAST_SCAN_CHAINS = clk:8 clk:9 clk:10 clk:11 reg_clk:12
 export RAST_SCAN_SIDE = south
 export RAST_SCAN_NOT_LAST = *_sync*stage*0*
 export RAST_SCAN_MAX_LENGTH = 2000
