@@ -146,8 +146,8 @@ signoff: tile-signoff top-signoff
 # CONTINUOUS INTEGRATION
 .PHONY: ci
 ci:
-	signoff run signoff/rast_tile.toml --only lock,design,bench -j 2 --out $(BUILD)/ci/rast_tile
-	signoff run signoff/rast_top.toml --only lock,design,bench -j 2 --out $(BUILD)/ci/rast_top
+	signoff run signoff/rast_tile.toml --only lock,design,bench,coverage,mutants -j 6 --out $(BUILD)/ci/rast_tile
+	signoff run signoff/rast_top.toml --only lock,design,bench,coverage,mutants -j 6 --out $(BUILD)/ci/rast_top
 	$(MAKE) tile-gpl
 	$(MAKE) early
 	$(MAKE) check-floorplan
