@@ -38,8 +38,8 @@ First review
      - high
      - Forward only within one buffer, clear the forwarding register at every
        swap, and start the scanner two cycles after the close.
-     - ``rast_top_tb +test=swaps``, a slow trace in one tile across several
-       swaps and a flush that closes a batch early
+     - ``rast_top_tb +test=slow``, a slow trace in tile 511 across six swaps,
+       an early flush and two flushes in a row
    * - 3
      - At a close, the scanner's first head read can meet the binner's last
        head write to the same word on the other port, which the SRAM's
@@ -47,7 +47,7 @@ First review
      - high
      - As for 2. The scanner waits until the last head and piece writes have
        landed.
-     - ``rast_top_tb +test=swaps``
+     - ``rast_top_tb +test=slow``
    * - 4
      - With a toggle handshake, a core reset alone leaves the request toggle
        set against a cleared seen flag, so the last access runs again, and a
@@ -59,8 +59,9 @@ First review
        domain, the reg_clk side takes no request and holds ``reg_ack`` low
        while the core is in reset, and a register-port reset abandons an access
        not yet performed. Minimum reset lengths in the specification.
-     - ``rast_top_tb +test=resets``, each reset alone in every cycle of a
-       transfer, both together, and an access in the first cycle after each
+     - ``rast_top_tb +test=reg_cut_core``, ``+test=reg_cut_port`` and
+       ``+test=reset_traffic``, each reset alone in every cycle of a transfer,
+       both together, and an access in the first cycle after each
    * - 5
      - With a registered ready on both sides of the tile boundary, an engine
        that stops in cycle n is seen by the top in n + 2, and pieces sent in
@@ -71,7 +72,8 @@ First review
        plus the walker's reads in flight, the top holds the credits and the
        tile returns them on ``pc_credit``.
      - ``rast_tile_tb +test=credits`` with random credit return delay,
-       ``rast_top_tb +test=held_merge``
+       ``rast_top_tb +test=engines`` with the merge held back by a READ_WINDOW
+       of 3,000 cycles
    * - 6
      - Engine 0 owns tiles 1 and 5 and tiles 2 to 4 are empty. Tile 5's row 0
        is needed in the very cycle the release of tile 1 takes effect, so the
@@ -79,7 +81,8 @@ First review
      - high
      - ``res_seq`` toggles with each result and the top checks it, and
        ``res_release`` goes with the last row select.
-     - ``rast_top_tb +test=sparse_engine``
+     - ``rast_top_tb +test=engines``, one engine owning tiles with empty tiles
+       between them
    * - 7
      - Tiles 40 to 44 hold 12, 12, 3, 12 and 12 entries. Dealt first-free, tile
        44 goes to the engine that finished tile 42, whose rows are needed until
@@ -111,7 +114,7 @@ First review
      - Half-open pixels, crossings only strictly inside a piece, decided by
        compares ahead of the divider, fraction 1.0 carried as 1024 in 11 bits,
        and no pixel or tile for the end point.
-     - ``rast_tile_tb +test=edges`` and ``rast_top_tb +test=edges``, pieces on
+     - ``rast_tile_tb +test=edges`` and ``rast_top_tb +test=geometry``, pieces on
        pixel edges, tile corners, aligned and of zero length, against the model
    * - 10
      - Four tiles in 930 x 417 um hold 225,000 um2 of cells each at 58%. The
@@ -138,8 +141,8 @@ First review
      - Coverage narrowed to min(255, c >> COV_SHIFT) at the capture beside each
        tile, which is exact since the sum saturates at 255, so the buses are 256
        wires in a 300 um column.
-     - ``rast_top_tb +test=cov_shift`` at COV_SHIFT 0 and 15 against the
-       model, congestion map at global route of ``rast_top``
+     - ``rast_top_tb +test=fade`` at COV_SHIFT 0 and 15 against the model,
+       congestion map at global route of ``rast_top``
    * - 13
      - The grid cannot be fed at TopMetal2 strap ends on the north and south
        edges, because TopMetal2 runs east to west. Feeding a 3,700 um strap
@@ -171,8 +174,8 @@ Second review
      - high
      - A 2-bit batch tag on every owner-queue entry and on the scanner
        position. The merge takes an entry only when its tag matches.
-     - ``rast_top_tb +test=batch_tag``, two batches in flight where the later
-       one occupies a tile the earlier one leaves empty, with merge m held back
+     - ``rast_top_tb +test=rates``, about 1,024 entries in tile 0 and then a
+       batch all in tile 300 at DECAY_SHIFT 1, twice, against the model
    * - 2
      - A reset of one domain cleared the register port's address and data flops
        while the other domain could still be sampling them, so a write could
@@ -181,8 +184,8 @@ Second review
      - Address, write enable and both data words in flops without reset,
        loaded only while the handshake is idle on both sides. Only the request
        and acknowledge levels are reset.
-     - ``rast_top_tb +test=resets``, with every register read back after each
-       reset
+     - ``rast_top_tb +test=reg_cut_core`` and ``+test=reg_cut_port``, with
+       every register read back after each cut transfer
    * - 3
      - A beam held at one point gives zero-length pieces. Under the rule that a
        piece owns the pixels its open interior crosses, such a piece owns none
@@ -191,8 +194,8 @@ Second review
      - medium
      - A zero-length piece belongs to the half-open pixel containing its
        point, with fraction 1.0 and one entry.
-     - ``rast_top_tb +test=stationary``, points inside pixels and on pixel and
-       tile corners
+     - ``rast_top_tb +test=fade``, repeated samples at one point, one entry
+       and the full weight for each
    * - 4
      - A horizontal trace fills each batch inside one band of tiles. The merge
        still walks all 512 tiles at two cycles each and then stalls at the band
@@ -201,8 +204,8 @@ Second review
      - medium
      - A lit bit per tile. The merge jumps over tiles that are dark and that
        the scanner has passed without dealing them.
-     - ``rast_top_tb +test=hsweep``, printing ``bin_rate_pct`` and the merge
-       stall cycles
+     - ``rast_top_tb +test=rates``, a repeated sweep in tile row 8 of a dark
+       screen, printing ``row_sweep_bin_rate_pct``
    * - 5
      - The walker guessed the next slot from the last link stride. On a list
        with strides 1, 2, 1, 2 every guess misses, so the list streams at one
@@ -211,5 +214,5 @@ Second review
      - The entry's spare bits hold a second link (the entry two back) and the
        head word's spare bits the distance to the predecessor, so a list
        streams at one entry per cycle whatever its strides.
-     - ``rast_top_tb +test=uneven``, strides of 1, 2, 1, 2 and strides over
-       63, printing the replay rate
+     - ``rast_top_tb +test=rates``, a figure with blanked flyback giving
+       strides of 1, 2, 1, 2, printing ``stride_bin_rate_pct``
