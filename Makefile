@@ -143,6 +143,11 @@ top-signoff: top-final
 
 signoff: tile-signoff top-signoff
 
+# FOUR-STATE RESET CHECK
+.PHONY: xcheck
+xcheck:
+	scripts/xcheck.sh
+
 # CONTINUOUS INTEGRATION
 .PHONY: ci
 ci:
@@ -151,3 +156,4 @@ ci:
 	$(MAKE) tile-gpl
 	$(MAKE) early
 	$(MAKE) check-floorplan
+	$(MAKE) xcheck
