@@ -385,10 +385,14 @@ module rast_top_tb;
     end
   endfunction
 
+  // A response due in the cycle of the first reset edge may still appear. Any
+  // later one was still due when the reset began, so none may follow.
   always @(negedge clk) begin
     if (core_reset_edges > 0)
       read_expect.delete();
-    if (!checks_on || (core_reset_edges > 0 && core_reset_edges <= 2)) begin
+    if (checks_on && core_reset_edges >= 2 && rd_rsp_valid)
+      fail($sformatf("rd_rsp_valid %0d cycles after the first edge of a core reset", core_reset_edges - 1));
+    if (!checks_on || core_reset_edges > 0) begin
       read_expect.delete();
     end else if (rd_rsp_valid) begin
       if (read_expect.size() == 0 || read_expect[0].due != cycle)
@@ -964,6 +968,8 @@ module rast_top_tb;
     stop_polling();
     rate = bin_rate(first, "workload");
     $display("FIGURE bin_rate_pct %0d", rate);
+    if (rate < 90)
+      fail($sformatf("workload bins %0d entries per 100 cycles, below 90", rate));
 
     flush_and_wait("workload end");
     reg_read(A_MERGE_STALL, stall);
@@ -992,6 +998,8 @@ module rast_top_tb;
     stop_polling();
     rate = bin_rate(first, "slow trace in tile 511");
     $display("FIGURE slow_bin_rate_pct %0d", rate);
+    if (rate < 90)
+      fail($sformatf("slow trace bins %0d entries per 100 cycles, below 90", rate));
 
     // early flush
     for (int i = 0; i < 300; i++)
@@ -1358,6 +1366,70 @@ module rast_top_tb;
     segment(9000, 300, 8100, 300, 130);
     flush_and_wait("screen edges");
     check_image("screen edges");
+
+    // skip rate off the screen
+    // Each long segment starts just inside an edge and leaves the screen for 256 to
+    // 1,024 pieces, with a one-piece segment queued behind it. At about log2 steps
+    // for the part off the screen, each takes well under 64 cycles.
+    begin
+      longint first_accept;
+      longint elapsed;
+      int segments;
+      sample_gap_pct = 0;
+      segments = 24;
+      first_accept = 0;
+      for (int i = 0; i < segments; i++) begin
+        int x0;
+        int y0;
+        int x1;
+        int y1;
+        int sx;
+        int sy;
+        case (i % 4)
+          0: begin
+            x0 = 60;
+            y0 = 300 + 150 * i;
+            x1 = -16380;
+            y1 = y0 + 50;
+          end
+          1: begin
+            x0 = 500 + 300 * i;
+            y0 = 50;
+            x1 = x0 - 90;
+            y1 = -8190;
+          end
+          2: begin
+            x0 = 8130;
+            y0 = 300 + 150 * i;
+            x1 = 16383;
+            y1 = y0 - 40;
+          end
+          default: begin
+            x0 = 500 + 300 * i;
+            y0 = 4040;
+            x1 = x0 + 70;
+            y1 = 8191;
+          end
+        endcase
+        sx = (x1 < 0) ? 20 : ((x1 > 8191) ? -20 : 3);
+        sy = (y1 < 0) ? 7 : ((y1 > 4095) ? -7 : 3);
+        feed(x0, y0, 0, 1'b1);
+        if (i == 0) begin
+          wait_samples_taken();
+          first_accept = last_accept_cycle;
+        end
+        feed(x1, y1, 120 + i, 1'b0);
+        feed(x1 + sx, y1 + sy, 200, 1'b0);
+      end
+      wait_samples_taken();
+      elapsed = last_accept_cycle - first_accept;
+      $display("skip rate: %0d segments leaving the screen taken in %0d cycles", segments, elapsed);
+      if (elapsed > 64 * segments)
+        fail($sformatf("skip rate: %0d segments leaving the screen took %0d cycles", segments, elapsed));
+      sample_gap_pct = 30;
+      flush_and_wait("segments leaving the screen");
+      check_image("segments leaving the screen");
+    end
 
     // random segments of every length
     set_register(A_COV_SHIFT, 1 + seed % 3);
@@ -1872,6 +1944,30 @@ module rast_top_tb;
     flush_and_wait("after both resets in traffic");
     check_counters("after both resets in traffic");
     check_image("after both resets in traffic");
+
+    // rst_n cutting back-to-back reads, so responses are due in every cycle of the reset's start
+    for (int cut = 0; cut < 3; cut++) begin
+      int done_before;
+      int waited;
+      read_gap_pct = 0;
+      for (int i = 0; i < 48; i++)
+        read_queue.push_back($urandom_range(4095));
+      done_before = reads_done;
+      waited = 0;
+      while (reads_done < done_before + 8 && waited < 2000) begin
+        @(negedge clk);
+        waited++;
+      end
+      if (reads_done < done_before + 8)
+        fail("read stream before rst_n: no responses");
+      repeat (cut)
+        @(negedge clk);
+      core_reset_pulse(RESET_CLK_MIN);
+      read_queue.delete();
+      wait_sweep_done();
+      wait_reads_done();
+    end
+    check_tiles(0, 7, "reads after rst_n cut a read stream");
   endtask
 
   // WATCHDOG
