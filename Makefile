@@ -15,7 +15,7 @@ TILE_VIEW_SOURCE ?= 6_final
 
 .PHONY: help
 help:
-	@echo "Levels tile and top, stages synth floorplan place cts route final, e.g. make tile-place."
+	@echo "Levels tile and top, stages synth floorplan place cts route final eco, e.g. make tile-place."
 	@echo "Also: tile-gpl, tile-abstract, tile-timing, top-timing, check-floorplan, early,"
 	@echo "tile-signoff, top-signoff, signoff and ci."
 
@@ -31,8 +31,10 @@ top_synth_in := $(wildcard rtl/*.sv) flow/sdc/rast_top.sdc flow/rast_top/config.
 top_floorplan_in := $(addprefix flow/scripts/,top_floorplan.tcl scan_replace.tcl make_tracks.tcl \
                     fastroute.tcl top_macros.tcl top_pins.tcl top_pdn.tcl)
 place_in := $(addprefix flow/scripts/,scan_stitch.tcl check_global_place.tcl)
-cts_in := flow/scripts/post_cts.tcl
-route_in := flow/scripts/route_layers.tcl
+tile_cts_in := flow/scripts/post_cts.tcl
+top_cts_in := $(addprefix flow/scripts/,post_cts.tcl top_pre_cts.tcl top_post_cts.tcl)
+tile_route_in := flow/scripts/route_layers.tcl
+top_route_in := $(addprefix flow/scripts/,route_layers.tcl top_route.tcl)
 
 # One rule set for each level. A stage whose own inputs changed in content is cleaned first, and the
 # flow's make then rebuilds it and every stage after it.
@@ -42,7 +44,7 @@ $(1)_results := $(FLOW_WORK)/results/$(PLATFORM)/$($(1)_design)/$(FLOW_VARIANT)
 $(1)_stamps := $(BUILD)/$($(1)_design)/stamps/$(FLOW_VARIANT)
 $(1)_orfs = $$(ORFS) DESIGN_CONFIG=$$($(1)_config)
 
-.PHONY: $(1)-netlist $(1)-synth $(1)-floorplan $(1)-place $(1)-gpl $(1)-cts $(1)-route $(1)-final
+.PHONY: $(1)-netlist $(1)-synth $(1)-floorplan $(1)-place $(1)-gpl $(1)-cts $(1)-route $(1)-final $(1)-eco
 $(1)-netlist:
 	@mkdir -p $(FLOW_WORK)
 	$(STAMP) $$($(1)_stamps)/synth $$($(1)_synth_in)
@@ -66,17 +68,30 @@ $(1)-place: $(1)-gpl
 	$$($(1)_orfs) place
 
 $(1)-cts: $(1)-place
-	$(STAMP) $$($(1)_stamps)/cts $(cts_in)
+	$(STAMP) $$($(1)_stamps)/cts $$($(1)_cts_in)
 	if [ $$($(1)_stamps)/cts -nt $$($(1)_results)/4_cts.odb ]; then $$($(1)_orfs) clean_cts; fi
 	$$($(1)_orfs) cts
 
 $(1)-route: $(1)-cts
-	$(STAMP) $$($(1)_stamps)/route $(route_in)
+	$(STAMP) $$($(1)_stamps)/route $$($(1)_route_in)
 	if [ $$($(1)_stamps)/route -nt $$($(1)_results)/5_route.odb ]; then $$($(1)_orfs) clean_route; fi
 	$$($(1)_orfs) route
 
 $(1)-final: $(1)-route
 	$$($(1)_orfs) finish
+
+# A hold round on the routed database, run again whenever routing or the script changes. It writes
+# 6_1_fill.odb, and the flow's report and GDS steps then rebuild 6_final from it.
+$(1)-eco: $(1)-final
+	$(STAMP) $$($(1)_stamps)/eco flow/scripts/eco_hold.tcl
+	if [ ! -f $$($(1)_results)/6_eco.done ] || [ $$($(1)_results)/5_route.odb -nt $$($(1)_results)/6_eco.done ] || \
+	   [ $$($(1)_stamps)/eco -nt $$($(1)_results)/6_eco.done ]; then \
+	  rm -f $$($(1)_results)/6_eco.written; \
+	  $$($(1)_orfs) RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_hold.tcl RUN_LOG_NAME_STEM=6_eco run; \
+	  test -f $$($(1)_results)/6_eco.written; \
+	  $$($(1)_orfs) do-6_report do-gds; \
+	  touch $$($(1)_results)/6_eco.done; \
+	fi
 endef
 
 $(eval $(call level_rules,tile))
@@ -91,7 +106,7 @@ top-views-in: tile-views
 # the fast view would get the slow clock-to-output and hide hold misses at the top.
 tile_views := $(BUILD)/rast_tile/views
 .PHONY: tile-views
-tile-views: $(if $(filter 6_final,$(TILE_VIEW_SOURCE)),tile-final,tile-place)
+tile-views: $(if $(filter 6_final,$(TILE_VIEW_SOURCE)),tile-eco,tile-place)
 	@mkdir -p $(tile_views)
 	for corner in slow typ fast; do \
 	  RAST_VIEW_DB=$(tile_results)/$(TILE_VIEW_SOURCE).odb RAST_VIEW_CORNER=$$corner \
@@ -135,11 +150,11 @@ early: tile-gpl top-netlist
 
 tile-abstract: tile-views
 
-tile-signoff: tile-final
-	signoff run signoff/rast_tile.toml
+tile-signoff: tile-eco
+	signoff run signoff/rast_tile.toml -D variant=$(FLOW_VARIANT)
 
-top-signoff: top-final
-	signoff run signoff/rast_top.toml
+top-signoff: top-eco
+	signoff run signoff/rast_top.toml -D variant=$(FLOW_VARIANT)
 
 signoff: tile-signoff top-signoff
 
