@@ -72,7 +72,8 @@ export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export HOLD_SLACK_MARGIN = 0.05
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(RAST_FLOW)/scripts/post_cts.tcl
+export PRE_CTS_TCL = $(RAST_FLOW)/scripts/top_pre_cts.tcl
+export POST_CTS_TCL = $(RAST_FLOW)/scripts/top_post_cts.tcl
 
 # ROUTING
-export PRE_GLOBAL_ROUTE_TCL = $(RAST_FLOW)/scripts/route_layers.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(RAST_FLOW)/scripts/top_route.tcl

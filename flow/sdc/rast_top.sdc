@@ -79,6 +79,14 @@ port_budget $core_outside $read_budget \
 # RESET AND TEST CONTROL
 port_budget $core_outside $control_budget [get_ports {rst_n scan_en test_mode}] {}
 
+# The flow's own mode leaves scan_en free, and it reaches every flop across the die. It only ever
+# switches between shift cycles of 20 ns, so it gets two core periods here and keeps the hold check at
+# the first edge. Sign-off times it in shift mode alone.
+if {$mode eq "flow"} {
+  set_multicycle_path -setup 2 -from [get_ports scan_en]
+  set_multicycle_path -hold 1 -from [get_ports scan_en]
+}
+
 # REGISTER PORT
 port_budget $reg_outside $reg_budget \
   [get_ports {reg_rst_n reg_req reg_we reg_addr[*] reg_wdata[*]}] [get_ports {reg_ack reg_rdata[*]}]
