@@ -68,6 +68,11 @@ check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log
 filler_placement $::env(FILL_CELLS)
 global_connect
 
+# The database is written ahead of extraction, which drops the router's patches (Metal2 and Metal3
+# minimum-area fixes) from the wires it reads.
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+file copy -force $::env(RESULTS_DIR)/6_final.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+
 # AFTER
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $spef
@@ -75,8 +80,5 @@ foreach corner {slow fast} {
   read_spef -corner $corner $spef
 }
 hold_report after
-
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
-file copy -force $::env(RESULTS_DIR)/6_final.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
 set handle [open $::env(RESULTS_DIR)/6_eco.written w]
 close $handle

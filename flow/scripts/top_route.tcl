@@ -1,5 +1,11 @@
 source $::env(RAST_FLOW)/scripts/route_layers.tcl
 
+# The image and piece SRAM channels carry about 280 bank wires each across 60 um, more than Metal3
+# offers at the tile's derating. The first top run overflowed there by about 7,000 and did not
+# converge in 30 rounds, so Metal2 and Metal3 keep more of their tracks at this level.
+set_global_routing_layer_adjustment Metal2 0.45
+set_global_routing_layer_adjustment Metal3 0.25
+
 # TILE ANTENNAS
 # The tile's abstract carries no antenna values, so check_antennas cannot see the gates behind its
 # input pins or count the tile's drivers on its outputs. A diode goes beside every tile input pin and
