@@ -1,0 +1,59 @@
+Global route of the top
+=======================
+
+The top's first global route (run ``top-lead-grt1``) used the tile's layer
+adjustments (Metal2 0.65, Metal3 0.5, Metal4 and Metal5 0.15) and did not
+converge in 30 rounds, nor in a second 30 with the clock rules dropped::
+
+   [INFO GRT-0101] Running extra iterations to remove overflow.
+   [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_2_3_2_clk_regs
+
+Overflow in the congestion reports, summed over the marked cells:
+
+=================  ==============  ==============
+report             grt1            grt2
+=================  ==============  ==============
+round 5            39,681          33,530
+round 10           7,405           3,187
+round 15           8,426           3,323
+round 20           7,116           3,057
+=================  ==============  ==============
+
+Diagnosis
+---------
+
+Binned by 100 um, the overflow of grt2 lies in the image SRAM column
+(x 2,800 to 3,650 um, y 1,300 to 1,500 um, around banks 2 and 3) and in the
+piece SRAM column (x 200 to 1,100 um, y 1,300 to 1,400 um). 78% of it is
+horizontal, and 1,816 of 3,057 lies in cells with no capacity left. The nets
+named most often are the image banks' data (``g_bank[].dout`` 1,872 times,
+``bank_rdata`` 1,373, ``merge_wdata`` 1,223) and the piece store's capture
+registers (510).
+
+Each 60 um channel between a facing pair of image banks carries the data in
+and out of two banks, about 280 wires, to its west mouth. At 0.42 um pitch the
+channel holds 143 tracks a layer: 72 on Metal3 at 0.5 and 121 on Metal5 at
+0.15, so it is short by about 90 tracks before any register or clock wire.
+
+Fix tried
+---------
+
+``flow/scripts/top_route.tcl`` sets Metal2 to 0.45 and Metal3 to 0.25 on the
+top (run ``top-lead-grt2``). That cut the overflow by more than half, to about
+3,000, and it still stalled. A third run with ``-allow_congestion`` and 10
+rounds (set on the command line, not in the flow) was started to get the
+router's count in those channels.
+
+Next
+----
+
+The channel mouths are short by design, so the cure lies in the floorplan and
+placement, not in more rounds:
+
+- wider channels between facing image banks (about 90 um), which the die
+  height allows if the 20 um back-to-back gaps and the north margin give way;
+- the banks' capture and write registers kept in their own channel beside
+  their pins, so only the narrowed data to and from the merge crosses the
+  mouth, with soft blockages over the mouths against other logic;
+- Metal5 straps of the SRAM grid at a wider pitch, which frees horizontal
+  tracks over the banks.
