@@ -7,4 +7,4 @@ top-lead-cts1,rast_top,cts (SRAM read path -0.188),-0.19 (placement RC),,-0.02 (
 top-lead-cts2,rast_top,cts,-0.03 (placement RC),,-0.09 (placement RC),,,8114674,dfbaa2a
 top-lead-grt1,rast_top,global route (stopped),,,,7116,,8114674,dfbaa2a
 top-lead-grt2,rast_top,global route (stopped),,,,3057,,8114674,b62369f
-top-lead-grt3,rast_top,global route with -allow_congestion,,,,see record,,8114674,b62369f
+top-lead-grt3,rast_top,global route with -allow_congestion (GRT-0116),,,,3157,,8114674,b62369f

@@ -40,9 +40,28 @@ Fix tried
 
 ``flow/scripts/top_route.tcl`` sets Metal2 to 0.45 and Metal3 to 0.25 on the
 top (run ``top-lead-grt2``). That cut the overflow by more than half, to about
-3,000, and it still stalled. A third run with ``-allow_congestion`` and 10
-rounds (set on the command line, not in the flow) was started to get the
-router's count in those channels.
+3,000, and it still stalled. A third run (``top-lead-grt3``) with
+``-allow_congestion`` and 10 rounds, set on the command line and not in the
+flow, ended the same way::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   Metal2          511783        159577           31.18%             1 /  2 / 1208
+   Metal3          873302        249005           28.51%             4 /  1 / 1100
+   Metal4          781326        113845           14.57%             1 /  1 / 347
+   Metal5          987593         94476            9.57%             6 /  0 / 502
+   Total          3154004        616903           19.56%            12 /  4 / 3157
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+The flow's global-route step then stops, so the top has no routed database,
+GDS or sign-off of its layout.
+
+``rast_top_lead_grt_overflow.png`` maps that last report (10 um cells, darker is
+more overflow, SRAMs grey, tiles blue). It shows the overflow packed into the
+60 um pin channel between image banks 2 and 3 and the one between piece SRAMs
+1 and 2 (buffer 0 piece 1 and buffer 1 piece 0), dense at both mouths, with
+columns of vertical overflow over banks 2 and 3 where nets try to cross them. The channel between banks 0 and 1 holds 630 cells on the tree's
+database, 409 of them tie cells for the SRAMs' BIST and mask inputs (the flow
+gives every tied pin a cell of its own), which crowd the pin edge.
 
 Next
 ----
@@ -56,4 +75,6 @@ placement, not in more rounds:
   their pins, so only the narrowed data to and from the merge crosses the
   mouth, with soft blockages over the mouths against other logic;
 - Metal5 straps of the SRAM grid at a wider pitch, which frees horizontal
-  tracks over the banks.
+  tracks over the banks;
+- one tie cell for each SRAM's tied pins in place of one for each pin, or the
+  ties moved off the pin edge.
