@@ -511,7 +511,7 @@ package rast_model_pkg;
   // SELF CHECK
   function automatic int expect_value(string name, int got, int expected);
     if (got != expected) begin
-      $display("model check %s: got %0d, expected %0d", name, got, expected);
+      $display("model self-check %s: got %0d, expected %0d", name, got, expected);
       return 1;
     end
     return 0;
