@@ -451,7 +451,7 @@ fixed at RTL freeze from trial placement.
      - sample pins at mid-height, sample interface, former, binner, and the
        keep-out at the south-west corner
    * - piece and head SRAMs
-     - 850
+     - 945
      - from the north, both heads side by side in R0, then the four piece SRAMs
        as MX, R0, MX, R0
    * - replay
@@ -459,44 +459,57 @@ fixed at RTL freeze from trial placement.
      - scanner, occupancy maps, walkers, owner queue, register block at the
        south end
    * - tiles
-     - 1,200
+     - 1,286
      - ``NUM_ENGINES`` tiles stacked north to south
    * - merge
-     - 300
+     - 400
      - capture and narrowing beside each tile, four 64-bit buses north to south
        on Metal2 and Metal4, bus select and decay for the eight banks
    * - image SRAMs
-     - 830
+     - 904
      - four facing pairs, R0 over MX
    * - readout
-     - 150
+     - 250
      - row select, output registers, readout pins at mid-height
 
-The columns add up to 3,700 um. The tiles set the height at 1,960 um with the
-south band, so the first estimate of about 4,000 x 2,000 um keeps about 300 um
-of width for trial placement.
+The columns add up to 4,156 um. The image column sets the height at 2,151 um
+with the south band and a 20 um margin, so the die is 4,196 x 2,196 um, 1.9
+times as wide as tall.
 
 Macros are placed by script from their position in the data flow, in R0 or MX
 only. Each SRAM has its pins on its bottom edge in R0, and every pin edge faces
 a logic channel. From the kit's LEF, RM_IHPSG13_1P_512x64_c2_bm_bist is
 784.48 x 191.34 um and RM_IHPSG13_2P_512x16_c2_bm_bist is 402.61 x 219.77 um.
 
-* Piece and head column. The heads take 2 x 402.61 = 805.22 um, leaving
-  44.78 um of the 850 um column for the gap between them and the side halos. A
-  piece SRAM leaves 65.52 um. The stack is 219.77 (heads) + 60 (channel) +
-  191.34 (MX) + 20 (backs) + 191.34 (R0) + 60 (channel) + 191.34 (MX) + 20
-  (backs) + 191.34 (R0) + 60 (channel below) = 1,205.13 um, placed against the
+* Pin channels. A pin channel between facing SRAMs carries the data of two
+  banks to its mouths, about 280 wires. The first estimate of 60 um gives 143
+  tracks a layer at 0.42 um pitch, and after derating only about 190 on
+  Metal3 and Metal5 together, so global routing of the trial top overflowed
+  there by about 3,000. The pin channels are 120 um, which gives about 450.
+* Column sides. No signal layer crosses an SRAM north to south, since the
+  macros block Metal1 to Metal4. Every wire that leaves a pin channel for
+  another row turns at the column's side, so each SRAM column keeps 60 um
+  beside its widest macro row. The readout column is 250 um because the 512
+  bank read wires run north to south beside the image column to the readout
+  select, and 150 um of Metal2 and Metal4 offer only about 445 tracks after
+  derating.
+* Piece and head column. The heads take 2 x 402.61 + 20 = 825.22 um with the
+  gap between them, and 60 um on each side make the column 945.22 um. A piece
+  SRAM leaves 80.37 um on each side. The stack is 219.77 (heads) + 120 (channel) +
+  191.34 (MX) + 20 (backs) + 191.34 (R0) + 120 (channel) + 191.34 (MX) + 20
+  (backs) + 191.34 (R0) + 120 (channel below) = 1,385.13 um, placed against the
   north core edge. The heads' pins and the first piece SRAM's pins share the
   first channel.
-* Image column. An SRAM leaves 45.52 um of the 830 um. A facing pair with its
-  60 um channel, which holds that bank's read and write registers, is
-  2 x 191.34 + 60 = 442.68 um, and four pairs with three 20 um gaps between
-  backs make 1,830.72 um.
-* Tile column. Four tiles of about 1,200 x 445 um with three channels of at
-  most 40 um make 1,900 um, and the 60 um south band brings it to 1,960 um.
-* Merge column. The four 64-bit buses are 256 wires. The 300 um column offers
-  625 tracks on each of Metal2 and Metal4 at 0.48 um pitch, so the buses take
-  20% of those tracks before pin access and grid vias.
+* Image column. An SRAM with 60 um on each side makes 904.48 um. A facing pair with its
+  120 um channel, which holds that bank's read and write registers, is
+  2 x 191.34 + 120 = 502.68 um, and four pairs with three 20 um gaps between
+  backs make 2,070.72 um.
+* Tile column. Four tiles of 1,246.08 x 476.28 um with three channels of 30 um
+  make 1,995.12 um, centred above the 60 um south band.
+* Merge column. The four 64-bit buses are 256 wires. The 400 um column offers
+  833 tracks on each of Metal2 and Metal4 at 0.48 um pitch, so the buses take
+  15% of those tracks before pin access and grid vias. The image channels open
+  into it, and the extra 100 um over the first estimate gives their mouths room.
 
 A 60 um band along the south edge stays clear of macros and tiles for the
 register port, scan, clock and reset pins. The process monitor's keep-out is a

@@ -78,3 +78,48 @@ placement, not in more rounds:
   tracks over the banks;
 - one tie cell for each SRAM's tied pins in place of one for each pin, or the
   ties moved off the pin edge.
+
+Wider pin channels
+------------------
+
+Run ``top-lead-grt4`` took the pin channels of both SRAM columns from 60 to
+120 um and the merge column from 300 to 400 um (die 3,926 x 2,196 um). The
+overflow summed over the congestion reports fell by a factor of four, and the
+channels themselves no longer overflow:
+
+=================  ==============  ==============
+report             grt2            grt4
+=================  ==============  ==============
+round 5            33,530          29,231
+round 10           3,187           848
+round 15           3,323           817
+round 20           3,057           714
+=================  ==============  ==============
+
+The router still did not converge, and the run was stopped after round 25,
+where it dropped the clock rules and the overflow rose again to 3,090. Of the
+675 overflowing cells at round 15, 523 have no capacity at all. They lie over
+the west and east ends of the image SRAMs (x 2,940 to 3,060 um and 3,620 to
+3,720 um) next to the 20 um gaps between backs, and the nets there are the
+banks' outputs (``g_bank[].dout``, ``bank_rdata``) and the readout's own
+nets. The SRAMs block Metal1 to Metal4, so a wire from a pin channel to
+another row can turn north or south only beside the column. The image column
+left 22.8 um on each side of its macros, and the readout column, 150 um wide,
+offers about 445 tracks on Metal2 and Metal4 after derating, against the 512
+bank read wires that run to the readout select.
+
+The same run showed a flow-mode timing artefact: after the tree, setup was
+-3.31 ns at the SCE pins of the register port's flops on ``reg_clk``. In the
+flow's own mode ``scan_en`` is free, and the delay limit between the two clocks
+overrode its multicycle path, which left 5.2 ns for a net that fans out over
+the die. Sign-off holds ``scan_en`` constant in both modes, and the functional
+mode at this stage was clean (slow corner, placement parasitics: setup
++0.009 ns, hold +0.053 ns).
+
+Fixes for the next run:
+
+- each SRAM column keeps 60 um beside its macros (piece column 945 um, image
+  column 904 um);
+- the readout column is 250 um;
+- the flow's mode limits ``scan_en`` paths by a delay limit of two core
+  periods in place of the multicycle path.

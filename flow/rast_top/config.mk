@@ -49,6 +49,11 @@ export POST_FLOORPLAN_TCL = $(RAST_FLOW)/scripts/top_macros.tcl
 export RAST_KEEPOUT = 200 200
 export RAST_SOUTH_BAND = 60
 export RAST_TILE_CHANNEL = 30
+# Each pin channel between facing SRAMs carries about 280 data wires to its mouths. At 60 um the
+# first global routes overflowed there by about 3,000, so the channels hold twice the tracks.
+export RAST_IMAGE_CHANNEL = 120
+export RAST_PIECE_CHANNEL = 120
+export RAST_SRAM_SIDE = 60
 export MAKE_TRACKS = $(RAST_FLOW)/scripts/make_tracks.tcl
 export FASTROUTE_TCL = $(RAST_FLOW)/scripts/fastroute.tcl
 export IO_CONSTRAINTS = $(RAST_FLOW)/scripts/top_pins.tcl

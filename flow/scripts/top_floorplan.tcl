@@ -16,20 +16,25 @@ lassign [master_size RM_IHPSG13_1P_512x64_c2_bm_bist] piece_width piece_height
 lassign [master_size RM_IHPSG13_2P_512x16_c2_bm_bist] head_width head_height
 lassign [master_size rast_tile] tile_width tile_height
 
+# SRAM columns keep 60 um beside their macros, where every wire between pin channels turns north or
+# south, since no signal layer crosses an SRAM vertically.
+set side $::env(RAST_SRAM_SIDE)
 set ::rast_columns [dict create \
   front 220.0 \
-  piece 850.0 \
+  piece [expr {2 * $head_width + 20.0 + 2 * $side}] \
   replay 150.0 \
   tiles [expr {$tile_width + 2 * 20.0}] \
-  merge 300.0 \
-  image 830.0 \
-  readout 150.0]
+  merge 400.0 \
+  image [expr {$piece_width + 2 * $side}] \
+  readout 250.0]
 
-# Image banks stand in four facing pairs, 60 um between pin edges and 20 um between backs. Tiles
-# stand four high with plain channels between them.
-set image_height [expr {8 * $piece_height + 4 * 60.0 + 3 * 20.0}]
+# Image banks stand in four facing pairs with a pin channel between their pin edges and 20 um between
+# backs. Tiles stand four high with plain channels between them.
+set image_channel $::env(RAST_IMAGE_CHANNEL)
+set piece_channel $::env(RAST_PIECE_CHANNEL)
+set image_height [expr {8 * $piece_height + 4 * $image_channel + 3 * 20.0}]
 set tiles_height [expr {4 * $tile_height + 3 * $::env(RAST_TILE_CHANNEL)}]
-set piece_column_height [expr {$head_height + 4 * $piece_height + 3 * 60.0 + 2 * 20.0}]
+set piece_column_height [expr {$head_height + 4 * $piece_height + 3 * $piece_channel + 2 * 20.0}]
 
 # OUTLINE
 # Core corners sit on the 0.48 um site grid and on the 3.78 um rows. The south band stays clear of

@@ -40,21 +40,22 @@ dict for {column width} $::rast_columns {
 
 # HEAD AND PIECE SRAMS
 # From the north edge: both head SRAMs side by side, pins down, then the piece SRAMs alternately
-# mirrored, so that every pin edge faces a 60 um channel and backs meet across 20 um.
+# mirrored, so that every pin edge faces a pin channel and backs meet across 20 um.
 set heads [instances_of RM_IHPSG13_2P_512x16_c2_bm_bist *]
 set pieces [instances_of RM_IHPSG13_1P_512x64_c2_bm_bist *piece*]
 expect "head SRAMs" $heads 2
 expect "piece SRAMs" $pieces 4
 set column [dict get $column_x piece]
-set head_x [expr {$column + (850.0 - 2 * $head_width - 20.0) / 2}]
+set column_width [dict get $::rast_columns piece]
+set head_x [expr {$column + ($column_width - 2 * $head_width - 20.0) / 2}]
 set y [expr {$core_top - $head_height}]
 foreach head $heads {
   place $head $head_x $y R0
   set head_x [expr {$head_x + $head_width + 20.0}]
 }
-set piece_x [expr {$column + (850.0 - $piece_width) / 2}]
-set y [expr {$y - 60.0}]
-foreach piece $pieces orient {MX R0 MX R0} gap {20.0 60.0 20.0 60.0} {
+set piece_x [expr {$column + ($column_width - $piece_width) / 2}]
+set y [expr {$y - $::env(RAST_PIECE_CHANNEL)}]
+foreach piece $pieces orient {MX R0 MX R0} gap [list 20.0 $::env(RAST_PIECE_CHANNEL) 20.0 $::env(RAST_PIECE_CHANNEL)] {
   set y [expr {$y - $piece_height}]
   place $piece $piece_x $y $orient
   set y [expr {$y - $gap}]
@@ -75,13 +76,14 @@ foreach tile $tiles {
 }
 
 # IMAGE SRAMS
-# Bank 0 at the north edge. Each pair faces across a 60 um channel that holds both banks' read and
+# Bank 0 at the north edge. Each pair faces across a pin channel that holds both banks' read and
 # write registers, and pairs meet back to back across 20 um.
 set banks [instances_of RM_IHPSG13_1P_512x64_c2_bm_bist *image*]
 expect "image SRAMs" $banks 8
-set bank_x [expr {[dict get $column_x image] + (830.0 - $piece_width) / 2}]
+set bank_x [expr {[dict get $column_x image] + ([dict get $::rast_columns image] - $piece_width) / 2}]
 set y $core_top
-foreach bank $banks orient {R0 MX R0 MX R0 MX R0 MX} gap {60.0 20.0 60.0 20.0 60.0 20.0 60.0 0.0} {
+set channel $::env(RAST_IMAGE_CHANNEL)
+foreach bank $banks orient {R0 MX R0 MX R0 MX R0 MX} gap [list $channel 20.0 $channel 20.0 $channel 20.0 $channel 0.0] {
   set y [expr {$y - $piece_height}]
   place $bank $bank_x $y $orient
   set y [expr {$y - $gap}]
