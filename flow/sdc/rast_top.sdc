@@ -79,12 +79,13 @@ port_budget $core_outside $read_budget \
 # RESET AND TEST CONTROL
 port_budget $core_outside $control_budget [get_ports {rst_n scan_en test_mode}] {}
 
-# The flow's own mode leaves scan_en free, and it reaches every flop across the die. It only ever
-# switches between shift cycles of 20 ns, so it gets two core periods here and keeps the hold check at
-# the first edge. Sign-off times it in shift mode alone.
+# The flow's own mode leaves scan_en free, and it reaches every flop across the die, those on reg_clk
+# too. It only ever switches between shift cycles of 20 ns, so it gets two core periods here, and the
+# hold check stays at the first edge. A delay limit and not a multicycle path is used, since the limit
+# between the clocks below would override a multicycle path and leave the reg_clk flops 5.2 ns.
+# Sign-off holds scan_en constant in both modes.
 if {$mode eq "flow"} {
-  set_multicycle_path -setup 2 -from [get_ports scan_en]
-  set_multicycle_path -hold 1 -from [get_ports scan_en]
+  set_max_delay -from [get_ports scan_en] [expr {2 * $clk_period}]
 }
 
 # REGISTER PORT
