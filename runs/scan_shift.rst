@@ -28,13 +28,13 @@ Results
 -------
 
 The tile ran on its final netlist. The top has no final netlist yet, so we ran
-it on two placements, each written to Verilog by OpenROAD and simulated with
+three of its databases, each written to Verilog by OpenROAD and simulated with
 the tile's final netlist in all four ``g_tile[e].u_tile``:
 
 * the trial placement ``base/3_place.odb``, stitched into 12 chains while the
   scan limit was raised to 2,200
-* a copy of ``lead/3_2_place_iop.odb`` taken from the flow run in progress
-  (13 chains)
+* copies of ``lead/3_2_place_iop.odb`` and ``lead/4_cts.odb`` taken from the
+  flow run in progress (13 chains, the second with its clock tree)
 
 .. list-table::
    :header-rows: 1
@@ -51,8 +51,13 @@ the tile's final netlist in all four ``g_tile[e].u_tile``:
      - pass
    * - top, current placement
      - 8 x 1,667 tile, 1,599, 1,599, 1,599, 1,596 ``clk``, 71 ``reg_clk``
-     - 167 s (153 s build)
+     - 162 s (149 s build)
      - 212 s
+     - pass
+   * - top, current clock tree
+     - as above
+     - 163 s (148 s build)
+     - 217 s
      - pass
    * - top, trial placement
      - 8 x 1,667 tile, 3 x 2,129 ``clk``, 71 ``reg_clk``
@@ -106,9 +111,9 @@ A log that lacks the line of chain 1 stops the run before the simulation::
 Open
 ----
 
-* The top's final netlist (``lead/6_final.v``) has not been run. The current
-  placement was taken from a flow run that was still in progress, before
-  clock tree, hold repair and routing.
+* The top's final netlist (``lead/6_final.v``) has not been run. Its current
+  databases were taken from a flow run that was still in progress, before
+  hold repair and routing.
 * The shift runs with ideal zero-delay cells, so it shows connectivity and
   clocking but says nothing about shift timing.
 * Capture mode (``scan_en`` = 0 with ``test_mode`` = 1) is not simulated.

@@ -157,6 +157,8 @@ def trace_chains(module, blocks, scan_enable="scan_en"):
 
 def clock_port(module, cell, pin):
     driver, _, _ = module.through_buffers(module.pin_bit(cell, pin))
+    while driver and driver[0] == "cell" and module.cells[driver[1]]["type"].startswith("sg13g2_slgcp"):
+        driver, _, _ = module.through_buffers(module.pin_bit(driver[1], "CLK"))
     if driver is None or driver[0] != "port":
         raise ScanError(f"{module.name}: clock pin {pin} of {cell} does not come from a port")
     return driver[1]
