@@ -30,10 +30,13 @@ tile_floorplan_in := $(addprefix flow/scripts/,tile_floorplan.tcl scan_replace.t
 top_synth_in := $(wildcard rtl/*.sv) flow/sdc/rast_top.sdc flow/rast_top/config.mk flow/scripts/synth.tcl
 top_floorplan_in := $(addprefix flow/scripts/,top_floorplan.tcl scan_replace.tcl make_tracks.tcl \
                     fastroute.tcl top_macros.tcl top_pins.tcl top_pdn.tcl)
-place_in := $(addprefix flow/scripts/,scan_stitch.tcl check_global_place.tcl)
+tile_place_in := $(addprefix flow/scripts/,scan_stitch.tcl check_global_place.tcl)
+top_place_in := $(tile_place_in) $(addprefix flow/scripts/,top_place_guides.tcl top_global_place.tcl)
 tile_cts_in := flow/scripts/post_cts.tcl
 top_cts_in := $(addprefix flow/scripts/,post_cts.tcl top_pre_cts.tcl top_post_cts.tcl)
 tile_route_in := flow/scripts/route_layers.tcl
+tile_eco_script := flow/scripts/eco_hold.tcl
+top_eco_script := flow/scripts/top_eco.tcl
 top_route_in := $(addprefix flow/scripts/,route_layers.tcl top_route.tcl)
 
 # One rule set for each level. A stage whose own inputs changed in content is cleaned first, and the
@@ -60,7 +63,7 @@ $(1)-floorplan: $(1)-synth
 	$$($(1)_orfs) floorplan
 
 $(1)-gpl: $(1)-floorplan
-	$(STAMP) $$($(1)_stamps)/place $(place_in)
+	$(STAMP) $$($(1)_stamps)/place $$($(1)_place_in)
 	if [ $$($(1)_stamps)/place -nt $$($(1)_results)/3_3_place_gp.odb ]; then $$($(1)_orfs) clean_place; fi
 	$$($(1)_orfs) $$($(1)_results)/3_3_place_gp.odb
 
@@ -80,16 +83,17 @@ $(1)-route: $(1)-cts
 $(1)-final: $(1)-route
 	$$($(1)_orfs) finish
 
-# A hold round on the routed database, run again whenever routing or the script changes. It writes
-# 6_1_fill.odb, and the flow's report and GDS steps then rebuild 6_final from it.
+# A repair round on the routed database, run again whenever routing or the script changes. It writes
+# 6_1_fill.odb, and the flow's report and GDS steps then rebuild 6_final from it. A round that finds
+# nothing to repair leaves 6_final as it is.
 $(1)-eco: $(1)-final
-	$(STAMP) $$($(1)_stamps)/eco flow/scripts/eco_hold.tcl
+	$(STAMP) $$($(1)_stamps)/eco $$($(1)_eco_script)
 	if [ ! -f $$($(1)_results)/6_eco.done ] || [ $$($(1)_results)/5_route.odb -nt $$($(1)_results)/6_eco.done ] || \
 	   [ $$($(1)_stamps)/eco -nt $$($(1)_results)/6_eco.done ]; then \
-	  rm -f $$($(1)_results)/6_eco.written; \
-	  $$($(1)_orfs) RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_hold.tcl RUN_LOG_NAME_STEM=6_eco run; \
-	  test -f $$($(1)_results)/6_eco.written; \
-	  $$($(1)_orfs) do-6_report do-gds; \
+	  rm -f $$($(1)_results)/6_eco.written $$($(1)_results)/6_eco.unchanged; \
+	  $$($(1)_orfs) RUN_SCRIPT=$(CURDIR)/$$($(1)_eco_script) RUN_LOG_NAME_STEM=6_eco run; \
+	  test -f $$($(1)_results)/6_eco.written || test -f $$($(1)_results)/6_eco.unchanged; \
+	  if [ -f $$($(1)_results)/6_eco.written ]; then $$($(1)_orfs) do-6_report do-gds; fi; \
 	  touch $$($(1)_results)/6_eco.done; \
 	fi
 endef
@@ -150,13 +154,57 @@ early: tile-gpl top-netlist
 
 tile-abstract: tile-views
 
+tile_signoff_out := $(BUILD)/signoff/rast_tile-$(FLOW_VARIANT)
+top_signoff_out := $(BUILD)/signoff/rast_top-$(FLOW_VARIANT)
+
 tile-signoff: tile-eco
-	signoff run signoff/rast_tile.toml -D variant=$(FLOW_VARIANT)
+	signoff run signoff/rast_tile.toml -D variant=$(FLOW_VARIANT) -j $(NUM_CORES) --out $(tile_signoff_out)
 
 top-signoff: top-eco
-	signoff run signoff/rast_top.toml -D variant=$(FLOW_VARIANT)
+	signoff run signoff/rast_top.toml -D variant=$(FLOW_VARIANT) -j $(NUM_CORES) --out $(top_signoff_out)
 
-signoff: tile-signoff top-signoff
+# Every level and every own check runs even when an earlier one fails, and the target fails at the end.
+signoff:
+	status=0; \
+	$(MAKE) tile-signoff || status=1; \
+	$(MAKE) top-signoff || status=1; \
+	$(MAKE) -k own-checks || status=1; \
+	exit $$status
+
+# OWN CHECKS ON THE FINAL LAYOUTS
+.PHONY: own-checks scan-shift flat-timing tm2-check antenna-check final-floorplan
+own-checks: scan-shift flat-timing tm2-check antenna-check final-floorplan xcheck
+
+tile_logs := $(FLOW_WORK)/logs/$(PLATFORM)/rast_tile/$(FLOW_VARIANT)
+top_logs := $(FLOW_WORK)/logs/$(PLATFORM)/rast_top/$(FLOW_VARIANT)
+scan-shift: tile-eco top-eco
+	python3 scripts/scan_shift/run.py --top rast_tile --netlist $(tile_results)/6_final.v \
+	  --log $(tile_logs)/3_1_place_gp_skip_io.log --work $(BUILD)/scan_shift/tile
+	python3 scripts/scan_shift/run.py --top rast_top --netlist $(top_results)/6_final.v \
+	  --log $(top_logs)/3_1_place_gp_skip_io.log \
+	  --block rast_tile:$(tile_results)/6_final.v:$(tile_logs)/3_1_place_gp_skip_io.log \
+	  --work $(BUILD)/scan_shift/top
+
+# Flat timing reads the netlists and parasitics that sign-off wrote for both levels.
+flat-timing:
+	for corner in slow fast; do \
+	  for mode in func shift; do \
+	    RAST_FLAT_TILE_RUN=$(tile_signoff_out) RAST_FLAT_TOP_RUN=$(top_signoff_out) \
+	    scripts/flat_timing.sh $$corner $$mode || exit 1; \
+	  done; \
+	done
+
+tm2-check: top-eco
+	$(PYTHON_EXE) scripts/check_tm2_spacing.py $(top_results)/6_final.gds
+
+antenna-check: top-eco
+	scripts/antenna_strict.sh $(top_results)/6_final.gds rast_top $(BUILD)/rast_top/antenna
+
+final-floorplan: tile-eco top-eco
+	RAST_CHECK_LEVEL=tile RAST_CHECK_CONFIG=$(tile_config) RAST_CHECK_DB=$(tile_results)/6_final.odb \
+	openroad -no_init -exit scripts/check_floorplan.tcl
+	RAST_CHECK_LEVEL=top RAST_CHECK_CONFIG=$(top_config) RAST_CHECK_DB=$(top_results)/6_final.odb \
+	openroad -no_init -exit scripts/check_floorplan.tcl
 
 # FOUR-STATE RESET CHECK
 .PHONY: xcheck

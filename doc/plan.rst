@@ -492,7 +492,11 @@ a logic channel. From the kit's LEF, RM_IHPSG13_1P_512x64_c2_bm_bist is
   beside its widest macro row. The readout column is 250 um because the 512
   bank read wires run north to south beside the image column to the readout
   select, and 150 um of Metal2 and Metal4 offer only about 445 tracks after
-  derating.
+  derating. The readout's logic is fenced into that column, since the placer
+  otherwise puts it in the middle channels, out of reach of the outer ones.
+* Capture flops. Each SRAM output's capture flop is placed by the flow in front
+  of its own pin, two rows back from the pin edge, and held there through
+  global placement, so the logic behind it follows into the same channel.
 * Piece and head column. The heads take 2 x 402.61 + 20 = 825.22 um with the
   gap between them, and 60 um on each side make the column 945.22 um. A piece
   SRAM leaves 80.37 um on each side. The stack is 219.77 (heads) + 120 (channel) +

@@ -123,3 +123,52 @@ Fixes for the next run:
 - the readout column is 250 um;
 - the flow's mode limits ``scan_en`` paths by a delay limit of two core
   periods in place of the multicycle path.
+
+Capture flops in front of their pins
+------------------------------------
+
+Run ``top-lead-grt5`` kept 60 um beside each SRAM column and a 250 um
+readout column and overflowed as before (826 at round 20). The 523 cells
+without capacity now lay over the west and east ends of banks 5 and 6 only,
+and the placement showed why: the capture flops of banks 0, 1, 6 and 7 (the
+512 ``bank_rdata`` flops in ``u_image_store``) and the pair datapaths of
+``u_merge`` for those banks sat in the two middle channels, so each outer
+bank's 64 output wires crossed a whole SRAM row beside the column. The same
+held for the piece SRAMs. The specification puts the capture flop at the
+SRAM's pin edge.
+
+``flow/scripts/top_place_guides.tcl`` now places each of the 800 capture
+flops (eight image banks, four piece SRAMs, two head SRAMs) in front of its own
+output pin, two rows back from the pin edge, FIRM through global placement
+only. Run ``top-lead-grt6`` showed the flops and the pair datapaths in their
+own channels, and the overflow moved to the middle of the image column
+(about 2,000 at rounds 10 to 20, y 1,000 to 1,400 um), with ``bank_rdata``
+and ``u_readout`` nets named most. The readout selects one of the 512 bank
+outputs, and the placer had put its 1,182 cells inside the middle channels,
+which the outer channels' wires cannot reach past the SRAM rows.
+
+The same script therefore fences the readout's cells into the readout
+column, east of the image column's side strip, where nothing blocks
+north-south routing. The fence edge must lie on the site grid: off it, 33
+cells straddled the edge and detailed placement stopped (DPL-0033).
+
+Run ``top-lead-grt7``, with the capture flops placed and the readout fenced,
+converged in ten rounds::
+
+   [INFO GRT-0096] Final congestion report:
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   Metal2          665274        180763           27.17%             0 /  0 /  0
+   Metal3         1129429        308791           27.34%             0 /  0 /  0
+   Metal4         1013996        118475           11.68%             0 /  0 /  0
+   Metal5         1286617        120371            9.36%             0 /  0 /  0
+   Total          4095316        728400           17.79%             0 /  0 /  0
+
+=================  ========  ========  ========  ========
+report             grt4      grt5      grt6      grt7
+=================  ========  ========  ========  ========
+round 5            29,231    28,662    28,968    52,337
+round 10           848       843       1,906     5
+round 15           817       892       2,106
+=================  ========  ========  ========  ========
+
+The die is 4,196.16 x 2,196.18 um.

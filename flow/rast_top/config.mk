@@ -65,12 +65,13 @@ export MAX_ROUTING_LAYER = Metal5
 
 # PLACEMENT
 export PLACE_DENSITY = 0.60
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(RAST_FLOW)/scripts/top_place_guides.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(RAST_FLOW)/scripts/scan_stitch.tcl
 export RAST_SCAN_CHAINS = clk:8 clk:9 clk:10 clk:11 reg_clk:12
 export RAST_SCAN_SIDE = south
 export RAST_SCAN_NOT_LAST = *_sync*stage*0*
 export RAST_SCAN_MAX_LENGTH = 2000
-export POST_GLOBAL_PLACE_TCL = $(RAST_FLOW)/scripts/check_global_place.tcl
+export POST_GLOBAL_PLACE_TCL = $(RAST_FLOW)/scripts/top_global_place.tcl
 
 # CLOCK TREE
 export CTS_CLUSTER_SIZE = 8

@@ -1,0 +1,115 @@
+# CAPTURE FLOPS
+# Every SRAM output goes straight into a capture flop, and the global placer pulled the flops of the
+# outer SRAMs into the middle channels, so their data crossed a whole SRAM row beside the column.
+# Each capture flop is put in the channel in front of its own output pin, two rows back from the
+# pin edge, even bits in one row and odd bits in the next. They stay FIRM through global placement,
+# which then draws the logic behind them into the same channel, and are released afterwards.
+set block [ord::get_db_block]
+set ::rast_capture_flops {}
+
+proc row_at {block x y} {
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] == $y && [$box xMin] <= $x && $x < [$box xMax]} {
+      return $row
+    }
+  }
+  return NULL
+}
+
+set core [$block getCoreArea]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set core_y [$core yMin]
+set placed 0
+foreach sram [$block getInsts] {
+  if {![string match RM_IHPSG13_* [[$sram getMaster] getName]]} {
+    continue
+  }
+  set box [$sram getBBox]
+  # Pins face south in R0 and north in MX.
+  if {[$sram getOrient] eq "R0"} {
+    set edge_row [expr {([$box yMin] - $core_y) / $row_height}]
+    set rows [list [expr {$edge_row - 3}] [expr {$edge_row - 4}]]
+  } else {
+    set edge_row [expr {([$box yMax] - $core_y + $row_height - 1) / $row_height}]
+    set rows [list [expr {$edge_row + 2}] [expr {$edge_row + 3}]]
+  }
+
+  set flops {}
+  foreach iterm [$sram getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {![regexp {^A_DOUT\[(\d+)\]$} $pin -> bit] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      set inst [$load getInst]
+      if {$inst ne $sram && [$load isInputSignal] && [[$inst getMaster] isSequential]} {
+        lappend flops [list $bit [[$iterm getBBox] xCenter] $inst]
+      }
+    }
+  }
+  if {[llength $flops] == 0} {
+    error "no capture flops found at [$sram getName]"
+  }
+
+  # One row takes every other bit; a flop that would overlap its neighbour moves east.
+  foreach parity {0 1} {
+    set row_y [expr {$core_y + [lindex $rows $parity] * $row_height}]
+    set next_x 0
+    foreach flop [lsort -integer -index 1 $flops] {
+      lassign $flop bit pin_x inst
+      if {$bit % 2 != $parity} {
+        continue
+      }
+      set width [[$inst getMaster] getWidth]
+      set row [row_at $block $pin_x $row_y]
+      if {$row eq "NULL"} {
+        error "no row at [ord::dbu_to_microns $pin_x], [ord::dbu_to_microns $row_y] um for [$inst getName]"
+      }
+      set site_width [[$row getSite] getWidth]
+      set row_x [[$row getBBox] xMin]
+      set x [expr {max($pin_x - $width / 2, $next_x)}]
+      set x [expr {$row_x + (($x - $row_x + $site_width - 1) / $site_width) * $site_width}]
+      $inst setOrient [$row getOrient]
+      $inst setLocation $x $row_y
+      $inst setPlacementStatus FIRM
+      lappend ::rast_capture_flops $inst
+      set next_x [expr {$x + $width}]
+      incr placed
+    }
+  }
+}
+puts "Placed $placed SRAM capture flops in front of their output pins"
+
+# READOUT FENCE
+# The readout selects one of 512 bank outputs, so its logic gathers wires from all four pin channels.
+# Left to itself the placer put it in the middle channels, where the wires from the outer channels
+# cannot reach it past the SRAM rows. It is fenced into its own column east of the image SRAMs, where
+# nothing blocks north-south routing.
+set readout [list]
+foreach inst [$block getInsts] {
+  if {[string match u_readout/* [$inst getName]]} {
+    lappend readout $inst
+  }
+}
+if {[llength $readout] == 0} {
+  error "no readout cells found for the readout fence"
+}
+set image_east 0
+foreach inst [$block getInsts] {
+  if {[string match *u_image_store* [$inst getName]] && [[$inst getMaster] isBlock]} {
+    set image_east [expr {max($image_east, [[$inst getBBox] xMax])}]
+  }
+}
+# The fence edge sits on the site grid, or legalisation leaves cells straddling it.
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set fence_west [expr {$image_east + [ord::microns_to_dbu $::env(RAST_SRAM_SIDE)] - [$core xMin]}]
+set fence_west [expr {[$core xMin] + (($fence_west + $site_width - 1) / $site_width) * $site_width}]
+set region [odb::dbRegion_create $block readout]
+$region setRegionType EXCLUSIVE
+odb::dbBox_create $region $fence_west [$core yMin] [$core xMax] [$core yMax]
+set group [odb::dbGroup_create $region readout]
+foreach inst $readout {
+  $group addInst $inst
+}
+puts [format "Fenced %d readout cells east of x = %.2f um" [llength $readout] [ord::dbu_to_microns $fence_west]]
