@@ -40,7 +40,7 @@ lib = { slow = "$tile_view/rast_tile_slow.lib", typical = "$tile_view/rast_tile_
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the top's flops become scan flops before the floorplan and are stitched into four chains after global placement"
+reason = "the top's flops become scan flops before the floorplan and are stitched into five chains after global placement, four on clk and one on reg_clk"
 
 # REGISTER PORT CROSSINGS
 [[crossing]]

@@ -6,6 +6,11 @@ source $::env(RAST_FLOW)/scripts/route_layers.tcl
 set_global_routing_layer_adjustment Metal2 0.45
 set_global_routing_layer_adjustment Metal3 0.25
 
+# The flow's repair after global routing added about 1,700 hold buffers against estimated clock wires,
+# and its incremental route then overflowed (GRT-0116). Timing is repaired on the routed and extracted
+# database instead (flow/scripts/top_eco.tcl).
+set ::env(SKIP_INCREMENTAL_REPAIR) 1
+
 # TILE ANTENNAS
 # The tile's abstract carries no antenna values, so check_antennas cannot see the gates behind its
 # input pins or count the tile's drivers on its outputs. A diode goes beside every tile input pin and
