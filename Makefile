@@ -80,8 +80,14 @@ $(1)-route: $(1)-cts
 	if [ $$($(1)_stamps)/route -nt $$($(1)_results)/5_route.odb ]; then $$($(1)_orfs) clean_route; fi
 	$$($(1)_orfs) route
 
+# After a repair round the final database and GDS come from that round, and the flow's own final
+# steps would only write the same GDS again with a newer date, which the top's flow reads as a change.
 $(1)-final: $(1)-route
-	$$($(1)_orfs) finish
+	if [ -f $$($(1)_results)/6_eco.done ] && [ $$($(1)_results)/6_eco.done -nt $$($(1)_results)/5_route.odb ]; then \
+	  echo "$(1): final database from the repair stage"; \
+	else \
+	  $$($(1)_orfs) finish; \
+	fi
 
 # A repair round on the routed database, run again whenever routing or the script changes. It writes
 # 6_1_fill.odb, and the flow's report and GDS steps then rebuild 6_final from it. A round that finds
@@ -107,17 +113,23 @@ top-views-in: tile-views
 
 # TILE VIEWS
 # Each corner's Liberty is written in an OpenROAD session of its own. With several corners loaded,
-# the fast view would get the slow clock-to-output and hide hold misses at the top.
+# the fast view would get the slow clock-to-output and hide hold misses at the top. The views are
+# written again only when their inputs change in content, since the top's flow rebuilds every stage
+# behind a newer view.
 tile_views := $(BUILD)/rast_tile/views
 .PHONY: tile-views
 tile-views: $(if $(filter 6_final,$(TILE_VIEW_SOURCE)),tile-eco,tile-place)
 	@mkdir -p $(tile_views)
-	for corner in slow typ fast; do \
-	  RAST_VIEW_DB=$(tile_results)/$(TILE_VIEW_SOURCE).odb RAST_VIEW_CORNER=$$corner \
-	  RAST_VIEW_OUT=$(tile_views) RAST_SDC=$(CURDIR)/flow/sdc/rast_tile.sdc RAST_VIEWS=1 \
-	  openroad -no_init -exit -threads $(NUM_CORES) flow/scripts/write_views.tcl \
-	    > $(tile_views)/write_views_$$corner.log 2>&1 || { tail -20 $(tile_views)/write_views_$$corner.log; exit 1; }; \
-	done
+	$(STAMP) $(tile_views)/inputs.stamp flow/scripts/write_views.tcl flow/sdc/rast_tile.sdc \
+	  $(tile_results)/$(TILE_VIEW_SOURCE).odb
+	if [ ! -f $(tile_views)/rast_tile.lef ] || [ $(tile_views)/inputs.stamp -nt $(tile_views)/rast_tile.lef ]; then \
+	  for corner in slow typ fast; do \
+	    RAST_VIEW_DB=$(tile_results)/$(TILE_VIEW_SOURCE).odb RAST_VIEW_CORNER=$$corner \
+	    RAST_VIEW_OUT=$(tile_views) RAST_SDC=$(CURDIR)/flow/sdc/rast_tile.sdc RAST_VIEWS=1 \
+	    openroad -no_init -exit -threads $(NUM_CORES) flow/scripts/write_views.tcl \
+	      > $(tile_views)/write_views_$$corner.log 2>&1 || { tail -20 $(tile_views)/write_views_$$corner.log; exit 1; }; \
+	  done; \
+	fi
 	ls -l $(tile_views)
 
 # TIMING REPORTS
