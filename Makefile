@@ -166,14 +166,16 @@ early: tile-gpl top-netlist
 
 tile-abstract: tile-views
 
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 tile_signoff_out := $(BUILD)/signoff/rast_tile-$(FLOW_VARIANT)
 top_signoff_out := $(BUILD)/signoff/rast_top-$(FLOW_VARIANT)
 
 tile-signoff: tile-eco
-	signoff run signoff/rast_tile.toml -D variant=$(FLOW_VARIANT) -j $(NUM_CORES) --out $(tile_signoff_out)
+	signoff run signoff/rast_tile.toml -D variant=$(FLOW_VARIANT) -j $(NUM_CORES) $(SIGNOFF_FLAGS) --out $(tile_signoff_out)
 
 top-signoff: top-eco
-	signoff run signoff/rast_top.toml -D variant=$(FLOW_VARIANT) -j $(NUM_CORES) --out $(top_signoff_out)
+	signoff run signoff/rast_top.toml -D variant=$(FLOW_VARIANT) -j $(NUM_CORES) $(SIGNOFF_FLAGS) --out $(top_signoff_out)
 
 # Every level and every own check runs even when an earlier one fails, and the target fails at the end.
 signoff:

@@ -1,0 +1,47 @@
+RTL freeze
+==========
+
+The RTL is frozen as it stands at commit b087483, the last commit that
+changed ``rtl/``. The runs that took both levels to a routed layout called for
+no further RTL change: the top's global-route overflow was cured in the
+floorplan and the placement guides, and the tile met its targets at sign-off.
+From here on an RTL change needs a reason from a report, a review or a failing
+test, and is recorded in this folder with that reason.
+
+Outlines
+--------
+
+The tile's core holds its cells at 58% utilization in the tile's aspect ratio
+of 0.37. The cell area is taken at the floorplan, after scan replacement and
+with ABC's buffers removed, and counts one tie cell for every load of a tie
+net (``flow/scripts/tile_floorplan.tcl``)::
+
+   Tile outline: 322399 um2 of cells, core 1225.92 x 453.60 um
+
+The top's columns follow from the LEF sizes of the macros and tiles with their
+channels (``flow/scripts/top_floorplan.tcl``, specification section
+"Floorplan")::
+
+   Top outline: core 4155.84 x 2150.82 um, tile 1246.08 x 476.28 um
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - die (um)
+     - core (um)
+     - die area (um2)
+     - basis
+   * - ``rast_tile``
+     - 1,246.08 x 476.28
+     - 1,225.92 x 453.60
+     - 593,483
+     - 322,399 um2 of cells at 58.0% of the core
+   * - ``rast_top``
+     - 4,196.16 x 2,196.18
+     - 4,155.84 x 2,150.82
+     - 9,215,523
+     - seven columns, 1.91 times as wide as tall
+
+The tile's utilization after routing is 70.5% of its core, since the clock
+tree, tie cells, hold buffers and repair came after the outline was fixed.
