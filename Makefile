@@ -219,6 +219,7 @@ final-floorplan: tile-eco top-eco
 	openroad -no_init -exit scripts/check_floorplan.tcl
 	RAST_CHECK_LEVEL=top RAST_CHECK_CONFIG=$(top_config) RAST_CHECK_DB=$(top_results)/6_final.odb \
 	openroad -no_init -exit scripts/check_floorplan.tcl
+	$(PYTHON_EXE) scripts/check_keepout.py $(top_results)/6_final.gds 200 200
 
 # FOUR-STATE RESET CHECK
 .PHONY: xcheck

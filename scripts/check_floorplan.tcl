@@ -181,22 +181,8 @@ if {![info exists ::env(RAST_CHECK_DB)] || $::env(RAST_CHECK_DB) eq ""} {
     if {!$placement_blocked} {
       fault "no hard placement blockage covers the keep-out"
     }
-    foreach net [$block getNets] {
-      set wire [$net getWire]
-      if {$wire eq "NULL"} {
-        continue
-      }
-      foreach shape [$wire getGeometry] {
-        if {[$shape isVia]} {
-          continue
-        }
-        set layer [[$shape getTechLayer] getName]
-        if {$layer in {Metal1 Metal2 Metal3 Metal4 Metal5} && [overlaps $shape $keepout]} {
-          fault "net [$net getName] is routed on $layer in the keep-out"
-          break
-        }
-      }
-    }
+    # Signal wires in the keep-out are measured on the GDS (scripts/check_keepout.py), since a
+    # wire's shapes cannot be listed from Tcl.
     lappend checked "keep-out"
   }
 

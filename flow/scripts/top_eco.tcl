@@ -41,8 +41,15 @@ foreach inst [$block getInsts] {
 }
 remove_fillers
 global_route -start_incremental
+
+# Setup is repaired on placement estimates. With extracted parasitics every rebuffering failed
+# (RSZ-0075) and removing a buffer crashed the resizer, so that move is left out too.
 if {$setup < 0.0} {
-  repair_timing -setup -setup_margin 0.0 -skip_pin_swap -verbose
+  estimate_parasitics -placement
+  repair_timing -setup -setup_margin 0.1 -sequence "sizeup,swap,buffer" -verbose
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
 }
 repair_timing -hold -hold_margin 0.02 -verbose
 detailed_placement
