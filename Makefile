@@ -174,7 +174,11 @@ top_signoff_out := $(BUILD)/signoff/rast_top-$(FLOW_VARIANT)
 tile-signoff: tile-eco
 	signoff run signoff/rast_tile.toml -D variant=$(FLOW_VARIANT) -j $(NUM_CORES) $(SIGNOFF_FLAGS) --out $(tile_signoff_out)
 
-top-signoff: top-eco
+# The top's repair stage stops in its incremental detailed route (DRT-1010), so sign-off and the own
+# checks read the routed top before repair until that is closed. TOP_DONE=top-eco restores the chain.
+TOP_DONE ?= top-final
+
+top-signoff: $(TOP_DONE)
 	signoff run signoff/rast_top.toml -D variant=$(FLOW_VARIANT) -j $(NUM_CORES) $(SIGNOFF_FLAGS) --out $(top_signoff_out)
 
 # Every level and every own check runs even when an earlier one fails, and the target fails at the end.
@@ -191,7 +195,7 @@ own-checks: scan-shift flat-timing tm2-check antenna-check final-floorplan xchec
 
 tile_logs := $(FLOW_WORK)/logs/$(PLATFORM)/rast_tile/$(FLOW_VARIANT)
 top_logs := $(FLOW_WORK)/logs/$(PLATFORM)/rast_top/$(FLOW_VARIANT)
-scan-shift: tile-eco top-eco
+scan-shift: tile-eco $(TOP_DONE)
 	python3 scripts/scan_shift/run.py --top rast_tile --netlist $(tile_results)/6_final.v \
 	  --log $(tile_logs)/3_1_place_gp_skip_io.log --work $(BUILD)/scan_shift/tile
 	python3 scripts/scan_shift/run.py --top rast_top --netlist $(top_results)/6_final.v \
@@ -208,13 +212,13 @@ flat-timing:
 	  done; \
 	done
 
-tm2-check: top-eco
+tm2-check: $(TOP_DONE)
 	$(PYTHON_EXE) scripts/check_tm2_spacing.py $(top_results)/6_final.gds
 
-antenna-check: top-eco
+antenna-check: $(TOP_DONE)
 	scripts/antenna_strict.sh $(top_results)/6_final.gds rast_top $(BUILD)/rast_top/antenna
 
-final-floorplan: tile-eco top-eco
+final-floorplan: tile-eco $(TOP_DONE)
 	RAST_CHECK_LEVEL=tile RAST_CHECK_CONFIG=$(tile_config) RAST_CHECK_DB=$(tile_results)/6_final.odb \
 	openroad -no_init -exit scripts/check_floorplan.tcl
 	RAST_CHECK_LEVEL=top RAST_CHECK_CONFIG=$(top_config) RAST_CHECK_DB=$(top_results)/6_final.odb \

@@ -130,11 +130,46 @@ Each case below was run at slow func and ended with exit status 1.
    * - tile SPEF given as the top's
      - ``162184 names ... are not in the netlist``
 
+Routed top
+----------
+
+Run ``top-lead-flat`` read the netlists and SPEFs of the sign-off runs
+``rast_tile-lead`` and ``rast_top-lead`` (the routed top before its repair
+stage), each corner and mode in a session of its own, 70 to 120 s and 1.2 GB
+each. Worst slack (ns), total negative slack and failing endpoints:
+
+=======  =====  ========  =====================  =====================
+corner   mode   group     setup                  hold
+=======  =====  ========  =====================  =====================
+slow     func   tile      +0.410                 +0.216
+slow     func   boundary  +1.438                 -0.325 (145, -21.8)
+slow     func   top       -3.059 (247, -201.9)   -0.703 (230, -34.8)
+slow     shift  tile      +11.710                +0.217
+slow     shift  boundary  +6.238                 -0.325 (145, -21.8)
+slow     shift  top       +6.626                 -0.703 (209, -33.1)
+fast     func   tile      +5.384                 +0.050
+fast     func   boundary  +3.597                 -0.119 (199, -11.5)
+fast     func   top       +2.869                 -0.374 (433, -34.9)
+fast     shift  tile      +16.684                +0.050
+fast     shift  boundary  +8.397                 -0.119 (199, -11.5)
+fast     shift  top       +8.631                 -0.374 (322, -25.8)
+=======  =====  ========  =====================  =====================
+
+The accumulate loop is the same in all four tile instances: setup +1.244 ns
+and hold +0.220 ns at the slow corner in ``func``, hold +0.059 ns at the fast
+corner. The clock reaches the tiles' first buffers between 1.07 and 1.25 ns
+at the fast corner, and the loop's flops 1.84 to 2.22 ns.
+
+Paths inside the tiles keep positive slack under the top's tree, so the tile's
+own closure carries over. The top's misses agree with its sign-off: the
+``func`` setup miss on the merge's long nets, and hold misses at scan data
+inputs. The boundary's hold misses are paths from tile outputs into the
+top's capture flops (``g_tile[e].u_capture``), which the top's tree clocks
+late against the tiles.
+
 Open
 ----
 
-* The run on the routed top and its extracted SPEF is still to be made, and
-  only it gives figures to judge.
 * No case where a group or a loop has no path was provoked. The script stops
   there too.
 * The script runs in ``sta``. It was not tried in ``openroad``, whose

@@ -10,3 +10,11 @@ top-lead-cts2,rast_top,cts,-0.03 (placement RC),,-0.09 (placement RC),,,8114674,
 top-lead-grt1,rast_top,global route (stopped),,,,7116,,8114674,dfbaa2a
 top-lead-grt2,rast_top,global route (stopped),,,,3057,,8114674,b62369f
 top-lead-grt3,rast_top,global route with -allow_congestion (GRT-0116),,,,3157,,8114674,b62369f
+top-lead-grt4,rast_top,global route (stopped; 120 um pin channels),,,,714 (round 20),,8623081,uncommitted (before 9021703)
+top-lead-grt5,rast_top,global route (stopped; 60 um column sides),,,,826 (round 20),,9215523,7b30584
+top-lead-grt6,rast_top,global route (stopped; capture flops placed),,,,1983 (round 20),,9215523,9e169b4
+top-lead-grt7,rast_top,global route (capture flops and readout fence),0.001 (flow mode after repair),,,0,,9215523,9e169b4
+top-lead-route,rast_top,detailed route (flow repair after global route skipped),,,,0,0 router violations,9215523,e4a1d5f
+top-eco1,rast_top,repair stage on a copy (stopped DRT-1010),0.086 (placement estimates),,-0.409 (extracted),,,9215523,a8c0c30
+top-lead-signoff,rast_top,final before repair (sign-off run),-3.059,-201.940,-0.703 (slow) / -0.374 (fast),0,see signoff/pending,9215523,e4a1d5f
+top-lead-flat,rast_top,flat timing of the routed top,-3.059 (top paths),-201.940,-0.703,,,9215523,a8c0c30
