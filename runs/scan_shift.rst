@@ -117,3 +117,25 @@ Open
 * The shift runs with ideal zero-delay cells, so it shows connectivity and
   clocking but says nothing about shift timing.
 * Capture mode (``scan_en`` = 0 with ``test_mode`` = 1) is not simulated.
+
+Final layouts
+-------------
+
+Run ``top-lead-scan`` shifted the final netlists (``6_final.v``) of both
+levels in Verilator: the tile alone in 70 s, and the routed top with the
+tile's final netlist in all four instances in 213 s. Every chain shifted its
+own length exactly:
+
+==========  ==================================================  ======
+netlist     chains (flops)                                      result
+==========  ==================================================  ======
+tile        2 x 1,667                                           pass
+top         8 x 1,667 in the tiles; 1,599, 1,599, 1,599, 1,596  pass
+            on ``clk``; 71 on ``reg_clk``
+==========  ==================================================  ======
+
+The top's flow log of the placement step was written again by a later,
+stopped run, so the chain lengths of the top were checked against the same
+lines in the make log of the run that placed it
+(``Scan chain 8 on clk: 1599 flops`` and the rest). That log is outside the
+repository; ``make scan-shift`` reads the flow log of a fresh build.

@@ -1,0 +1,25 @@
+Strict antenna check
+====================
+
+The kit's antenna deck counts a driver that only a higher metal joins, so it
+passes most nets into a hardened block. ``scripts/antenna_strict.sh`` makes a
+run-time copy of the deck in which a gate counts as protected only by a diode
+on its own net, and fails on any marker. It failed, as it must, on
+``tests/cases/antenna_long_wire.py`` (one gate under 400 um of Metal1: 7
+markers, ``Ant.b`` from Metal1 up).
+
+===========================  ========  =======  =====================================
+layout                       run time  markers  result
+===========================  ========  =======  =====================================
+``rast_tile`` final GDS      4 min     0        pass
+``rast_top`` routed GDS      35 min    70       fail
+===========================  ========  =======  =====================================
+
+The top's 70 markers are ``Ant.b`` on the cumulative layers from Metal2 up,
+on seven gates (two gate polygons each), with cumulative ratios of 200.1,
+201.3, 210.1, 220.7, 233.0, 234.8 and 235.4 against the limit of 200. The
+gates lie at (4000.4, 1127), (1199.2, 1025), (327.3, 1963), (3478.4, 1502),
+(3478.4, 1498), (2620.9, 787) and (3455.4, 1298) um; none is at a tile pin,
+where diodes were placed. The sign-off command's notes on this stricter deck
+let a ratio up to 220 stand. Three gates lie within it and four do not. They
+are open, and would take diodes at those gates and another detailed route.
