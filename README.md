@@ -46,7 +46,18 @@ run `top-lead-signoff`; the tile's from commit b62369f, whose sign-off was repea
 | cells | about 77,500 placed | 93,487 at synthesis (4 tiles of 13,743 and a top of 38,515) | `runs/engine_count.rst` | 411dc5a |
 | die | top about twice as wide as tall | tile 1,246.08 x 476.28 um; top 4,196.16 x 2,196.18 um (1.91 to 1) | `runs/rtl_freeze.rst` | e4a1d5f |
 
-TOP_SIGNOFF_ROWS
+In the top's sign-off (`top-lead-signoff`, the routed top before repair) every item passed in lock, design, size,
+bench, coverage, mutants, gate simulation, equivalence, crossings, placement, macros, grid, routing (0 markers), antenna,
+power (99.5 mW on the top's workload, with the tiles counted only as far as their Liberty views state), IR drop (VDD 0.50%, VSS 0.30%, fed at both ends of each TopMetal1 strap),
+corners, parasitics, constrained, exceptions and sdc; some of these were marked failed only because the pending list
+of the unrouted top still named them, and those rows are gone. It missed slack, electrical, clocks and rtl, each listed in
+`signoff/pending` with its figures. LVS and levels missed because the tile's GDS had been written again (same
+layout) after the tile's own run; the tile's sign-off was then repeated on that GDS and passed.
+The top's DRC had found no marker in the decks that had finished (back end, wells and three of six extra decks)
+and was still running when these figures were written, so the run's verdict and its record row are not in this
+commit.
+The structure check counted eight unread inputs (`reg_wdata[31:24]`); they are now listed with their reason, and
+`--only structure` passes.
 
 ## Status
 
@@ -59,7 +70,7 @@ Closed:
 * `rast_tile` from RTL to GDS with a scripted hold ECO, its views at three corners, and SIGNOFF PASS,
 * `rast_top` from RTL to GDS: 120 um SRAM pin channels, capture flops placed in front of their SRAM pins, the readout
   fenced into its column, zero global-route overflow and zero router violations,
-* a full sign-off run of the top, every miss listed in `signoff/pending`,
+* a sign-off run of the top with every check but DRC ended, every miss listed in `signoff/pending`,
 * the project's own checks, run on the final layouts: scan shift simulation of all 15 chains, flat timing across the
   hierarchy at both corners and in both modes with the accumulate loop of each tile instance, floorplan and scan
   check, keep-out check on the GDS, TopMetal2 spacing, the strict antenna deck, and the four-state reset check,
@@ -72,7 +83,11 @@ Open:
   up to 0.70 ns, mostly at scan data inputs. The repair stage (`flow/scripts/top_eco.tcl`) brought setup to +0.086 ns
   and hold to -0.409 ns on a copy, and then stopped in the incremental detailed route (DRT-1010); a full reroute of
   the signal nets, as the tile needed, was not run (`runs/top_route.rst`). `make top-eco` therefore fails as it stands,
-* slew, capacitance, clock slew and port skew at the top, listed in `signoff/pending`,
+* slew, capacitance, clock slew and port skew at the top, and 26 registers that the netlist-to-RTL check could not
+  match, listed in `signoff/pending`,
+* the top's DRC run had not ended, and its LVS and levels checks were not repeated after the tile's GDS was written
+  again,
+* the strict antenna deck finds seven gates of the top over the ratio of 200 (four over 220, `runs/antenna_strict.rst`),
 * the tile's floorplan check on its final layout fails on utilization (70.5% against 58% within 5 points),
 * two mutants of the top survive with no test that the specification can back (`runs/mutants.rst`),
 * the total cell count lies 21% above the plan's estimate (`runs/engine_count.rst`).
