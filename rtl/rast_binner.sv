@@ -191,7 +191,12 @@ module rast_binner
   logic                serial_valid;
   logic                serial_started;
   logic [1:0]          serial_count;
-  entry_t              serial_entry [3];
+  // Three named registers rather than an unpacked array: synthesis took the array for a memory and
+  // named its flops after merged 26-bit words, which the check of the final netlist against the RTL
+  // could not match.
+  entry_t              serial_entry_0;
+  entry_t              serial_entry_1;
+  entry_t              serial_entry_2;
   logic [SHARED_W-1:0] serial_shared;
 
   logic pixel_load;
@@ -217,13 +222,13 @@ module rast_binner
 
   always_ff @(posedge clk) begin
     if (pixel_load) begin
-      serial_entry[0] <= wanted[0] ? entry_first : (wanted[1] ? entry_second : entry_third);
-      serial_entry[1] <= (wanted[0] && wanted[1]) ? entry_second : entry_third;
-      serial_entry[2] <= entry_third;
+      serial_entry_0 <= wanted[0] ? entry_first : (wanted[1] ? entry_second : entry_third);
+      serial_entry_1 <= (wanted[0] && wanted[1]) ? entry_second : entry_third;
+      serial_entry_2 <= entry_third;
       serial_shared <= pixel_shared;
     end else if (issue) begin
-      serial_entry[0] <= serial_entry[1];
-      serial_entry[1] <= serial_entry[2];
+      serial_entry_0 <= serial_entry_1;
+      serial_entry_1 <= serial_entry_2;
     end
   end
 
@@ -297,7 +302,7 @@ module rast_binner
   logic [TILE_W-1:0] issue_tile;
   logic              occupied;
 
-  assign issue_entry = serial_entry[0];
+  assign issue_entry = serial_entry_0;
   assign issue_tile = issue_entry.tile;
   assign occupied = active_buf ? occ_map_1[issue_tile] : occ_map_0[issue_tile];
 

@@ -54,6 +54,7 @@ export RAST_TILE_CHANNEL = 30
 export RAST_IMAGE_CHANNEL = 120
 export RAST_PIECE_CHANNEL = 120
 export RAST_SRAM_SIDE = 60
+export LAYER_PARASITICS_FILE = $(RAST_FLOW)/scripts/top_rc.tcl
 export MAKE_TRACKS = $(RAST_FLOW)/scripts/make_tracks.tcl
 export FASTROUTE_TCL = $(RAST_FLOW)/scripts/fastroute.tcl
 export IO_CONSTRAINTS = $(RAST_FLOW)/scripts/top_pins.tcl
@@ -77,6 +78,9 @@ export POST_GLOBAL_PLACE_TCL = $(RAST_FLOW)/scripts/top_global_place.tcl
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export HOLD_SLACK_MARGIN = 0.05
+# Setup is repaired to 0.15 ns after the tree and after global routing, since sign-off's extraction
+# still adds coupling and detours that neither estimate sees.
+export SETUP_SLACK_MARGIN = 0.15
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(RAST_FLOW)/scripts/top_pre_cts.tcl
 export POST_CTS_TCL = $(RAST_FLOW)/scripts/top_post_cts.tcl

@@ -11,13 +11,22 @@ set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 
 # PARASITICS
+# One extraction with the kit's rules, read at the slow corner with 1.12 times its capacitance and at
+# the fast one with 0.88 times, the scales that sign-off's extraction writes into its SPEF headers.
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
 set spef $::env(RESULTS_DIR)/6_eco.spef
-write_spef $spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $spef
+proc read_corner_spefs {spef} {
+  foreach {corner scale} {slow 1.12 fast 0.88} {
+    exec sed "0,/^\\*C_UNIT .*/s//*C_UNIT $scale PF/" $spef > $spef.$corner
+    if {[exec grep -m1 {^\*C_UNIT} $spef.$corner] ne "*C_UNIT $scale PF"} {
+      error "no capacitance unit rewritten in $spef.$corner"
+    }
+    read_spef -corner $corner $spef.$corner
+  }
 }
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $spef
+read_corner_spefs $spef
 
 proc timing_report {label} {
   puts "ECO $label:"
@@ -35,33 +44,40 @@ if {$hold >= 0.0 && $setup >= 0.0} {
 }
 
 # REPAIR
+# An instance's signature is its place, its master and the net on each of its pins, so that swapped
+# pins count as a change: an earlier round that left them out kept the old wires of swapped nets and
+# stopped in detailed routing (DRT-1010, non-orthogonal wire).
+proc signature {inst} {
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    lappend pins [[$iterm getMTerm] getName] [expr {$net eq "NULL" ? "" : [$net getName]}]
+  }
+  return [list [$inst getLocation] [[$inst getMaster] getName] $pins]
+}
 set before [dict create]
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  dict set before [$inst getName] [signature $inst]
 }
 remove_fillers
 global_route -start_incremental
 
-# Setup is repaired on placement estimates. With extracted parasitics every rebuffering failed
-# (RSZ-0075) and removing a buffer crashed the resizer, so that move is left out too.
+# Setup is repaired on the extracted parasitics by sizing and pin swaps only: with extracted
+# parasitics every rebuffering failed (RSZ-0075) and removing a buffer crashed the resizer, and on
+# placement estimates the routed top showed 9 failing endpoints where the extraction showed 247.
 if {$setup < 0.0} {
-  estimate_parasitics -placement
-  repair_timing -setup -setup_margin 0.1 -sequence "sizeup,swap,buffer" -verbose
-  foreach corner {slow fast} {
-    read_spef -corner $corner $spef
-  }
+  repair_timing -setup -setup_margin 0.05 -sequence "sizeup,swap" -verbose
 }
-repair_timing -hold -hold_margin 0.02 -verbose
+repair_timing -hold -hold_margin 0.03 -verbose
 detailed_placement
 check_placement -verbose
 
 # REROUTE
-# Every net on a new, moved or resized cell loses its wires and is routed again from incremental guides.
+# Every net on a new, moved, resized or re-pinned cell loses its wires and is routed again from incremental guides.
 set touched [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  set now [list [$inst getLocation] [[$inst getMaster] getName]]
-  if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+  if {[dict exists $before $name] && [dict get $before $name] eq [signature $inst]} {
     continue
   }
   foreach iterm [$inst getITerms] {
@@ -90,8 +106,6 @@ file copy -force $::env(RESULTS_DIR)/6_final.sdc $::env(RESULTS_DIR)/6_1_fill.sd
 # AFTER
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $spef
-}
+read_corner_spefs $spef
 timing_report after
 close [open $::env(RESULTS_DIR)/6_eco.written w]

@@ -6,10 +6,10 @@ source $::env(RAST_FLOW)/scripts/route_layers.tcl
 set_global_routing_layer_adjustment Metal2 0.45
 set_global_routing_layer_adjustment Metal3 0.25
 
-# The flow's repair after global routing added about 1,700 hold buffers against estimated clock wires,
-# and its incremental route then overflowed (GRT-0116). Timing is repaired on the routed and extracted
-# database instead (flow/scripts/top_eco.tcl).
-set ::env(SKIP_INCREMENTAL_REPAIR) 1
+# The flow repairs timing after global routing, on the global routes' parasitics. An earlier run
+# skipped that repair, since about 1,700 hold buffers against a 1.3 ns clock skew between gated and
+# ungated flops made its incremental route overflow (GRT-0116); the tree now has no such skew
+# (flow/scripts/top_pre_cts.tcl).
 
 # TILE ANTENNAS
 # The tile's abstract carries no antenna values, so check_antennas cannot see the gates behind its
