@@ -174,9 +174,8 @@ top_signoff_out := $(BUILD)/signoff/rast_top-$(FLOW_VARIANT)
 tile-signoff: tile-eco
 	signoff run signoff/rast_tile.toml -D variant=$(FLOW_VARIANT) -j $(NUM_CORES) $(SIGNOFF_FLAGS) --out $(tile_signoff_out)
 
-# The top's repair stage stops in its incremental detailed route (DRT-1010), so sign-off and the own
-# checks read the routed top before repair until that is closed. TOP_DONE=top-eco restores the chain.
-TOP_DONE ?= top-final
+# Sign-off and the own checks read the top after its repair stage.
+TOP_DONE ?= top-eco
 
 top-signoff: $(TOP_DONE)
 	signoff run signoff/rast_top.toml -D variant=$(FLOW_VARIANT) -j $(NUM_CORES) $(SIGNOFF_FLAGS) --out $(top_signoff_out)

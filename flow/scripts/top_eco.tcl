@@ -1,7 +1,7 @@
-# HOLD AND SETUP ECO ON THE ROUTED TOP
+# HOLD, SETUP, SLEW AND CAPACITANCE ECO ON THE ROUTED TOP
 # The top's timing is judged once on extracted parasitics at both corners. Where it is met, the
-# routed database stands as it is. Otherwise the misses are repaired in place and only the nets
-# that the repair touched are routed again, since a full reroute of the top takes over an hour.
+# routed database stands as it is. Otherwise the misses are repaired in place and every signal net is
+# routed again from a new global route, as the tile's round does (flow/scripts/eco_hold.tcl).
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
 set ::clock_tree_built 1
@@ -37,34 +37,24 @@ proc timing_report {label} {
 timing_report before
 set hold [worst_slack -min]
 set setup [worst_slack -max]
-if {$hold >= 0.0 && $setup >= 0.0} {
-  puts "ECO: setup and hold met on extracted parasitics, the routed database stands"
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+puts "ECO before: $electrical slew and capacitance misses"
+if {$hold >= 0.0 && $setup >= 0.0 && $electrical == 0} {
+  puts "ECO: setup, hold, slew and capacitance met on extracted parasitics, the routed database stands"
   close [open $::env(RESULTS_DIR)/6_eco.unchanged w]
   return
 }
 
 # REPAIR
-# An instance's signature is its place, its master and the net on each of its pins, so that swapped
-# pins count as a change: an earlier round that left them out kept the old wires of swapped nets and
-# stopped in detailed routing (DRT-1010, non-orthogonal wire).
-proc signature {inst} {
-  set pins {}
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    lappend pins [[$iterm getMTerm] getName] [expr {$net eq "NULL" ? "" : [$net getName]}]
-  }
-  return [list [$inst getLocation] [[$inst getMaster] getName] $pins]
-}
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [signature $inst]
-}
 remove_fillers
-global_route -start_incremental
 
 # Setup is repaired on the extracted parasitics by sizing and pin swaps only: with extracted
 # parasitics every rebuffering failed (RSZ-0075) and removing a buffer crashed the resizer, and on
 # placement estimates the routed top showed 9 failing endpoints where the extraction showed 247.
+# Slew and capacitance misses are buffered first: after global routing the top still had weak gates
+# driving up to 0.3 pF across the piece column (slew 2.8 ns). New nets have no extracted parasitics
+# until the reroute, and the round reports its timing again after extracting once more.
+repair_design -verbose
 if {$setup < 0.0} {
   repair_timing -setup -setup_margin 0.05 -sequence "sizeup,swap" -verbose
 }
@@ -73,28 +63,32 @@ detailed_placement
 check_placement -verbose
 
 # REROUTE
-# Every net on a new, moved, resized or re-pinned cell loses its wires and is routed again from incremental guides.
-set touched [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [signature $inst]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-puts "ECO: [dict size $touched] nets rerouted"
-dict for {name net} $touched {
-  if {[$net getWire] ne "NULL"} {
+# An incremental round first rerouted only the nets it had changed. The detailed router could not read
+# back its own wires where they meet SRAM pins and ports off the routing grid (DRT-1010 on 127 nets,
+# none changed by the repair), and with those nets' wires removed as well its first pass reported
+# 672,712 violations against the old wires. Every signal wire is removed instead, and the top's
+# global-route settings of flow/scripts/route_layers.tcl and flow/scripts/top_route.tcl are set again
+# (the diodes that top_route.tcl adds are in the database already).
+set removed 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
+    incr removed
   }
 }
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
+puts "ECO: wires of $removed signal nets removed"
+source $::env(RAST_FLOW)/scripts/route_layers.tcl
+set_global_routing_layer_adjustment Metal2 0.45
+set_global_routing_layer_adjustment Metal3 0.25
+set_routing_layers -clock Metal4-Metal5
+global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -droute_end_iter 64 -verbose 1]
+detailed_route {*}$route_args
+# Antenna repair as the flow's own route stage does it, at most three rounds
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+  repair_antennas
+  detailed_route {*}$route_args
+}
 check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log
 
 # FILL AND SUPPLIES

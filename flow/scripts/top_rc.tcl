@@ -5,7 +5,8 @@
 # 3.06 ns worse at sign-off than its placement estimate (0.10 ns), with loads up to twice the estimate
 # on long nets (run record: clock tree of the top). Here each corner's estimate takes sign-off's
 # scale and cut resistance over the platform's layer values; the detours that routing adds are left to
-# the repair after global routing, which sees them.
+# the repair after global routing, which sees them. Clock wires take the mean of Metal4 and Metal5,
+# where they are routed.
 set rast_layers {
   Metal1 8.54576E-03 1e-10
   Metal2 2.53519E-03 1.69121E-04
@@ -23,5 +24,6 @@ foreach {corner scale} {slow 1.12 fast 0.88} {
     set_layer_rc -corner $corner -via $cut -resistance $resistance
   }
   set_wire_rc -corner $corner -signal -resistance 2.07259E-03 -capacitance [expr {1.73072E-04 * $scale}]
-  set_wire_rc -corner $corner -clock -resistance 2.48603E-03 -capacitance [expr {1.44812E-04 * $scale}]
+  # Clock nets are routed on Metal4 and Metal5 (flow/scripts/top_route.tcl)
+  set_wire_rc -corner $corner -clock -layers {Metal4 Metal5}
 }

@@ -6,6 +6,14 @@ source $::env(RAST_FLOW)/scripts/route_layers.tcl
 set_global_routing_layer_adjustment Metal2 0.45
 set_global_routing_layer_adjustment Metal3 0.25
 
+# CLOCK LAYERS
+# On all layers the global router put the top's clock trunks, 2 mm and more between the clock port,
+# the region roots and the tile column, partly on Metal2 and Metal3, and their estimated wire delays
+# reached 0.85 ns a segment: flops of the west register tree then came 1.2 ns after the gated flops of
+# the replay beside them (run record: clock tree of the top). Metal4 and Metal5 have a quarter of
+# Metal2's resistance per um.
+set_routing_layers -clock Metal4-Metal5
+
 # The flow repairs timing after global routing, on the global routes' parasitics. An earlier run
 # skipped that repair, since about 1,700 hold buffers against a 1.3 ns clock skew between gated and
 # ungated flops made its incremental route overflow (GRT-0116); the tree now has no such skew
