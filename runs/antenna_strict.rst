@@ -23,3 +23,13 @@ gates lie at (4000.4, 1127), (1199.2, 1025), (327.3, 1963), (3478.4, 1502),
 where diodes were placed. The sign-off command's notes on this stricter deck
 let a ratio up to 220 stand. Three gates lie within it and four do not. They
 are open, and would take diodes at those gates and another detailed route.
+
+Second routed top
+-----------------
+
+On the GDS of ``top-lead-eco`` (the second routed top after one repair
+round) the strict deck found 78 markers, ``Ant.b`` on the cumulative layers,
+on eight gates (two gate polygons each) near (602, 1362), (656, 1408),
+(992, 644), (3162, 338), (3230, 874), (3456, 1498), (3468, 1486) and
+(3628, 1374) um. The cumulative ratios of these gates were not read out of
+the report this time. They are open, as before.

@@ -177,3 +177,26 @@ Open
 * The top's SDC takes its port budgets from the mean clock arrival of all
   registers, the tiles' flops included here, so port paths differ slightly
   from the top's sign-off, where the tiles are macros.
+
+Second routed top
+-----------------
+
+``make flat-timing`` on the netlists and SPEFs of the tile's sign-off run and
+of ``top-lead-signoff2`` (the second routed top after one repair round),
+each corner and mode in a session of its own, 146 s for slow ``func``:
+
+========  =====  ===============  ===============  ================
+corner    mode   tile             boundary         top
+                 setup / hold     setup / hold     setup / hold
+========  =====  ===============  ===============  ================
+slow      func   +0.435 / +0.216  +1.523 / +0.320  -2.216 / +0.127
+slow      shift  +11.735 / +0.217 +6.323 / +0.320  +6.572 / +0.127
+fast      func   +5.399 / +0.050  +3.605 / +0.065  +2.764 / -0.016
+fast      shift  +16.699 / +0.050 +8.405 / +0.065  +8.540 / -0.016
+========  =====  ===============  ===============  ================
+
+The boundary's hold miss of the first routed top (-0.325 ns at slow) is gone
+with the tiles' clocks hung after their insertion delay. Accumulate loop at
+slow in each of the four instances: setup +1.244 ns, hold +0.220 ns; at fast,
+hold +0.059 ns. At slow the tiles' clock pins arrive at 2.19 to 2.51 ns
+(early) and 2.46 to 2.81 ns (late); tile 0 is the earliest.

@@ -45,3 +45,18 @@ channels (``flow/scripts/top_floorplan.tcl``, specification section
 
 The tile's utilization after routing is 70.5% of its core, since the clock
 tree, tie cells, hold buffers and repair came after the outline was fixed.
+
+Changes after freeze
+--------------------
+
+``rtl/rast_binner.sv``, commit 5cc22d7. Reason, from the top's sign-off
+(run ``top-lead-signoff``, check ``rtl``): 26 registers of
+``u_binner.serial_entry`` could not be matched between the final netlist and
+the RTL. Synthesis took the unpacked array ``entry_t serial_entry [3]`` for a
+memory and named its flops after merged 26-bit words
+(``serial_entry[0][0..25]``, ``serial_entry[1][0..12]``), while the check
+reads three 13-bit words. The array became three named registers
+(``serial_entry_0`` to ``_2``) with the same next-state logic. The top's
+bench, coverage and mutant draw pass on the changed RTL (the same two
+survivors), and the ``rtl`` check of the next sign-off run
+(``top-lead-signoff2``) found every register matched.

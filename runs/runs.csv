@@ -18,3 +18,16 @@ top-lead-route,rast_top,detailed route (flow repair after global route skipped),
 top-eco1,rast_top,repair stage on a copy (stopped DRT-1010),0.086 (placement estimates),,-0.409 (extracted),,,9215523,a8c0c30
 top-lead-signoff,rast_top,final before repair (sign-off run),-3.059,-201.940,-0.703 (slow) / -0.374 (fast),0,see signoff/pending,9215523,e4a1d5f
 top-lead-flat,rast_top,flat timing of the routed top,-3.059 (top paths),-201.940,-0.703,,,9215523,a8c0c30
+top-clkx-cts1,rast_top,clock tree on the placement of top-lead (tiles off the clock net),-0.190 (placement estimates),,0.050 after 1265 hold buffers,,,9215523,5cc22d7
+top-clkx-cts2,rast_top,clock tree on the placement of top-lead (two clock regions),-0.301 (placement estimates),,0.050 after 305 hold buffers,,,9215523,5cc22d7
+top-clkx-cts3,rast_top,clock tree on the placement of top-lead (gated roots moved; clock nets buffered at 400 um),0.018 (placement estimates),,0.050 after 360 hold buffers,,,9215523,5cc22d7
+top-clk2-grt,rast_top,global route (clocks on every layer),-2.010 (global-route parasitics),-98.46,,0,,9215523,5cc22d7
+top-lead-cts2,rast_top,clock tree (rebuilt from synthesis),0.175 (placement estimates),,0.050 after 350 hold buffers,,,9215523,078d675
+top-lead-grt8,rast_top,global route with repair (clocks on Metal4 and Metal5),0.13 (global-route parasitics),0,-0.067 (margin 0.05),0,,9215523,078d675
+top-lead-route2,rast_top,detailed route,,,,0,0 router violations,9215523,078d675
+top-lead-eco,rast_top,repair round 1 (all guides anew),-2.216 (own extraction),-21.180,-0.016,,0 router violations,9215523,078d675
+top-lead-signoff2,rast_top,sign-off run after repair round 1,-2.216,-21.180,-0.016 (fast),0,0 markers,9215523,078d675
+top-lead-flat2,rast_top,flat timing after repair round 1,-2.216 (top paths),-21.180,-0.016 (fast),,,9215523,078d675
+top-lead2-eco,rast_top,repair round 2 on a copy (guides kept),-0.432 (own extraction),-2.552,0.026,,0 router violations,9215523,b4a5ad8
+top-lead3-eco,rast_top,repair round 3 on a copy (guides kept),-0.081 (own extraction),-0.157,0.028,,0 router violations,9215523,b4a5ad8
+top-lead3-partial,rast_top,sign-off of slack electrical clocks antenna routing after round 3,-0.081,-0.157,met at every corner,,,9215523,b4a5ad8

@@ -139,3 +139,13 @@ stopped run, so the chain lengths of the top were checked against the same
 lines in the make log of the run that placed it
 (``Scan chain 8 on clk: 1599 flops`` and the rest). That log is outside the
 repository; ``make scan-shift`` reads the flow log of a fresh build.
+
+Second routed top
+-----------------
+
+``scripts/scan_shift/run.py`` on the final netlist of ``top-lead-eco`` (the
+second routed top after one repair round), with the tile's final netlist and
+both levels' placement logs of this build: ``SCAN SHIFT PASS: rast_top, 13
+chains, total 201 s``. The chain lengths are those of the floorplan check on
+the same layout: 1,599, 1,599, 1,599 and 1,596 on ``clk`` and 71 on
+``reg_clk``.

@@ -64,3 +64,75 @@ its output ports and cured by routing every signal net again. That full
 reroute takes about 30 minutes at the top and was not run, so the repaired
 database has no layout, and the top's sign-off below is of the routed
 database before repair.
+
+Second routed top
+-----------------
+
+The top was built again from synthesis in ``lead`` with the second clock tree
+(see the clock tree record), sign-off's corner scales in the flow's estimates,
+clocks routed on Metal4 and Metal5, the flow's repair after global routing
+and the binner's serial registers named apart (flow and RTL of commit
+078d675).
+
+==========================  ===============================================
+stage (run)                 result
+==========================  ===============================================
+tree (``top-lead-cts2``)     350 hold buffers; tiles' pins within -0.28 to
+                            +0.05 ns of their targets
+global route                0 overflow; repair: 158 buffers for 145 slew
+(``top-lead-grt8``)          and 33 capacitance misses, setup +0.13 ns,
+                            7 hold buffers, hold -0.067 ns left at one scan
+                            input (``RSZ-0064``)
+detailed route              0 violations, 5.37 m of wire, 35 min 5 s
+(``top-lead-route2``)
+==========================  ===============================================
+
+Repair rounds, timed on the round's own extraction with sign-off's corner
+scales (slow corner for setup, fast for hold):
+
+=================================  =========  ========  ==========  ===========
+round (run)                        setup, ns  hold, ns  setup TNS   slew + cap
+=================================  =========  ========  ==========  ===========
+before repair                      -1.723     -0.272    -21.847     86
+1, all guides anew                 -2.216     -0.016    -21.180     87
+(``top-lead-eco``)
+2, guides kept                     -0.432     +0.026    -2.552      63
+(``top-lead2-eco``)
+3, guides kept                     -0.081     +0.028    -0.157      66
+(``top-lead3-eco``)
+=================================  =========  ========  ==========  ===========
+
+In round 1 the repair itself reached +0.058 ns setup and +0.031 ns hold on
+the old parasitics (48 buffers from ``repair_design``, 7 cells sized up, 72
+hold buffers), but the new global route routed some nets longer: the worst
+path after it runs from ``u_image_store/sweep_busy`` through a
+``sg13g2_buf_1`` that the repair had inserted without extracted parasitics
+(0.361 pF, slew 2.28 ns) and two older buffers now at 0.435 and 0.377 pF to
+``A_ADDR[7]`` of image bank 3. Round 2 kept every unchanged net's guide
+(``global_route -start_incremental`` and ``-end_incremental`` around the
+repair, then every wire removed and routed again along the guides). The
+detailed router ended both rounds with 0 violations; antenna repair took
+three rounds each (356, 24 and 2 violations in round 1, none left; 5 and 1 in
+round 2, with 1 net left; 34 and then none in round 3).
+
+Rounds 2 and 3 ran the committed stage with ``RAST_ECO_ROUNDS=1`` on copies
+(``lead2``, ``lead3``), each starting from the database that the round before
+it left, and had the flow's ``6_report`` and GDS steps after them. The round
+after round 2 found the new worst path again behind a buffer of the round
+before: ``fanout30079`` (``sg13g2_buf_1``, inserted by ``repair_design``
+without extracted parasitics) at 0.236 pF and 1.19 ns, into
+``u_merge/wave_lit[8]``.
+
+Sign-off of the timing groups after round 3 (run ``top-lead3-partial``,
+``--only slack,electrical,clocks,antenna,routing``) agreed with the round's
+own extraction: setup -0.081 ns in ``func`` at slow (4 of 14,183 endpoints,
+-0.157 ns in all, from ``u_merge/g_pair[3].decay_pair[0]`` to
+``u_merge/g_pair[0].decayed[55]``), hold met at every corner. Slew: 37 pins
+over at slow (worst ``B_DIN[5]`` of a piece head SRAM, 1.832 ns against its
+own limit of 0.595 ns), 5 at typical, 3 at fast; capacitance: 29, 9 and 2
+pins over (image capture flops driving up to 383.8 fF).
+
+The layout pictures ``rast_top_lead_routed.png`` and
+``rast_top_lead_clocks.png`` are the flow's own ``final_all`` and
+``final_clocks`` pictures of ``top-lead-eco`` (its ``6_report`` step),
+scaled with ImageMagick's ``convert``.
