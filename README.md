@@ -8,15 +8,17 @@ The block is `rast_top` on IHP SG13G2 at 115 MHz, with fourteen SRAMs and `NUM_E
 
 ![Routed rast_top](runs/rast_top_lead_routed.png)
 
-`rast_tile` is routed and signed off. `rast_top` is routed to GDS with no router violations and has been through the
-whole sign-off once, which it does not pass: setup and hold, slew and capacitance, clock slew and port skew miss, as
-listed in `signoff/pending` with their figures. The RTL is frozen (`runs/rtl_freeze.rst`).
+`rast_tile` is routed and signed off. `rast_top` is routed to GDS, repaired after routing and has been through the
+whole sign-off, which it does not pass: setup at the slow corner, hold at the fast corner, slew and capacitance, and
+clock-pin slew miss, as listed in `signoff/pending` with their figures. Two further repair rounds, judged so far on
+their own extraction and by a partial sign-off run, bring setup close to closure (below). The RTL is frozen
+(`runs/rtl_freeze.rst`); one later change is recorded there with its reason.
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the review table in [doc/design_review.rst](doc/design_review.rst) and the
-integration notes in [doc/integration.rst](doc/integration.rst). The top's figures below come from the routed top of
-commit e4a1d5f (its flow scripts; later commits change only checks, records and the repair stage) and the sign-off
-run `top-lead-signoff`; the tile's from commit b62369f, whose sign-off was repeated on this tree with the same figures.
+integration notes in [doc/integration.rst](doc/integration.rst). The top's figures below come from the flow and RTL
+of commit 078d675 (runs `top-lead-cts2` to `top-lead-route2`, then one repair round, `top-lead-eco`) and its sign-off run `top-lead-signoff2`;
+the tile's from commit b62369f, whose sign-off was repeated on its current GDS with the same figures.
 `runs/runs.csv` lists every run.
 
 ## Targets and results
@@ -30,34 +32,33 @@ run `top-lead-signoff`; the tile's from commit b62369f, whose sign-off was repea
 | tile static IR drop | at most 1.5% | 0.08% (1.0 mV, fed at its Metal5 pins) | tile sign-off | b62369f |
 | tile power | (recorded) | 18.2 mW on the tile workload | tile sign-off | b62369f |
 | tile utilization | 58% | 58.0% at the floorplan; 70.5% of the core after scan, ties, hold buffers and repair | tile sign-off | b62369f |
-| sign-off of `rast_top` | SIGNOFF PASS | not passed, see `signoff/pending` and below | `top-lead-signoff` | e4a1d5f |
-| top global and detailed route | no overflow, no violations | 0 overflow, 0 router violations, 5.27 m of wire | `runs/top_global_route.rst`, `runs/top_route.rst` | e4a1d5f |
-| top setup, 8.70 ns | at least 0, slow corner | -3.059 ns in `func` (247 of 14,183 endpoints); `shift` met | `top-lead-signoff` | e4a1d5f |
-| top hold | at least 0 at every corner | -0.703 ns slow, -0.483 ns typical, -0.374 ns fast (`func`); the same in `shift` | `top-lead-signoff` | e4a1d5f |
-| flat timing, tiles as gates | at least 0 | slow `func`: tile +0.410 / +0.216 ns, boundary +1.438 / -0.325 ns, top -3.059 / -0.703 ns (setup / hold); fast: tile hold +0.050 ns | `runs/flat_timing.rst` | a8c0c30 |
-| accumulate loop, each tile instance | at least 0 | setup +1.244 ns slow, hold +0.059 ns fast, in all four instances | `runs/flat_timing.rst` | a8c0c30 |
-| binning rate, full-screen trace | at least 90 entries per 100 cycles | 98 | `rast_top_tb +test=workload` | e704961 |
-| binning rate, slow trace in tile 511 | at least 90 | 99 | `rast_top_tb +test=slow` | e704961 |
+| sign-off of `rast_top` | SIGNOFF PASS | not passed: SIGNOFF FAIL, 23 checks passed; slack, clocks and electrical open; rtl, drc, lvs, levels and record failed only on pending rows that named misses of the first routed top and no longer fail, and those rows are gone | `top-lead-signoff2` | 078d675 |
+| top global and detailed route | no overflow, no violations | 0 overflow; 0 router violations after the flow's route and after the repair round's reroute, 5.39 m of wire | `runs/top_route.rst` | 078d675 |
+| top setup, 8.70 ns | at least 0, slow corner | -2.216 ns in `func` (56 of 14,183 endpoints, -21.18 ns in all), on image SRAM address nets; `shift` met | `top-lead-signoff2` | 078d675 |
+| top hold | at least 0 at every corner | -0.016 ns at fast (one scan input) in both modes; met at slow and typical | `top-lead-signoff2` | 078d675 |
+| top slew and capacitance | Liberty's and the SDC's limits | slow: 58 pins over the slew limit (worst 3.408 ns against 2.507 ns), 29 over the capacitance limit (worst 406.7 fF against 300 fF); typical 5 and 13, fast 3 and 3 | `top-lead-signoff2` | 078d675 |
+| top clock-pin slew and port skew | at most 150 ps at typical; port registers within 500 ps of the mean | clock-pin slew 181.9 ps at 3 of 6,464 clock pins (image capture flops); port skew met | `top-lead-signoff2` | 078d675 |
+| top DRC, LVS, antennas | none | 0 markers (the kit's decks; density not checked); LVS clean; check_antennas 0 | `top-lead-signoff2` | 078d675 |
+| top static IR drop | at most 1.5% | VDD 0.58%, VSS 0.53%, fed at both ends of each TopMetal1 strap | `top-lead-signoff2` | 078d675 |
+| further repair rounds | | round 2: setup -0.432 ns, hold +0.026 ns; round 3: setup -0.081 ns, hold +0.028 ns (each on its own extraction); after round 3, sign-off of the timing groups alone (`top-lead3-partial`): setup -0.081 ns (4 endpoints), hold met at every corner, slew 37 and capacitance 29 pins over at slow | `runs/top_route.rst` | b4a5ad8 |
+| flat timing, tiles as gates | at least 0 | slow `func`: tile +0.435 / +0.216 ns, boundary +1.523 / +0.320 ns, top -2.216 / +0.127 ns (setup / hold); fast: tile hold +0.050 ns, boundary +0.065 ns, top -0.016 ns | `runs/flat_timing.rst` | 078d675 |
+| accumulate loop, each tile instance | at least 0 | setup +1.244 ns slow, hold +0.220 ns slow in all four instances; fast in `runs/flat_timing.rst` | `runs/flat_timing.rst` | 078d675 |
+| binning rate, full-screen trace | at least 90 entries per 100 cycles | 98 | `rast_top_tb +test=workload` | 5cc22d7 |
+| binning rate, slow trace in tile 511 | at least 90 | 99 | `rast_top_tb +test=slow` | 5cc22d7 |
 | tile accept rate | 100 | 100 | `rast_tile_tb +test=workload` | 95271f1 |
-| coverage, mutants | 90% of lines and branches, mutant bars | pass on both levels (top: 28 of 30, 20 of 20) | `runs/mutants.rst` | e704961 |
-| scan chains | at most 2,000 flops | tile 2 x 1,667; top 1,599, 1,599, 1,599, 1,596 on `clk` and 71 on `reg_clk`; shift simulation passes on both final netlists | `runs/scan_shift.rst` | a8c0c30 |
-| TopMetal2 spacing (TM2.bR) | 5 um beside lines wider than 5 um | no TopMetal2 line wider than 5 um on the top's GDS (58 shapes) | `scripts/check_tm2_spacing.py` | a8c0c30 |
-| clock-path slew in the SDC | measured if the SDC limits it | the SDC sets no clock-path limit, so no own measurement; sign-off's clock check is in `signoff/pending` | | |
-| cells | about 77,500 placed | 93,487 at synthesis (4 tiles of 13,743 and a top of 38,515) | `runs/engine_count.rst` | 411dc5a |
+| coverage, mutants | 90% of lines and branches, mutant bars | pass on both levels (top: 28 of 30, 20 of 20) | `runs/mutants.rst` | 5cc22d7 |
+| scan chains | at most 2,000 flops | tile 2 x 1,667; top 1,599, 1,599, 1,599, 1,596 on `clk` and 71 on `reg_clk`; shift simulation passes on both final netlists | `runs/scan_shift.rst` | 078d675 |
+| TopMetal2 spacing (TM2.bR) | 5 um beside lines wider than 5 um | no TopMetal2 line wider than 5 um on the top's GDS (58 shapes) | `scripts/check_tm2_spacing.py` | 078d675 |
+| clock-path slew in the SDC | measured if the SDC limits it | the SDC sets no clock-path limit, so no own measurement; sign-off's clock-pin check is above | | |
+| cells | about 77,500 placed | 93,585 at synthesis (4 tiles of 13,743 and a top of 38,613); the plan's estimate and the first count of 93,487 are in `runs/engine_count.rst` | `top-lead-signoff2` | 5cc22d7 |
 | die | top about twice as wide as tall | tile 1,246.08 x 476.28 um; top 4,196.16 x 2,196.18 um (1.91 to 1) | `runs/rtl_freeze.rst` | e4a1d5f |
 
-In the top's sign-off (`top-lead-signoff`, the routed top before repair) every item passed in lock, design, size,
-bench, coverage, mutants, gate simulation, equivalence, crossings, placement, macros, grid, routing (0 markers), antenna,
-power (99.5 mW on the top's workload, with the tiles counted only as far as their Liberty views state), IR drop (VDD 0.50%, VSS 0.30%, fed at both ends of each TopMetal1 strap),
-corners, parasitics, constrained, exceptions and sdc; some of these were marked failed only because the pending list
-of the unrouted top still named them, and those rows are gone. It missed slack, electrical, clocks and rtl, each listed in
-`signoff/pending` with its figures. LVS and levels missed because the tile's GDS had been written again (same
-layout) after the tile's own run; the tile's sign-off was then repeated on that GDS and passed.
-The top's DRC had found no marker in the decks that had finished (back end, wells and three of six extra decks)
-and was still running when these figures were written, so the run's verdict and its record row are not in this
-commit.
-The structure check counted eight unread inputs (`reg_wdata[31:24]`); they are now listed with their reason, and
-`--only structure` passes.
+In the top's sign-off (`top-lead-signoff2`) every item passed in lock, design, size, structure, equivalence,
+crossings, bench, coverage, mutants (the same two survivors), gate simulation, placement, macros, grid, routing,
+antenna, parasitics, corners, constrained, exceptions, sdc, IR drop, power (181.6 mW on the top's workload, each tile
+counted with the 18.21 mW of its own run) and goals, and, item by item, in rtl (every register matched after the
+change recorded in `runs/rtl_freeze.rst`), DRC, LVS and levels. Slack, clocks and electrical are open, with their
+figures in `signoff/pending`. The run's figures are in `runs/signoff.csv`.
 
 ## Status
 
@@ -69,8 +70,11 @@ Closed:
 * constraints for the `func` and `shift` modes of both levels and sign-off configurations with the locked limits,
 * `rast_tile` from RTL to GDS with a scripted hold ECO, its views at three corners, and SIGNOFF PASS,
 * `rast_top` from RTL to GDS: 120 um SRAM pin channels, capture flops placed in front of their SRAM pins, the readout
-  fenced into its column, zero global-route overflow and zero router violations,
-* a sign-off run of the top with every check but DRC ended, every miss listed in `signoff/pending`,
+  fenced into its column, a clock tree in two regions with the tiles hung where their insertion delay meets the top's
+  flops (`runs/top_clock_tree.rst`), clocks on Metal4 and Metal5, zero global-route overflow, zero router violations,
+  and a scripted repair stage that ends in a clean reroute,
+* a whole sign-off run of the top, every miss listed in `signoff/pending`; the register-naming miss of the
+  netlist-to-RTL check, the port skew and the boundary hold of the first routed top are closed,
 * the project's own checks, run on the final layouts: scan shift simulation of all 15 chains, flat timing across the
   hierarchy at both corners and in both modes with the accumulate loop of each tile instance, floorplan and scan
   check, keep-out check on the GDS, TopMetal2 spacing, the strict antenna deck, and the four-state reset check,
@@ -78,16 +82,14 @@ Closed:
 
 Open:
 
-* the top's timing: setup misses on long merge nets that the flow's repair after global route would have buffered
-  (that repair was skipped, since its 1,700 hold buffers made the incremental route overflow), and hold misses of
-  up to 0.70 ns, mostly at scan data inputs. The repair stage (`flow/scripts/top_eco.tcl`) brought setup to +0.086 ns
-  and hold to -0.409 ns on a copy, and then stopped in the incremental detailed route (DRT-1010); a full reroute of
-  the signal nets, as the tile needed, was not run (`runs/top_route.rst`). `make top-eco` therefore fails as it stands,
-* slew, capacitance, clock slew and port skew at the top, and 26 registers that the netlist-to-RTL check could not
-  match, listed in `signoff/pending`,
-* the top's DRC run had not ended, and its LVS and levels checks were not repeated after the tile's GDS was written
-  again,
-* the strict antenna deck finds seven gates of the top over the ratio of 200 (four over 220, `runs/antenna_strict.rst`),
+* the top's timing closure: setup -2.216 ns and hold -0.016 ns at sign-off after one repair round. Each round's
+  `repair_design` inserts `sg13g2_buf_1` buffers on nets that have no extracted parasitics yet, which the next round's
+  reroute shows overloaded (0.236 to 0.361 pF); the rounds converge (setup -2.216, -0.432, -0.081 ns) but were not
+  run to the end; round 2 was judged on its own extraction only, and round 3 also by the partial sign-off run above,
+* slew and capacitance misses (58 and 29 pins at slow), of which the stage's own count stayed at 63 to 66 after
+  rounds 2 and 3 (SRAM address and data pins over the SRAMs' own slew limits, and image capture flops driving over
+  300 fF), and clock-pin slew at three image capture flops,
+* the strict antenna deck finds eight gates of the top in 78 markers (`runs/antenna_strict.rst`),
 * the tile's floorplan check on its final layout fails on utilization (70.5% against 58% within 5 points),
 * two mutants of the top survive with no test that the specification can back (`runs/mutants.rst`),
 * the total cell count lies 21% above the plan's estimate (`runs/engine_count.rst`).
@@ -111,10 +113,13 @@ Other targets: `make tile-place`, `make top-place` and the other stages (`synth`
 `route`, `final`, `eco`), `make tile-views`, `make check-floorplan`, `make xcheck`, the own checks on the final
 layouts (`make scan-shift`, `make flat-timing`, `make tm2-check`, `make antenna-check`, `make final-floorplan`, or
 all of them with `make own-checks`), and `make signoff`, which rebuilds both levels to GDS, runs the whole sign-off of
-each and then every own check, and fails at the end if any of them failed. The top's repair stage stops in routing,
-so the top's sign-off and checks read the routed top before repair (`TOP_DONE=top-final`, the default). The figures
-above come from `FLOW_VARIANT=lead`, so `make signoff FLOW_VARIANT=lead` repeats them; the default variant rebuilds
-the same scripts in a folder of its own. `SIGNOFF_FLAGS=--record` writes a run's figures to `runs/signoff.csv`.
+each and then every own check, and fails at the end if any of them failed. The top's sign-off and checks read the
+top after its repair stage (`make top-eco`, rounds of `flow/scripts/top_eco.tcl`, at most `RAST_ECO_ROUNDS`, default
+2). The figures above come from `FLOW_VARIANT=lead`, whose repair round ran the form of the stage at commit 078d675
+(one round, all guides anew). The committed stage runs up to two rounds that keep the guides, as rounds 2 and 3 did
+on copies (`lead2`, `lead3`). In a clean build the stage starts from the flow's routed top; in an existing build a
+changed stage repairs the database that the last round left, as those copies did. The default variant rebuilds the
+same scripts in a folder of its own. `SIGNOFF_FLAGS=--record` writes a run's figures to `runs/signoff.csv`.
 
 ## Layout of the repository
 
