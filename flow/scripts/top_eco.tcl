@@ -64,8 +64,13 @@ for {set round 1} {$round <= $rounds} {incr round} {
   # extracted parasitics by sizing and pin swaps only: with extracted parasitics every rebuffering
   # failed (RSZ-0075) and removing a buffer crashed the resizer, and on placement estimates the routed
   # top showed 9 failing endpoints where the extraction showed 247. Nets that this round creates have
-  # no extracted parasitics (the resizer falls back to wire loads), so the next round sizes them.
+  # no extracted parasitics (the resizer falls back to wire loads), so the next round sizes them. It
+  # chose sg13g2_buf_1 for them, which the reroute then showed driving up to 0.36 pF; with the two
+  # smallest buffers barred here, a round on the database of round 3 reached setup -0.043 ns where
+  # the round before it had -0.081 ns, and left 51 slew and capacitance misses where it had 66.
+  set_dont_use {sg13g2_buf_1 sg13g2_buf_2}
   repair_design -verbose
+  unset_dont_use {sg13g2_buf_1 sg13g2_buf_2}
   if {[worst_slack -max] < 0.0} {
     repair_timing -setup -setup_margin 0.05 -sequence "sizeup,swap" -verbose
   }
