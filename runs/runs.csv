@@ -31,3 +31,4 @@ top-lead-flat2,rast_top,flat timing after repair round 1,-2.216 (top paths),-21.
 top-lead2-eco,rast_top,repair round 2 on a copy (guides kept),-0.432 (own extraction),-2.552,0.026,,0 router violations,9215523,b4a5ad8
 top-lead3-eco,rast_top,repair round 3 on a copy (guides kept),-0.081 (own extraction),-0.157,0.028,,0 router violations,9215523,b4a5ad8
 top-lead3-partial,rast_top,sign-off of slack electrical clocks antenna routing after round 3,-0.081,-0.157,met at every corner,,,9215523,b4a5ad8
+top-lead4-eco,rast_top,repair round 4 on a copy (guides kept; buf_1 and buf_2 barred in repair_design),-0.043 (own extraction),-0.043,0.035,,0 router violations,9215523,4f9b770

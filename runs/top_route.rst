@@ -100,6 +100,9 @@ before repair                      -1.723     -0.272    -21.847     86
 (``top-lead2-eco``)
 3, guides kept                     -0.081     +0.028    -0.157      66
 (``top-lead3-eco``)
+4, guides kept, no buf_1 or buf_2  -0.043     +0.035    -0.043      51
+in ``repair_design``
+(``top-lead4-eco``)
 =================================  =========  ========  ==========  ===========
 
 In round 1 the repair itself reached +0.058 ns setup and +0.031 ns hold on
@@ -136,3 +139,10 @@ The layout pictures ``rast_top_lead_routed.png`` and
 ``rast_top_lead_clocks.png`` are the flow's own ``final_all`` and
 ``final_clocks`` pictures of ``top-lead-eco`` (its ``6_report`` step),
 scaled with ImageMagick's ``convert``.
+
+Round 4 ran on a copy of round 3's database (``lead4``) with
+``sg13g2_buf_1`` and ``sg13g2_buf_2`` barred during ``repair_design`` alone,
+since the buffers that each round inserted without extracted parasitics had
+been the smallest. It left one setup endpoint at -0.043 ns and 51 slew and
+capacitance misses (66 before). The committed stage bars them the same way.
+Round 4 had no sign-off run.
