@@ -32,3 +32,4 @@ top-lead2-eco,rast_top,repair round 2 on a copy (guides kept),-0.432 (own extrac
 top-lead3-eco,rast_top,repair round 3 on a copy (guides kept),-0.081 (own extraction),-0.157,0.028,,0 router violations,9215523,b4a5ad8
 top-lead3-partial,rast_top,sign-off of slack electrical clocks antenna routing after round 3,-0.081,-0.157,met at every corner,,,9215523,b4a5ad8
 top-lead4-eco,rast_top,repair round 4 on a copy (guides kept; buf_1 and buf_2 barred in repair_design),-0.043 (own extraction),-0.043,0.035,,0 router violations,9215523,4f9b770
+top-lead3-signoff,rast_top,sign-off of round 3's database (stopped after routing failed: patches dropped),-0.081,-0.157,met at every corner,,routing: 16896 Min_Area Metal2,9215523,b4a5ad8

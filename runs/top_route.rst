@@ -146,3 +146,23 @@ since the buffers that each round inserted without extracted parasitics had
 been the smallest. It left one setup endpoint at -0.043 ns and 51 slew and
 capacitance misses (66 before). The committed stage bars them the same way.
 Round 4 had no sign-off run.
+
+Sign-off of round 3's database
+------------------------------
+
+A whole sign-off run on round 3's database (``top-lead3-signoff``) was
+stopped in its DRC once its routing check had failed: 16,896 ``Min_Area``
+markers on Metal2, 1,919 on Metal3 and 594 on Metal4, 7 ``Metal_Spacing`` on
+Metal2 and 1 ``NS_Metal`` on Metal2, with the note that no wire has a patch.
+The stage as run for rounds 2 to 4 wrote its database after the last
+extraction, and ``extract_parasitics`` drops the router's patches; round 1
+(``top-lead-eco``) wrote it before, and its routing check passed. The stage
+now writes the database in each round before extracting. The spacing and
+``NS_Metal`` markers were not diagnosed apart from the missing patches.
+
+Before it stopped, the run agreed with the partial one on slack (setup
+-0.081 ns at 4 endpoints, hold met) and electrical, found clock-pin slew of
+180.4 ps at 3 of 6,464 clock pins (``u_piece_store/head_capture[0][17]``),
+and passed lock, design, size, structure, equivalence, placement, antenna,
+crossings, bench, parasitics, corners, coverage, grid, constrained,
+exceptions, sdc, LVS, rtl, power and macros.

@@ -105,6 +105,10 @@ for {set round 1} {$round <= $rounds} {incr round} {
   # FILL AND SUPPLIES
   filler_placement $::env(FILL_CELLS)
   global_connect
+  # Written before extraction, which drops the router's patches: round 3's database, written after
+  # it, failed sign-off's routing check with 16,896 Min_Area markers on Metal2 (run
+  # top-lead3-signoff). The next round routes every net again, so only the last round's file stands.
+  write_db $::env(RESULTS_DIR)/6_1_fill.odb
 
   # AFTER
   extract_corners $spef
@@ -113,6 +117,5 @@ for {set round 1} {$round <= $rounds} {incr round} {
   }
 }
 
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
 file copy -force $::env(RESULTS_DIR)/6_final.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
 close [open $::env(RESULTS_DIR)/6_eco.written w]

@@ -40,7 +40,7 @@ the tile's from commit b62369f, whose sign-off was repeated on its current GDS w
 | top clock-pin slew and port skew | at most 150 ps at typical; port registers within 500 ps of the mean | clock-pin slew 181.9 ps at 3 of 6,464 clock pins (image capture flops); port skew met | `top-lead-signoff2` | 078d675 |
 | top DRC, LVS, antennas | none | 0 markers (the kit's decks; density not checked); LVS clean; check_antennas 0 | `top-lead-signoff2` | 078d675 |
 | top static IR drop | at most 1.5% | VDD 0.58%, VSS 0.53%, fed at both ends of each TopMetal1 strap | `top-lead-signoff2` | 078d675 |
-| further repair rounds | at least 0 | round 2: setup -0.432 ns, hold +0.026 ns; round 3: setup -0.081 ns, hold +0.028 ns; round 4, with the two smallest buffers barred from `repair_design`: setup -0.043 ns, hold +0.035 ns (each on its own extraction); after round 3, sign-off of the timing groups alone (`top-lead3-partial`): setup -0.081 ns (4 endpoints), hold met at every corner, slew 37 and capacitance 29 pins over at slow | `runs/top_route.rst` | b4a5ad8, 4f9b770 |
+| further repair rounds | at least 0 | round 2: setup -0.432 ns, hold +0.026 ns; round 3: setup -0.081 ns, hold +0.028 ns; round 4, with the two smallest buffers barred from `repair_design`: setup -0.043 ns, hold +0.035 ns (each on its own extraction); after round 3, sign-off (`top-lead3-partial`, `top-lead3-signoff`): setup -0.081 ns (4 endpoints), hold met at every corner, slew 37 and capacitance 29 pins over at slow, LVS clean; its routing check failed with 16,896 Min_Area markers, since rounds 2 to 4 wrote their database after extraction, which drops the router's patches (the stage now writes it before) | `runs/top_route.rst` | b4a5ad8, 4f9b770 |
 | flat timing, tiles as gates | at least 0 | slow `func`: tile +0.435 / +0.216 ns, boundary +1.523 / +0.320 ns, top -2.216 / +0.127 ns (setup / hold); fast: tile hold +0.050 ns, boundary +0.065 ns, top -0.016 ns | `runs/flat_timing.rst` | 078d675 |
 | accumulate loop, each tile instance | at least 0 | setup +1.244 ns slow, hold +0.220 ns slow in all four instances; fast in `runs/flat_timing.rst` | `runs/flat_timing.rst` | 078d675 |
 | binning rate, full-screen trace | at least 90 entries per 100 cycles | 98 | `rast_top_tb +test=workload` | 5cc22d7 |
@@ -86,7 +86,7 @@ Open:
   `repair_design` inserted `sg13g2_buf_1` buffers on nets that had no extracted parasitics yet, which the next
   round's reroute showed overloaded (0.236 to 0.361 pF); the rounds converge (setup -2.216, -0.432, -0.081,
   -0.043 ns) but were not run to the end. Rounds 2 and 4 were judged on their own extraction only, round 3 also by
-  the partial sign-off run above. Round 4 barred the two smallest buffers from `repair_design`, as the committed
+  the sign-off runs above, which also found round 3's database without the router's patches. Round 4 barred the two smallest buffers from `repair_design`, as the committed
   stage now does,
 * slew and capacitance misses (58 and 29 pins at slow after round 1), of which the stage's own count was 63 and 66
   after rounds 2 and 3 and 51 after round 4 (SRAM address and data pins over the SRAMs' own slew limits, and image
