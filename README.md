@@ -118,8 +118,10 @@ all of them with `make own-checks`), and `make signoff`, which rebuilds both lev
 each and then every own check, and fails at the end if any of them failed. The top's sign-off and checks read the
 top after its repair stage (`make top-eco`, rounds of `flow/scripts/top_eco.tcl`, at most `RAST_ECO_ROUNDS`, default
 2). The figures above come from `FLOW_VARIANT=lead`, whose repair round ran the form of the stage at commit 078d675
-(one round, all guides anew). The committed stage runs up to two rounds that keep the guides, as rounds 2 and 3 did
-on copies (`lead2`, `lead3`). In a clean build the stage starts from the flow's routed top; in an existing build a
+(one round, all guides anew). The committed stage runs up to two rounds that keep the guides, as rounds 2 to 4 did
+on copies (`lead2` to `lead4`), bars the two smallest buffers from its `repair_design` as round 4 did, and writes
+its database before each round's extraction as round 1 did; the stage in this committed form has not been run as a
+whole. In a clean build the stage starts from the flow's routed top; in an existing build a
 changed stage repairs the database that the last round left, as those copies did. The default variant rebuilds the
 same scripts in a folder of its own. `SIGNOFF_FLAGS=--record` writes a run's figures to `runs/signoff.csv`.
 
