@@ -24,3 +24,8 @@ uncertainty_ns = [0.05, 0.30]
 [[goal]]
 figure = "bench_accept_rate_pct"
 min = 100
+
+[[goal]]
+figure = "die_area_um2"
+min = 593000
+max = 594000

@@ -63,3 +63,8 @@ min = 90
 [[goal]]
 figure = "bench_slow_bin_rate_pct"
 min = 90
+
+[[goal]]
+figure = "die_area_um2"
+min = 9210000
+max = 9221000
