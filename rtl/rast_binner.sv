@@ -22,7 +22,6 @@ module rast_binner
   input  logic                   former_busy,
   output logic                   sample_hold,
 
-  output logic                   active_buf,
   output logic                   batch_close,
   output logic                   close_buf,
   output logic [SLOT_W:0]        batch_entries,
@@ -33,15 +32,16 @@ module rast_binner
   output logic                   bin_stall,
   output logic                   front_busy,
 
-  output logic                   pw_valid,
-  output logic [SLOT_W-1:0]      pw_slot,
-  output logic [ENTRY_W-1:0]     pw_data,
+  // Next values of the write stage, registered again beside each SRAM
+  output logic                   active_next,
+  output logic                   pw_next_valid,
+  output logic [SLOT_W-1:0]      pw_next_slot,
+  output logic [ENTRY_W-1:0]     pw_next_data,
+  output logic [15:0]            hw_next_data,
+  output logic [TILE_W-1:0]      hw_next_tile,
   output logic                   hr_valid,
   output logic [TILE_W-1:0]      hr_tile,
-  input  logic [15:0]            hr_data,
-  output logic                   hw_valid,
-  output logic [TILE_W-1:0]      hw_tile,
-  output logic [15:0]            hw_data
+  input  logic [15:0]            hr_data
 );
 
   // Piece fields carried with every entry except the tile-relative high bits
@@ -246,6 +246,10 @@ module rast_binner
   logic            read_valid;
   logic            wait_valid;
   logic            chain_valid;
+  logic            active_buf;
+  logic            pw_valid;
+  logic [SLOT_W-1:0] pw_slot;
+  logic [SLOT_W-1:0] pw_link;
 
   assign fits = ({1'b0, slot_count} + {10'd0, serial_count}) <= 12'(BATCH_SLOTS);
   assign pipe_empty = !read_valid && !wait_valid && !chain_valid && !pw_valid;
@@ -414,11 +418,10 @@ module rast_binner
   logic [SLOT_W-1:0] delay_link [2];
   logic              delay_second [2];
   logic              write_second;
-  logic [HEAD_DIST_W-1:0] write_dist;
 
   always_comb begin
     near_slot[0] = pw_slot;
-    near_link[0] = pw_data[E_LINK_LSB +: SLOT_W];
+    near_link[0] = pw_link;
     near_second[0] = write_second;
     for (int n = 1; n < 3; n++) begin
       near_slot[n] = delay_slot[n-1];
@@ -474,21 +477,24 @@ module rast_binner
   end
 
   always_ff @(posedge clk) begin
-    pw_slot <= chain_slot;
-    pw_data <= {second_valid, second_link, link_valid, link, chain_piece};
-    hw_tile <= chain_tile;
-    write_dist <= new_dist;
+    pw_slot <= pw_next_slot;
+    pw_link <= pw_next_data[E_LINK_LSB +: SLOT_W];
     write_second <= (new_dist != '0);
     delay_slot[0] <= pw_slot;
-    delay_link[0] <= pw_data[E_LINK_LSB +: SLOT_W];
+    delay_link[0] <= pw_link;
     delay_second[0] <= write_second;
     delay_slot[1] <= delay_slot[0];
     delay_link[1] <= delay_link[0];
     delay_second[1] <= delay_second[0];
   end
 
-  assign hw_valid = pw_valid;
-  assign hw_data = {write_dist, pw_slot};
   assign entry_write = pw_valid;
+
+  assign active_next = close_now ? !active_buf : active_buf;
+  assign pw_next_valid = chain_valid;
+  assign pw_next_slot = chain_slot;
+  assign pw_next_data = {second_valid, second_link, link_valid, link, chain_piece};
+  assign hw_next_data = {new_dist, chain_slot};
+  assign hw_next_tile = chain_tile;
 
 endmodule

@@ -39,24 +39,42 @@ module rast_image_store
   end
 
   // BANKS
+  // Every bank runs its own copy of the sweep state, placed at its pins, so that no select of the
+  // address and data muxes runs down the column to the other banks. The keep attribute stops
+  // synthesis from merging the equal copies.
   for (genvar r = 0; r < 8; r++) begin : g_bank
-    logic        read_here;
-    logic        men;
-    logic        wen;
-    logic        ren;
-    logic [8:0]  addr;
-    logic [63:0] din;
-    logic [63:0] dout;
+    logic              sweep_here;
+    logic [TILE_W-1:0] sweep_addr;
+    logic              read_here;
+    logic              men;
+    logic              wen;
+    logic              ren;
+    logic [8:0]        addr;
+    logic [63:0]       din;
+    logic [63:0]       dout;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        sweep_here <= 1'b1;
+        sweep_addr <= '0;
+      end else if (sweep_here) begin
+        sweep_addr <= sweep_addr + 1'b1;
+        if (sweep_addr == TILE_W'(NUM_TILES - 1)) begin
+          sweep_here <= 1'b0;
+        end
+      end
+    end
 
     assign read_here = read_ren && (read_row == 3'(r));
-    assign men = sweep_busy || merge_ren[r] || merge_wen[r] || read_here;
-    assign wen = sweep_busy || merge_wen[r];
-    assign ren = !sweep_busy && (merge_ren[r] || read_here);
-    assign din = sweep_busy ? 64'd0 : merge_wdata[r];
+    assign men = sweep_here || merge_ren[r] || merge_wen[r] || read_here;
+    assign wen = sweep_here || merge_wen[r];
+    assign ren = !sweep_here && (merge_ren[r] || read_here);
+    assign din = sweep_here ? 64'd0 : merge_wdata[r];
 
     always_comb begin
-      if (sweep_busy) begin
-        addr = sweep_tile;
+      if (sweep_here) begin
+        addr = sweep_addr;
       end else if (merge_ren[r] || merge_wen[r]) begin
         addr = merge_addr[r];
       end else begin

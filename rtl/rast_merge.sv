@@ -408,9 +408,12 @@ module rast_merge
     logic [63:0] sum;
     logic        occupied_here;
     logic [2:0]  engine_here;
-    logic [2:0]  decay_pair;                    // own copy per pair, to keep fanout local
+    logic [2:0]  decay_pair;
     logic [7:0]  round_mask;
 
+    // Each pair has its own copy of the decay settings and of the bank select, to keep their
+    // fanout inside the pair. The keep attribute stops synthesis from merging the equal copies.
+    (* keep *)
     always_ff @(posedge clk) begin
       if (start) begin
         decay_pair <= decay_shift;
@@ -418,7 +421,15 @@ module rast_merge
       end
     end
 
-    assign second = wave_valid[6+2*p];
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        second <= 1'b0;
+      end else begin
+        second <= wave_valid[5+2*p];
+      end
+    end
+
     assign pixels = second ? bank_rdata[2*p+1] : bank_rdata[2*p];
     assign occupied_here = second ? wave_occupied[6+2*p] : wave_occupied[5+2*p];
     assign engine_here = second ? wave_engine[6+2*p] : wave_engine[5+2*p];

@@ -3,19 +3,21 @@ module rast_piece_store
   import rast_pkg::*;
 (
   input  logic                         clk,
+  input  logic                         rst_n,
   input  logic                         test_mode,
-  input  logic                         active_buf,
 
-  input  logic                         pw_valid,
-  input  logic [SLOT_W-1:0]            pw_slot,
-  input  logic [ENTRY_W-1:0]           pw_data,
+  // BINNER, one cycle ahead of the SRAM pins
+  input  logic                         active_next,
+  input  logic                         pw_next_valid,
+  input  logic [SLOT_W-1:0]            pw_next_slot,
+  input  logic [ENTRY_W-1:0]           pw_next_data,
+  input  logic [15:0]                  hw_next_data,
+  input  logic [TILE_W-1:0]            hw_next_tile,
   input  logic                         hr_valid,
   input  logic [TILE_W-1:0]            hr_tile,
   output logic [15:0]                  hr_data,
-  input  logic                         hw_valid,
-  input  logic [TILE_W-1:0]            hw_tile,
-  input  logic [15:0]                  hw_data,
 
+  // REPLAY
   input  logic [1:0]                   pr_valid,
   input  logic [1:0][TILE_W-1:0]       pr_addr,
   output logic [1:0][ENTRY_W-1:0]      pr_data,
@@ -25,8 +27,17 @@ module rast_piece_store
 );
 
   // Buffer of the read issued two cycles ago, to steer the capture flops
+  logic active_buf;
   logic active_delay_1;
   logic active_delay_2;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      active_buf <= 1'b0;
+    end else begin
+      active_buf <= active_next;
+    end
+  end
 
   always_ff @(posedge clk) begin
     active_delay_1 <= active_buf;
@@ -36,18 +47,37 @@ module rast_piece_store
   logic [ENTRY_W-1:0] piece_capture [2][2];
   logic [15:0]        head_capture [2];
 
+  // Every SRAM has its own copy of the binner's write registers and of the active buffer, placed
+  // at its pins, so that no input net of an SRAM runs to another SRAM. The keep attribute stops
+  // synthesis from merging the equal copies.
   for (genvar b = 0; b < 2; b++) begin : g_buffer
-    logic is_active;
-
-    assign is_active = (active_buf == 1'(b));
 
     // PIECE SRAMS
     for (genvar j = 0; j < 2; j++) begin : g_piece
+      logic               is_active;
       logic               write;
+      logic [SLOT_W-2:0]  write_addr;
+      logic [ENTRY_W-1:0] write_data;
       logic               read;
       logic [ENTRY_W-1:0] dout;
 
-      assign write = is_active && pw_valid && (pw_slot[0] == 1'(j));
+      (* keep *)
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          is_active <= (b == 0);
+          write <= 1'b0;
+        end else begin
+          is_active <= (active_next == 1'(b));
+          write <= (active_next == 1'(b)) && pw_next_valid && (pw_next_slot[0] == 1'(j));
+        end
+      end
+
+      (* keep *)
+      always_ff @(posedge clk) begin
+        write_addr <= pw_next_slot[SLOT_W-1:1];
+        write_data <= pw_next_data;
+      end
+
       assign read = !is_active && pr_valid[j];
 
       rast_sram_512x64 u_sram (
@@ -56,8 +86,8 @@ module rast_piece_store
         .men       (write || read),
         .wen       (write),
         .ren       (read),
-        .addr      (is_active ? pw_slot[SLOT_W-1:1] : pr_addr[j]),
-        .din       (pw_data),
+        .addr      (is_active ? write_addr : pr_addr[j]),
+        .din       (write_data),
         .dout      (dout)
       );
 
@@ -68,12 +98,31 @@ module rast_piece_store
 
     // HEAD SRAM
     // Port A reads for the binner or the scanner, port B takes the binner's writes.
-    logic        head_read;
+    logic        is_active;
     logic        head_write;
+    logic [TILE_W-1:0] write_tile;
+    logic [15:0] write_data;
+    logic        head_read;
     logic [15:0] head_dout;
 
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        is_active <= (b == 0);
+        head_write <= 1'b0;
+      end else begin
+        is_active <= (active_next == 1'(b));
+        head_write <= (active_next == 1'(b)) && pw_next_valid;
+      end
+    end
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      write_tile <= hw_next_tile;
+      write_data <= hw_next_data;
+    end
+
     assign head_read = is_active ? hr_valid : sr_valid;
-    assign head_write = is_active && hw_valid;
 
     rast_sram_2p_512x16 u_head (
       .clk       (clk),
@@ -87,8 +136,8 @@ module rast_piece_store
       .b_men     (head_write),
       .b_wen     (head_write),
       .b_ren     (1'b0),
-      .b_addr    (hw_tile),
-      .b_din     (hw_data),
+      .b_addr    (write_tile),
+      .b_din     (write_data),
       .b_dout    ()
     );
 

@@ -111,7 +111,6 @@ module rast_top
   logic        former_busy;
 
   // BATCH SIGNALS
-  logic                 active_buf;
   logic                 batch_close;
   logic                 close_buf;
   logic [NUM_TILES-1:0] occ_map_0;
@@ -125,15 +124,15 @@ module rast_top
   logic [TILE_W-1:0]    occ_clear_tile;
 
   // PIECE STORE SIGNALS
-  logic                     pw_valid;
-  logic [SLOT_W-1:0]        pw_slot;
-  logic [ENTRY_W-1:0]       pw_data;
+  logic                     active_next;
+  logic                     pw_next_valid;
+  logic [SLOT_W-1:0]        pw_next_slot;
+  logic [ENTRY_W-1:0]       pw_next_data;
+  logic [15:0]              hw_next_data;
+  logic [TILE_W-1:0]        hw_next_tile;
   logic                     hr_valid;
   logic [TILE_W-1:0]        hr_tile;
   logic [15:0]              hr_data;
-  logic                     hw_valid;
-  logic [TILE_W-1:0]        hw_tile;
-  logic [15:0]              hw_data;
   logic [1:0]               pr_valid;
   logic [1:0][TILE_W-1:0]   pr_addr;
   logic [1:0][ENTRY_W-1:0]  pr_data;
@@ -267,7 +266,6 @@ module rast_top
     .sample_busy     (sample_busy),
     .former_busy     (former_busy),
     .sample_hold     (sample_hold),
-    .active_buf      (active_buf),
     .batch_close     (batch_close),
     .close_buf       (close_buf),
     /* verilator lint_off PINCONNECTEMPTY */
@@ -279,36 +277,36 @@ module rast_top
     .entry_write     (entry_write),
     .bin_stall       (bin_stall),
     .front_busy      (front_busy),
-    .pw_valid        (pw_valid),
-    .pw_slot         (pw_slot),
-    .pw_data         (pw_data),
+    .active_next     (active_next),
+    .pw_next_valid   (pw_next_valid),
+    .pw_next_slot    (pw_next_slot),
+    .pw_next_data    (pw_next_data),
+    .hw_next_data    (hw_next_data),
+    .hw_next_tile    (hw_next_tile),
     .hr_valid        (hr_valid),
     .hr_tile         (hr_tile),
-    .hr_data         (hr_data),
-    .hw_valid        (hw_valid),
-    .hw_tile         (hw_tile),
-    .hw_data         (hw_data)
+    .hr_data         (hr_data)
   );
 
   rast_piece_store u_piece_store (
-    .clk        (clk),
-    .test_mode  (test_mode),
-    .active_buf (active_buf),
-    .pw_valid   (pw_valid),
-    .pw_slot    (pw_slot),
-    .pw_data    (pw_data),
-    .hr_valid   (hr_valid),
-    .hr_tile    (hr_tile),
-    .hr_data    (hr_data),
-    .hw_valid   (hw_valid),
-    .hw_tile    (hw_tile),
-    .hw_data    (hw_data),
-    .pr_valid   (pr_valid),
-    .pr_addr    (pr_addr),
-    .pr_data    (pr_data),
-    .sr_valid   (sr_valid),
-    .sr_tile    (sr_tile),
-    .sr_data    (sr_data)
+    .clk           (clk),
+    .rst_n         (core_rst_n),
+    .test_mode     (test_mode),
+    .active_next   (active_next),
+    .pw_next_valid (pw_next_valid),
+    .pw_next_slot  (pw_next_slot),
+    .pw_next_data  (pw_next_data),
+    .hw_next_data  (hw_next_data),
+    .hw_next_tile  (hw_next_tile),
+    .hr_valid      (hr_valid),
+    .hr_tile       (hr_tile),
+    .hr_data       (hr_data),
+    .pr_valid      (pr_valid),
+    .pr_addr       (pr_addr),
+    .pr_data       (pr_data),
+    .sr_valid      (sr_valid),
+    .sr_tile       (sr_tile),
+    .sr_data       (sr_data)
   );
 
   // REPLAY

@@ -60,3 +60,33 @@ reads three 13-bit words. The array became three named registers
 bench, coverage and mutant draw pass on the changed RTL (the same two
 survivors), and the ``rtl`` check of the next sign-off run
 (``top-lead-signoff2``) found every register matched.
+
+SRAM input registers
+~~~~~~~~~~~~~~~~~~~~
+
+``rtl/rast_image_store.sv``, ``rast_piece_store.sv``, ``rast_binner.sv``,
+``rast_merge.sv`` and ``rast_top.sv``. Reason, from the top's sign-off (run
+``top-lead-signoff2``, check ``slack``): setup -2.216 ns at the slow corner,
+``u_image_store/sweep_busy`` to ``g_bank[3].u_sram/u_macro/A_ADDR[7]``, 56
+endpoints. One register, through the address, data and enable muxes, drove
+the same inputs of all eight image banks down the 1.8 mm column, and the
+binner's write registers fed all six piece and head SRAMs the same way
+(``B_DIN[5]`` of a head SRAM at 1.832 ns of slew against its own limit of
+0.595 ns). The four copies of ``decay_pair`` in the merge had been merged into
+one by synthesis.
+
+* Every image bank runs its own copy of the reset sweep (``sweep_here``,
+  ``sweep_addr``), so that the mux selects of each bank are local.
+* Every piece and head SRAM has its own copy of the binner's write registers
+  (address, data, write enable) and of the active buffer. The binner now
+  hands the next values of its write stage to the piece store, which
+  registers them beside each SRAM, so no access moves by a cycle.
+* Each bank pair of the merge keeps its own decay settings and bank select
+  (``second``).
+* The copies carry the keep attribute, without which synthesis merges equal
+  registers.
+
+The function is unchanged, so the specification and the testbench are as
+they were. The top's bench passed on the changed RTL (16 of 16 items,
+sign-off's ``bench`` group); coverage and the mutant draw run in CI.
+Synthesis gave 6,879 flops where it gave 6,483.
