@@ -1,7 +1,8 @@
 source /opt/signoff/sdc.tcl
 
 # RAST_MODE is func or shift for sign-off. The flow leaves it unset and closes both at once, with the
-# functional clock and scan_en free, so that shift paths also get hold repair.
+# functional clock and scan_en free, so that shift paths also get hold repair. Shift also leaves scan_en
+# free, so that its network and the capture cycle are timed at the shift period.
 set mode flow
 if {[info exists ::env(RAST_MODE)]} {
   set mode $::env(RAST_MODE)
@@ -26,9 +27,6 @@ set_timing_derate -late 1.05 -net_delay
 if {$mode eq "func"} {
   # Scan shift is off in functional mode, so the scan data inputs of every flop are idle.
   set_case_analysis 0 [get_ports scan_en]
-} elseif {$mode eq "shift"} {
-  # Scan shift mode holds the enable high, so every flop takes its scan data input.
-  set_case_analysis 1 [get_ports scan_en]
 }
 
 # DRIVERS AND LOADS

@@ -1,7 +1,8 @@
 source /opt/signoff/sdc.tcl
 
 # RAST_MODE is func or shift for sign-off. The flow leaves it unset and closes both at once, with the
-# functional clocks and scan_en and test_mode free, so that shift paths also get hold repair.
+# functional clocks and scan_en and test_mode free, so that shift paths also get hold repair. Shift holds
+# test_mode and leaves scan_en free, so that its network and the capture cycle are timed at the shift period.
 set mode flow
 if {[info exists ::env(RAST_MODE)]} {
   set mode $::env(RAST_MODE)
@@ -33,8 +34,6 @@ if {$mode eq "func"} {
 } elseif {$mode eq "shift"} {
   # Test mode holds every SRAM's MEN low during scan, so no macro is written by shift data.
   set_case_analysis 1 [get_ports test_mode]
-  # Scan shift mode holds the enable high, so every flop takes its scan data input.
-  set_case_analysis 1 [get_ports scan_en]
 }
 
 # DRIVERS AND LOADS
@@ -83,9 +82,17 @@ port_budget $core_outside $control_budget [get_ports {rst_n scan_en test_mode}] 
 # too. It only ever switches between shift cycles of 20 ns, so it gets two core periods here, and the
 # hold check stays at the first edge. A delay limit and not a multicycle path is used, since the limit
 # between the clocks below would override a multicycle path and leave the reg_clk flops 5.2 ns.
-# Sign-off holds scan_en constant in both modes.
+# Sign-off holds scan_en at 0 in func and times it at the shift period in shift.
 if {$mode eq "flow"} {
   set_max_delay -from [get_ports scan_en] [expr {2 * $clk_period}]
+}
+
+# In shift, scan_en also switches the scan flops on reg_clk, so it gets the same budget against reg_clk and
+# is checked for setup and hold at the flops of each clock. Its pairings of one clock's budget with the
+# other clock's flops fall under the bound between the clocks below, as every crossing must.
+if {$mode eq "shift"} {
+  set_input_delay {*}$reg_outside -max $control_budget -add_delay [get_ports scan_en]
+  set_input_delay {*}$reg_outside -min 0.0 -add_delay [get_ports scan_en]
 }
 
 # REGISTER PORT
