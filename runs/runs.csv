@@ -33,3 +33,5 @@ top-lead3-eco,rast_top,repair round 3 on a copy (guides kept),-0.081 (own extrac
 top-lead3-partial,rast_top,sign-off of slack electrical clocks antenna routing after round 3,-0.081,-0.157,met at every corner,,,9215523,b4a5ad8
 top-lead4-eco,rast_top,repair round 4 on a copy (guides kept; buf_1 and buf_2 barred in repair_design),-0.043 (own extraction),-0.043,0.035,,0 router violations,9215523,4f9b770
 top-lead3-signoff,rast_top,sign-off of round 3's database (stopped after routing failed: patches dropped),-0.081,-0.157,met at every corner,,routing: 16896 Min_Area Metal2,9215523,b4a5ad8
+cons-tile-timing,rast_tile,sign-off timing only with scan_en free in shift (shift setup +0.550 slow; scan_en paths +5.806 setup slow / +0.172 hold fast),0.385,0,0.032,,,593483,0bed557
+cons-top-timing,rast_top,sign-off timing only with scan_en free in shift (shift setup +0.015 slow on the scan_en pairing into reg_clk flops),-2.216,-21.180,-0.016 (fast),,,9215523,0bed557

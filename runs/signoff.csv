@@ -5,13 +5,13 @@ rast_tile,cell_area_um2,391997
 rast_tile,core_area_um2,556077
 rast_tile,die_area_um2,593483
 rast_tile,excepted_endpoints,0
-rast_tile,exceptions,2
+rast_tile,exceptions,1
 rast_tile,hold_slack_ns,0.032497
 rast_tile,period_ns,8.7
 rast_tile,power_mw,18.2068
 rast_tile,setup_slack_ns,0.384799
 rast_tile,synth_cells,13743
-rast_tile,timed_endpoints,13756
+rast_tile,timed_endpoints,17167
 rast_tile,wire_length_um,890520
 rast_top,bench_bin_rate_pct,98
 rast_top,bench_cycles,22933
@@ -25,13 +25,13 @@ rast_top,bench_window_start_ns,5323
 rast_top,cell_area_um2,953982
 rast_top,core_area_um2,8.93846e+06
 rast_top,die_area_um2,9.21552e+06
-rast_top,excepted_endpoints,528
-rast_top,exceptions,8
+rast_top,excepted_endpoints,13590
+rast_top,exceptions,7
 rast_top,hold_slack_ns,-0.016255
 rast_top,max_delays_ns,28.7
 rast_top,period_ns,8.7
 rast_top,power_mw,181.614
 rast_top,setup_slack_ns,-2.21567
 rast_top,synth_cells,38613
-rast_top,timed_endpoints,27604
+rast_top,timed_endpoints,34135
 rast_top,wire_length_um,5.38773e+06
