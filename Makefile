@@ -217,8 +217,11 @@ tm2-check: $(TOP_DONE)
 antenna-check: $(TOP_DONE)
 	scripts/antenna_strict.sh $(top_results)/6_final.gds rast_top $(BUILD)/rast_top/antenna
 
+# The tile's utilization is judged on the placed database of the same run, as at placement in CI, and
+# the final figure is printed beside it.
 final-floorplan: tile-eco $(TOP_DONE)
 	RAST_CHECK_LEVEL=tile RAST_CHECK_CONFIG=$(tile_config) RAST_CHECK_DB=$(tile_results)/6_final.odb \
+	RAST_CHECK_PLACED_DB=$(tile_results)/3_place.odb \
 	openroad -no_init -exit scripts/check_floorplan.tcl
 	RAST_CHECK_LEVEL=top RAST_CHECK_CONFIG=$(top_config) RAST_CHECK_DB=$(top_results)/6_final.odb \
 	openroad -no_init -exit scripts/check_floorplan.tcl

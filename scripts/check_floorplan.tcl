@@ -1,6 +1,7 @@
 # Usage: openroad -no_init -exit scripts/check_floorplan.tcl, with RAST_CHECK_LEVEL (tile or top),
 # RAST_CHECK_CONFIG (its config.mk) and, once the level is placed, RAST_CHECK_DB (a placed .odb).
-# Without a database only the flow settings are checked, and the output says so.
+# Without a database only the flow settings are checked, and the output says so. For a later stage,
+# RAST_CHECK_PLACED_DB names the placed database of the same run, on which utilization is judged.
 set level $::env(RAST_CHECK_LEVEL)
 set faults {}
 set checked {}
@@ -91,24 +92,50 @@ if {![info exists ::env(RAST_CHECK_DB)] || $::env(RAST_CHECK_DB) eq ""} {
   lappend checked "pin sides"
 
   # UTILIZATION
-  set cell_area 0.0
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isCore] && ![$master isFiller]} {
-      set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
+  # The tile's 58% holds at detailed placement, with scan flops, ties and placement buffers in and no
+  # clock tree. A later stage is judged on the placed database of its own run, and its own figure,
+  # which the tree and the repairs raise, is printed for information only.
+  proc utilization {block} {
+    set core [$block getCoreArea]
+    set cell_area 0.0
+    set macro_area 0.0
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if {[$master isBlock]} {
+        set box [$inst getBBox]
+        set macro_area [expr {$macro_area + double([$box getDX]) * [$box getDY]}]
+      } elseif {[$master isCore] && ![$master isFiller]} {
+        set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
+      }
+    }
+    return [expr {100.0 * $cell_area / (double([$core dx]) * [$core dy] - $macro_area)}]
+  }
+  set utilization [utilization $block]
+  set stage [file rootname [file tail $::env(RAST_CHECK_DB)]]
+  set judged_stage $stage
+  if {[info exists ::env(RAST_CHECK_PLACED_DB)] && $::env(RAST_CHECK_PLACED_DB) ne ""} {
+    set placed_path $::env(RAST_CHECK_PLACED_DB)
+    set judged_stage [file rootname [file tail $placed_path]]
+    puts [format "%s: %.1f%% of the free core area holds cells on %s (not judged)" $level $utilization $stage]
+    if {[file dirname [file normalize $placed_path]] ne [file dirname [file normalize $::env(RAST_CHECK_DB)]]} {
+      fault "the placed database $placed_path is not from the run of $::env(RAST_CHECK_DB)"
+      set utilization ""
+    } elseif {![file exists $placed_path]} {
+      fault "no placed database $placed_path, so utilization at placement cannot be judged"
+      set utilization ""
+    } else {
+      set placed_db [odb::dbDatabase_create]
+      odb::read_db $placed_db $placed_path
+      set utilization [utilization [[$placed_db getChip] getBlock]]
+      odb::dbDatabase_destroy $placed_db
     }
   }
-  set macro_area 0.0
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-      set box [$inst getBBox]
-      set macro_area [expr {$macro_area + double([$box getDX]) * [$box getDY]}]
+  if {$utilization ne ""} {
+    puts [format "%s: %.1f%% of the free core area holds cells on %s" $level $utilization $judged_stage]
+    if {$level eq "tile" && abs($utilization - 58.0) > 5.0} {
+      fault [format "tile utilization is %.1f%% on %s, the floorplan asks for 58%% within 5 points" \
+        $utilization $judged_stage]
     }
-  }
-  set utilization [expr {100.0 * $cell_area / (double([$core dx]) * [$core dy] - $macro_area)}]
-  puts [format "%s: %.1f%% of the free core area holds cells" $level $utilization]
-  if {$level eq "tile" && abs($utilization - 58.0) > 5.0} {
-    fault [format "tile utilization is %.1f%%, the floorplan asks for 58%% within 5 points" $utilization]
   }
   lappend checked "utilization"
 
