@@ -7,8 +7,12 @@ BUILD := $(CURDIR)/build
 FLOW_WORK := $(BUILD)/flow
 PLATFORM := ihp-sg13g2
 STAMP := $(CURDIR)/scripts/content_stamp
+# The flow's own make judges its inputs by date, and a fresh checkout dates every source anew. It is
+# told that the project's sources are old (-o), so that only the content stamps below clean a stage.
+ORFS_SOURCES := $(foreach file,$(wildcard $(CURDIR)/rtl/*.sv $(CURDIR)/flow/sdc/*.sdc $(CURDIR)/flow/scripts/*.tcl \
+                  $(CURDIR)/flow/*/config.mk),-o $(file))
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_WORK) -f $(FLOW_HOME)/Makefile WORK_HOME=$(FLOW_WORK) \
-       FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES)
+       FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES) $(ORFS_SOURCES)
 
 # Trial placements of the top use views of the placed tile; sign-off uses the finished one.
 TILE_VIEW_SOURCE ?= 6_final
@@ -37,7 +41,7 @@ top_cts_in := $(addprefix flow/scripts/,post_cts.tcl top_pre_cts.tcl top_post_ct
 tile_route_in := flow/scripts/route_layers.tcl
 tile_eco_script := flow/scripts/eco_hold.tcl
 top_eco_script := flow/scripts/top_eco.tcl
-top_route_in := $(addprefix flow/scripts/,route_layers.tcl top_route.tcl)
+top_route_in := $(addprefix flow/scripts/,route_layers.tcl top_route.tcl top_antennas.tcl)
 
 # One rule set for each level. A stage whose own inputs changed in content is cleaned first, and the
 # flow's make then rebuilds it and every stage after it.
@@ -122,13 +126,18 @@ tile-views: $(if $(filter 6_final,$(TILE_VIEW_SOURCE)),tile-eco,tile-place)
 	@mkdir -p $(tile_views)
 	$(STAMP) $(tile_views)/inputs.stamp flow/scripts/write_views.tcl flow/sdc/rast_tile.sdc \
 	  $(tile_results)/$(TILE_VIEW_SOURCE).odb
-	if [ ! -f $(tile_views)/rast_tile.lef ] || [ $(tile_views)/inputs.stamp -nt $(tile_views)/rast_tile.lef ]; then \
+	if [ ! -f $(tile_views)/rast_tile.lef ] || [ $(tile_views)/inputs.stamp -nt $(tile_views)/written ]; then \
+	  rm -rf $(tile_views)/new && mkdir -p $(tile_views)/new; \
 	  for corner in slow typ fast; do \
 	    RAST_VIEW_DB=$(tile_results)/$(TILE_VIEW_SOURCE).odb RAST_VIEW_CORNER=$$corner \
-	    RAST_VIEW_OUT=$(tile_views) RAST_SDC=$(CURDIR)/flow/sdc/rast_tile.sdc RAST_VIEWS=1 \
+	    RAST_VIEW_OUT=$(tile_views)/new RAST_SDC=$(CURDIR)/flow/sdc/rast_tile.sdc RAST_VIEWS=1 \
 	    openroad -no_init -exit -threads $(NUM_CORES) flow/scripts/write_views.tcl \
 	      > $(tile_views)/write_views_$$corner.log 2>&1 || { tail -20 $(tile_views)/write_views_$$corner.log; exit 1; }; \
 	  done; \
+	  for view in $(tile_views)/new/*; do \
+	    cmp -s $$view $(tile_views)/$$(basename $$view) || mv -f $$view $(tile_views)/; \
+	  done; \
+	  rm -rf $(tile_views)/new; touch $(tile_views)/written; \
 	fi
 	ls -l $(tile_views)
 

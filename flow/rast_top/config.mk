@@ -87,3 +87,4 @@ export POST_CTS_TCL = $(RAST_FLOW)/scripts/top_post_cts.tcl
 
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(RAST_FLOW)/scripts/top_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(RAST_FLOW)/scripts/top_antennas.tcl

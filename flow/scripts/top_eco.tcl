@@ -74,7 +74,9 @@ for {set round 1} {$round <= $rounds} {incr round} {
   if {[worst_slack -max] < 0.0} {
     repair_timing -setup -setup_margin 0.05 -sequence "sizeup,swap" -verbose
   }
-  repair_timing -hold -hold_margin 0.03 -verbose
+  # Sign-off's fast corner reads the extraction at 0.88 of its capacitance and missed hold by 16 ps
+  # at one scan input after a round with 0.03 ns (run top-lead-signoff2).
+  repair_timing -hold -hold_margin 0.05 -verbose
   detailed_placement
   check_placement -verbose
 
@@ -95,9 +97,13 @@ for {set round 1} {$round <= $rounds} {incr round} {
   }
   puts "ECO round $round: wires of $removed signal nets removed"
   detailed_route {*}$route_args
-  # Antenna repair as the flow's own route stage does it, at most three rounds
+  # Antenna repair with the 20% margin of flow/scripts/top_antennas.tcl, then as the flow's own route
+  # stage does it, at most three rounds
+  if {[repair_antennas -ratio_margin 20]} {
+    detailed_route {*}$route_args
+  }
   for {set antenna 0} {$antenna < 3 && [check_antennas]} {incr antenna} {
-    repair_antennas
+    repair_antennas -ratio_margin 20
     detailed_route {*}$route_args
   }
   check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log

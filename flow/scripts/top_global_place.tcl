@@ -1,6 +1,6 @@
 source $::env(RAST_FLOW)/scripts/check_global_place.tcl
 
-# CAPTURE FLOPS
+# CAPTURE FLOPS AND INPUT REGISTERS
 # Held only for global placement, so that repair and legalisation may resize or nudge them later.
 set released 0
 foreach inst [[ord::get_db_block] getInsts] {
@@ -9,4 +9,4 @@ foreach inst [[ord::get_db_block] getInsts] {
     incr released
   }
 }
-puts "Released $released capture flops"
+puts "Released $released capture flops and input registers"

@@ -81,6 +81,120 @@ foreach sram [$block getInsts] {
 }
 puts "Placed $placed SRAM capture flops in front of their output pins"
 
+# INPUT REGISTERS
+# A register that reaches the inputs of exactly one SRAM, directly or through up to two gates (the
+# address and enable muxes), is an input register of that SRAM. The global placer sees no reason to
+# put it at either end of its path, so each one is held behind the capture flops in front of the
+# input pins that it reaches, sorted by their mean x over four rows.
+proc driver_inst {net} {
+  if {$net eq "NULL"} {
+    return NULL
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+proc input_sources {inst depth} {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master isPad]} {
+    return {}
+  }
+  if {[$master isSequential]} {
+    return [list $inst]
+  }
+  if {$depth == 0} {
+    return {}
+  }
+  set sources {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      set driver [driver_inst [$iterm getNet]]
+      if {$driver ne "NULL"} {
+        lappend sources {*}[input_sources $driver [expr {$depth - 1}]]
+      }
+    }
+  }
+  return $sources
+}
+
+array set reached {}
+array set reached_x {}
+foreach sram [$block getInsts] {
+  if {![string match RM_IHPSG13_* [[$sram getMaster] getName]]} {
+    continue
+  }
+  foreach iterm [$sram getITerms] {
+    if {![$iterm isInputSignal] || [[$iterm getMTerm] getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set driver [driver_inst [$iterm getNet]]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set pin_x [[$iterm getBBox] xCenter]
+    foreach flop [lsort -unique [input_sources $driver 2]] {
+      set name [$flop getName]
+      if {[$flop getPlacementStatus] eq "FIRM"} {
+        continue
+      }
+      dict set reached($name) [$sram getName] 1
+      lappend reached_x($name) $pin_x
+    }
+  }
+}
+
+set held_inputs 0
+foreach sram [$block getInsts] {
+  if {![string match RM_IHPSG13_* [[$sram getMaster] getName]]} {
+    continue
+  }
+  set flops {}
+  foreach name [array names reached] {
+    if {[dict size $reached($name)] == 1 && [lindex [dict keys $reached($name)] 0] eq [$sram getName]} {
+      set xs $reached_x($name)
+      lappend flops [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [$block findInst $name]]
+    }
+  }
+  if {[llength $flops] == 0} {
+    continue
+  }
+  set box [$sram getBBox]
+  if {[$sram getOrient] eq "R0"} {
+    set edge_row [expr {([$box yMin] - $core_y) / $row_height}]
+    set rows [list [expr {$edge_row - 6}] [expr {$edge_row - 7}] [expr {$edge_row - 8}] [expr {$edge_row - 9}]]
+  } else {
+    set edge_row [expr {([$box yMax] - $core_y + $row_height - 1) / $row_height}]
+    set rows [list [expr {$edge_row + 5}] [expr {$edge_row + 6}] [expr {$edge_row + 7}] [expr {$edge_row + 8}]]
+  }
+  set next_x [lrepeat 4 0]
+  set index 0
+  foreach flop [lsort -integer -index 0 $flops] {
+    lassign $flop target_x inst
+    set slot [expr {$index % 4}]
+    incr index
+    set row_y [expr {$core_y + [lindex $rows $slot] * $row_height}]
+    set width [[$inst getMaster] getWidth]
+    set row [row_at $block $target_x $row_y]
+    if {$row eq "NULL"} {
+      error "no row at [ord::dbu_to_microns $target_x], [ord::dbu_to_microns $row_y] um for [$inst getName]"
+    }
+    set site_width [[$row getSite] getWidth]
+    set row_x [[$row getBBox] xMin]
+    set x [expr {max($target_x - $width / 2, [lindex $next_x $slot])}]
+    set x [expr {$row_x + (($x - $row_x + $site_width - 1) / $site_width) * $site_width}]
+    $inst setOrient [$row getOrient]
+    $inst setLocation $x $row_y
+    $inst setPlacementStatus FIRM
+    lset next_x $slot [expr {$x + $width}]
+    incr held_inputs
+  }
+}
+puts "Placed $held_inputs SRAM input registers behind the capture flops"
+
 # READOUT FENCE
 # The readout selects one of 512 bank outputs, so its logic gathers wires from all four pin channels.
 # Left to itself the placer put it in the middle channels, where the wires from the outer channels

@@ -265,6 +265,73 @@ foreach inst [$block getInsts] {
 }
 puts "Moved $moved gated subtree root buffers beside their clock gates"
 
+# REGISTERS ON TREE TRUNKS
+# The tree builder hangs a few registers on nets that also drive the next level's buffers. One image
+# capture flop sat on such a net with three sg13g2_buf_16 inputs and 300 um of trunk, and its clock
+# pin saw 182 ps of slew against the limit of 150 at the typical corner. Each such group of registers
+# gets a leaf buffer of its own at its centre, which also puts it one level down, as its neighbours.
+set lifted 0
+set trunk_nets {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isSequential] || [string match sg13g2_*gcp* [$master getName]] || [$master isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "CLOCK" && [set net [$iterm getNet]] ne "NULL"} {
+      dict set trunk_nets [$net getName] $net
+    }
+  }
+}
+foreach {name net} $trunk_nets {
+  set sinks {}
+  set drives_buffers 0
+  foreach load [$net getITerms] {
+    if {![$load isInputSignal]} {
+      continue
+    }
+    set inst [$load getInst]
+    set master [$inst getMaster]
+    if {[$master isSequential] && ![$master isBlock] && ![string match sg13g2_*gcp* [$master getName]]} {
+      lappend sinks $load
+      continue
+    }
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [llength [[$output getNet] getITerms]] > 1} {
+        set drives_buffers 1
+      }
+    }
+  }
+  if {!$drives_buffers || [llength $sinks] == 0} {
+    continue
+  }
+  set x 0
+  set y 0
+  foreach sink $sinks {
+    lassign [[$sink getInst] getLocation] sink_x sink_y
+    incr x $sink_x
+    incr y $sink_y
+  }
+  set x [expr {$x / [llength $sinks]}]
+  set y [expr {$y / [llength $sinks]}]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] "clkbuf_lift_$lifted"]
+  set leaf_net [odb::dbNet_create $block "clknet_lift_$lifted"]
+  $leaf_net setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $leaf_net
+  foreach sink $sinks {
+    $sink disconnect
+    $sink connect $leaf_net
+  }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts [format "Clock net %s: %d registers moved under a leaf buffer at (%.1f, %.1f) um" \
+    $name [llength $sinks] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  incr lifted
+}
+global_connect
+puts "Gave $lifted groups of registers on tree trunks a leaf buffer"
+
 # New and long clock nets get repeaters. At the default length limit (about 1.5 mm here) tree nets of
 # up to 1.3 mm stayed unbuffered with slews near 0.4 ns at the slow corner on placement estimates; at
 # 400 um only the clock gates' outputs were left above 0.3 ns.
