@@ -250,3 +250,5 @@ ci:
 	$(MAKE) early
 	$(MAKE) check-floorplan
 	$(MAKE) xcheck
+
+include mk/handoff.mk

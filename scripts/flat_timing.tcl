@@ -67,6 +67,35 @@ proc violations {class args} {
   return [list $total [dict size $slacks]]
 }
 
+# Every endpoint of a set of paths with its worst path: {endpoints worst start end violators tns}.
+proc endpoint_summary {class args} {
+  set worst {}
+  set slacks {}
+  foreach end [checked $class [find_timing_paths {*}$args -group_path_count 10000000 -endpoint_path_count 1]] {
+    set pin [get_full_name [get_property $end endpoint]]
+    set slack [get_property $end slack]
+    if {[dict exists $slacks $pin] && [dict get $slacks $pin] <= $slack} continue
+    dict set slacks $pin $slack
+    if {![llength $worst] || $slack < [lindex $worst 0]} {
+      set worst [list $slack [register [get_property $end startpoint]] [register [get_property $end endpoint]]]
+    }
+  }
+  set total 0.0
+  set count 0
+  dict for {pin slack} $slacks {
+    if {$slack < 0} {
+      set total [expr {$total + $slack}]
+      incr count
+    }
+  }
+  return [list [dict size $slacks] {*}$worst $count $total]
+}
+
+proc register {pin} {
+  regsub {/[^/]+$} [get_full_name $pin] {} name
+  return $name
+}
+
 proc ns {value} {
   format %.3f $value
 }
@@ -86,6 +115,8 @@ set unannotated_limit 10
 if {[info exists ::env(RAST_FLAT_UNANNOTATED)]} {
   set unannotated_limit $::env(RAST_FLAT_UNANNOTATED)
 }
+# RAST_FLAT_LOOP_ONLY=1 times the accumulate loops alone, for the loop report.
+set loop_only [expr {[info exists ::env(RAST_FLAT_LOOP_ONLY)] && $::env(RAST_FLAT_LOOP_ONLY) eq "1"}]
 set out [required RAST_FLAT_OUT]
 file mkdir $out
 set stem $out/flat_${corner}_$mode
@@ -245,7 +276,7 @@ foreach group [lsort -unique [sta::path_group_names]] {
   dict lappend classes $class $group
 }
 puts $report [format "%-10s %-6s %10s %10s %10s" group check worst_ns tns_ns violators]
-foreach {class groups} $classes {
+foreach {class groups} [expr {$loop_only ? {} : $classes}] {
   foreach {check delay} {setup max hold min} {
     set worst {}
     set total 0.0
@@ -269,10 +300,14 @@ flush $summary
 
 # ACCUMULATE LOOP
 # Bank read, word mux, saturating add and write in one cycle, from the 1,024 word flops back to them.
-# The clock is taken where the top's tree enters each tile (its first buffers).
+# The clock is taken where the top's tree enters each tile (the first gates on its clk pin).
 puts $report "\nAccumulate loop and clock arrival per tile instance"
 puts $report [format "%-18s %6s %10s %10s %10s %10s %10s %10s" instance flops setup_ns hold_ns clock_early clock_late \
   loop_early loop_late]
+set loop_table [open ${stem}_loop.tsv w]
+puts $loop_table [join {corner mode instance flops setup_ns setup_from setup_to setup_endpoints setup_violators
+  hold_ns hold_from hold_to hold_endpoints hold_violators clock_pin_early_ns clock_pin_late_ns loop_clock_early_ns
+  loop_clock_late_ns} \t]
 set loop_paths {}
 foreach tile $tiles {
   set pattern [dict get $tile_pattern $tile]
@@ -280,18 +315,27 @@ foreach tile $tiles {
   if {![llength $words]} {
     fail "$tile has no accumulator word flops"
   }
-  set setup [worst_slack "$tile loop setup" tile -from $words -to $words -path_delay max]
-  set hold [worst_slack "$tile loop hold" tile -from $words -to $words -path_delay min]
-  lassign [violations tile -from $words -to $words -path_delay max] setup_total setup_count
-  lassign [violations tile -from $words -to $words -path_delay min] hold_total hold_count
+  # Only the data inputs end the loop. The scan inputs of the same flops take the chain from word to word.
+  set data_pins [lmap word $words { $word find_pin D }]
+  set checks {}
+  foreach {check delay} {setup max hold min} {
+    set found [endpoint_summary tile -from $words -to $data_pins -path_delay $delay]
+    if {![lindex $found 0]} {
+      fail "no $check path found in the accumulate loop of $tile"
+    }
+    dict set checks $check $found
+  }
+  lassign [dict get $checks setup] setup_endpoints setup setup_from setup_to setup_count setup_total
+  lassign [dict get $checks hold] hold_endpoints hold hold_from hold_to hold_count hold_total
   puts $summary [join [list $corner $mode $tile loop_setup [ns $setup] [ns $setup_total] $setup_count] \t]
   puts $summary [join [list $corner $mode $tile loop_hold [ns $hold] [ns $hold_total] $hold_count] \t]
-  lappend loop_paths $words
+  lappend loop_paths [list $words $data_pins]
 
   set entry_pins [get_pins -quiet -of_objects [get_nets -quiet $pattern/clk]]
   if {![llength $entry_pins]} {
     fail "$tile/clk reaches no gate"
   }
+  puts "CLOCK ENTRY $tile: [join [lmap pin $entry_pins { get_full_name $pin }] {, }]"
   set arrivals {}
   foreach {pins group} [list $entry_pins entry [lmap word $words { $word find_pin CLK }] loop] {
     set early {}
@@ -311,14 +355,18 @@ foreach tile $tiles {
     loop_clock_late $loop_late] {
     puts $summary [join [list $corner $mode $tile $check $value {} {}] \t]
   }
+  puts $loop_table [join [list $corner $mode $tile [llength $words] [ns $setup] $setup_from $setup_to $setup_endpoints \
+    $setup_count [ns $hold] $hold_from $hold_to $hold_endpoints $hold_count $entry_early $entry_late $loop_early \
+    $loop_late] \t]
   puts $report [format "%-18s %6d %10s %10s %10s %10s %10s %10s" $tile [llength $words] [ns $setup] [ns $hold] \
     $entry_early $entry_late $loop_early $loop_late]
 }
+close $loop_table
 close $summary
 
 # WORST PATHS
 close $report
-foreach {class groups} $classes {
+foreach {class groups} [expr {$loop_only ? {} : $classes}] {
   foreach {check delay} {setup max hold min} {
     foreach group $groups {
       set ends [find_timing_paths -path_group [list $group] -path_delay $delay -group_path_count 1]
@@ -330,9 +378,10 @@ foreach {class groups} $classes {
     }
   }
 }
-foreach tile $tiles words $loop_paths {
+foreach tile $tiles ends $loop_paths {
+  lassign $ends words data_pins
   foreach delay {max min} {
-    report_checks -from $words -to $words -path_delay $delay -group_path_count 1 \
+    report_checks -from $words -to $data_pins -path_delay $delay -group_path_count 1 \
       -format full_clock_expanded -digits 3 >> $stem.rpt
   }
 }

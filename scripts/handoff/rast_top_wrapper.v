@@ -1,0 +1,58 @@
+// Chip-side wrapper that places rast_top as a hard block on its LEF and Liberty views.
+module rast_top_wrapper (
+  input         clk,
+  input         rst_n,
+  input         smp_valid,
+  output        smp_ready,
+  input  [14:0] smp_x,
+  input  [13:0] smp_y,
+  input  [7:0]  smp_intensity,
+  input         smp_blank,
+  input         rd_valid,
+  output        rd_ready,
+  input  [11:0] rd_addr,
+  output        rd_rsp_valid,
+  output [63:0] rd_rsp_data,
+  input         reg_clk,
+  input         reg_rst_n,
+  input         reg_req,
+  input         reg_we,
+  input  [5:0]  reg_addr,
+  input  [31:0] reg_wdata,
+  output        reg_ack,
+  output [31:0] reg_rdata,
+  input         scan_en,
+  input         test_mode,
+  input  [12:0] scan_in,
+  output [12:0] scan_out
+);
+
+  rast_top u_block (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .smp_valid     (smp_valid),
+    .smp_ready     (smp_ready),
+    .smp_x         (smp_x),
+    .smp_y         (smp_y),
+    .smp_intensity (smp_intensity),
+    .smp_blank     (smp_blank),
+    .rd_valid      (rd_valid),
+    .rd_ready      (rd_ready),
+    .rd_addr       (rd_addr),
+    .rd_rsp_valid  (rd_rsp_valid),
+    .rd_rsp_data   (rd_rsp_data),
+    .reg_clk       (reg_clk),
+    .reg_rst_n     (reg_rst_n),
+    .reg_req       (reg_req),
+    .reg_we        (reg_we),
+    .reg_addr      (reg_addr),
+    .reg_wdata     (reg_wdata),
+    .reg_ack       (reg_ack),
+    .reg_rdata     (reg_rdata),
+    .scan_en       (scan_en),
+    .test_mode     (test_mode),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+endmodule

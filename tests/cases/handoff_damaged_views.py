@@ -1,0 +1,90 @@
+#!/usr/bin/env python3
+"""Reads back copies of the hand-off with one view damaged: the top's LEF cut off halfway, its GDS with
+the top cell renamed, and its slow functional Liberty view with rd_ready 10 ns late. Each part must pass
+on the undamaged copy and fail on the damaged one."""
+import os
+import re
+import shutil
+import subprocess
+import sys
+
+import klayout.db as kdb
+
+root = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
+handoff = os.path.abspath(sys.argv[1] if len(sys.argv) > 1 else os.path.join(root, "build/handoff"))
+work = os.path.abspath(sys.argv[2] if len(sys.argv) > 2 else os.path.join(root, "build/handoff_try/damaged"))
+check = os.path.join(root, "scripts/handoff/check_views.sh")
+
+
+def copy(name):
+    """A copy of the hand-off made of links, in which single files can be replaced."""
+    folder = os.path.join(work, name)
+    shutil.rmtree(folder, ignore_errors=True)
+    for level in ("rast_top", "rast_tile"):
+        os.makedirs(os.path.join(folder, level))
+        for view in os.listdir(os.path.join(handoff, level)):
+            os.symlink(os.path.join(handoff, level, view), os.path.join(folder, level, view))
+    return folder
+
+
+def truncate_lef(folder):
+    lef = os.path.join(folder, "rast_top", "rast_top.lef")
+    with open(os.path.realpath(lef)) as stream:
+        text = stream.read()
+    os.remove(lef)
+    with open(lef, "w") as stream:
+        stream.write(text[: len(text) // 2])
+
+
+def rename_top_cell(folder):
+    gds = os.path.join(folder, "rast_top", "rast_top.gds")
+    layout = kdb.Layout()
+    layout.read(os.path.realpath(gds))
+    layout.top_cell().name = "rast_top_old"
+    os.remove(gds)
+    layout.write(gds)
+
+
+def delay_rd_ready(folder):
+    view = os.path.join(folder, "rast_top", "rast_top_func_slow.lib")
+    with open(os.path.realpath(view)) as stream:
+        text = stream.read()
+    start = text.index('pin("rd_ready")')
+    end = text.index("pin(", start + 1)
+
+    def later(match):
+        return "values(\"" + ",".join(f"{float(value) + 10.0:.5f}" for value in match.group(2).split(",")) + "\")"
+
+    block = re.sub(r'(?<=cell_(?:rise|fall)\(template_1\) \{\n)(\s*index_1\("[^"]*"\);\n\s*)values\("([^"]*)"\)',
+                   lambda match: match.group(1) + later(match), text[start:end])
+    if block == text[start:end]:
+        sys.exit("DAMAGED VIEW TEST FAILED: rd_ready has no delay table to change")
+    os.remove(view)
+    with open(view, "w") as stream:
+        stream.write(text[:start] + block + text[end:])
+
+
+cases = [
+    ("top LEF cut off halfway", "ports", truncate_lef, "PORT CHECK FAILED"),
+    ("top GDS with its top cell renamed", "gds", rename_top_cell, "top cells are ['rast_top_old'], not exactly rast_top"),
+    ("top Liberty with rd_ready 10 ns late", "ports", delay_rd_ready, "PORT CHECK FAILED: rd_ready misses its 4.7 ns"),
+]
+failed = 0
+for name, part, damage, message in cases:
+    for damaged in (False, True):
+        folder = copy(f"{damage.__name__}_{'damaged' if damaged else 'intact'}")
+        if damaged:
+            damage(folder)
+        result = subprocess.run([check, folder, os.path.join(folder, "logs"), part], capture_output=True, text=True)
+        lines = result.stdout.strip().splitlines()
+        if damaged:
+            expected = result.returncode == 1 and message in result.stdout
+        else:
+            expected = result.returncode == 0
+        first = next((line.strip() for line in lines if "FAILED" in line), lines[-1] if lines else "no output")
+        print(f"{'as expected' if expected else 'WRONG':12} {name if damaged else 'intact copy'} ({part}): "
+              f"exit {result.returncode}, {first}")
+        failed += not expected
+if failed:
+    sys.exit(f"DAMAGED VIEW TEST FAILED: {failed} cases")
+print("DAMAGED VIEW TEST PASSED: the intact copies read back and every damaged view fails")
