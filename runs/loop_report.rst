@@ -1,0 +1,127 @@
+Accumulate-loop report and hand-off
+===================================
+
+``make loop-report`` times the accumulate loop (bank read, 16:1 mux, 16-bit
+saturating add and write-back) in each of the four tile instances under the
+routed top's clock tree. It runs ``scripts/flat_timing.sh`` with
+``RAST_FLAT_LOOP_ONLY=1``, once at slow and once at fast, each corner in a
+session of its own. A session reads the top's netlist and SPEF from the top's
+sign-off run, which wrote them from the final database, and the tile's netlist
+and SPEF from the tile's run, once for each instance. The rule first checks
+that both runs read the databases, the tile's views and the top's SDC as they
+are now. ``scripts/handoff/loop_report.py`` then writes
+``build/handoff/loop_report.txt`` and fails if an instance is missing from a
+corner, if a corner's report is missing, if an instance times fewer loop
+endpoints than it has word flops, or if the loop misses timing.
+
+Loop endpoints
+--------------
+
+Flat timing took the loop from the 1,024 word flops to the same flops. That
+also took in the scan data inputs, where the chain runs from one word flop to
+the next, so each instance counted 1,514 endpoints and the worst hold path was
+a scan hop. The loop now ends at the flops' data inputs only:
+
+=======================  ====================  ====================
+per instance             to the word flops     to their data pins
+=======================  ====================  ====================
+endpoints                1,514                 1,024
+setup, slow              +1.244 ns             +1.244 ns
+hold, slow               +0.220 ns             +1.010 ns
+hold, fast               +0.059 ns             +0.362 ns
+=======================  ====================  ====================
+
+The first column's fast figure is that of ``top-lead-flat2``
+(``runs/flat_timing.rst``), the others are from this run's databases.
+``make flat-timing`` reports the loop the same new way.
+
+Run ``loop-lead``
+-----------------
+
+On the ``lead`` databases, with the sign-off runs ``rast_top-lead``
+(``top-lead-signoff2``) and ``rast_tile-lead`` (``tile-lead-eco``), 63 s at slow
+and 73 s at fast, 1.3 GB a session on 4 threads. The top's SDC was a copy of the one that run
+read (commit 078d675), since the committed SDC has changed since then
+(``HANDOFF_TOP_SDC``)::
+
+   run          loop-lead
+   commit       1e9c9ea89a41e3a3cbdc913263332b3c862dd107 (tree not clean (8 paths changed or untracked))
+   top          sign-off run rast_top-lead (FAIL), build/flow/results/ihp-sg13g2/rast_top/lead/6_final.odb sha256 9dba011ad83c1ab1
+   tile         sign-off run rast_tile-lead (PASS), build/flow/results/ihp-sg13g2/rast_tile/lead/6_final.odb sha256 ec5b5fd09c0a9434
+
+   instance          clk pin slow   clk pin fast   flops slow     flops fast     setup   endpoints  hold    endpoints
+   g_tile[0].u_tile  2.190 / 2.457  1.041 / 1.180  3.835 / 4.597  1.807 / 2.119  +1.244  1024       +0.362  1024
+   g_tile[1].u_tile  2.460 / 2.756  1.163 / 1.314  4.117 / 4.909  1.936 / 2.261  +1.244  1024       +0.362  1024
+   g_tile[2].u_tile  2.511 / 2.812  1.184 / 1.338  4.168 / 4.965  1.957 / 2.284  +1.244  1024       +0.362  1024
+   g_tile[3].u_tile  2.511 / 2.812  1.181 / 1.335  4.158 / 4.955  1.949 / 2.276  +1.244  1024       +0.362  1024
+
+   g_tile[0].u_tile  setup, slow  +1.244  g_bank[2].u_bank/g_word[3].value[2]$_DFF_P_ -> g_bank[2].u_bank/g_word[4].value[0]$_DFF_P_
+   g_tile[0].u_tile  hold, fast   +0.362  g_bank[1].u_bank/g_word[3].value[10]$_DFF_P_ -> g_bank[1].u_bank/g_word[8].value[10]$_DFF_P_
+
+   result       met in every instance
+
+The tree reaches the four instances 0.32 ns apart at slow, but the loop is
+clocked from one branch inside the tile, so the top's part of the clock cancels
+and the slack is the same in every instance. The clock at the ``clk`` pin is
+read at the two gates that the pin drives inside the tile
+(``delaybuf_23_clk`` and ``clkbuf_0_clk``), since a hierarchical pin has no
+arrival of its own.
+
+The report fails as it must. ``tests/cases/loop_report_bad_input.py`` feeds it a
+complete pair of corner reports and four damaged copies::
+
+   as expected  complete: exit 0, result       met in every instance
+   as expected  instance dropped: exit 1, LOOP REPORT FAILED: g_tile[2].u_tile is not in the fast corner's report ...
+   as expected  no loop endpoint: exit 1, LOOP REPORT FAILED: g_tile[1].u_tile times 0 loop endpoints for setup at the slow corner
+   as expected  fast corner missing: exit 1, LOOP REPORT FAILED: the fast corner's report ... is missing
+   as expected  setup missed: exit 1, LOOP REPORT FAILED: the loop misses timing (g_tile[3].u_tile setup -0.020 ns)
+
+Hand-off run ``handoff-lead``
+-----------------------------
+
+``make handoff FLOW_VARIANT=lead NUM_CORES=4`` with the same SDC copy wrote
+every view in 7 min 47 s (the loop report included) and read each back. The
+four SDC files equal the effective SDC that sign-off wrote for the same mode
+and corner, line for line apart from number format (sign-off's file states
+loads in fF without a unit line, so it cannot be read back as it is).
+
+=========================================  ==========================================================
+read-back                                  result
+=========================================  ==========================================================
+GDS in KLayout, both levels                top cell, layers Activ to TopMetal2 (tile to Metal5),
+                                           bounding box equal to the LEF's SIZE, 4 tiles,
+                                           12 + 2 SRAMs, no fill
+netlists on the kit's Liberty and views    58,850 and 19,826 instances, none unresolved, every SPEF
+                                           name found
+netlist, SPEF and SDC of each mode         worst setup and hold as in ``top-lead-signoff2``: func
+                                           slow -2.216 / +0.127 ns, func fast +2.860 / -0.016 ns,
+                                           shift slow +6.734 / +0.127 ns, shift fast +8.589 /
+                                           -0.016 ns
+supply netlists on the LEF views           117,714 and 39,652 supply pins on VDD and VSS
+tile LEF against its three Liberty views   186 signal pins alike
+top LEF, Liberty and wrapper               224 signal pins alike; 212 ports within their budgets
+                                           in each mode at slow and fast
+=========================================  ==========================================================
+
+``tests/cases/handoff_damaged_views.py`` reads back copies of the hand-off
+with one view damaged, and each part first on an intact copy::
+
+   as expected  intact copy (ports): exit 0, HANDOFF CHECK PASSED: ...
+   as expected  top LEF cut off halfway (ports): exit 1, PORT CHECK FAILED: read_lef .../rast_top.lef: ODB-0292
+   as expected  intact copy (gds): exit 0, HANDOFF CHECK PASSED: ...
+   as expected  top GDS with its top cell renamed (gds): exit 1, GDS CHECK FAILED: ...: top cells are ['rast_top_old'], not exactly rast_top
+   as expected  intact copy (ports): exit 0, HANDOFF CHECK PASSED: ...
+   as expected  top Liberty with rd_ready 10 ns late (ports): exit 1, PORT CHECK FAILED: rd_ready misses its 4.7 ns budget against clk by -7.122 ns (setup)
+
+Not checked
+-----------
+
+* The top is read as the netlist that sign-off wrote from the final database,
+  not from the database itself, since OpenSTA reads no database. The rule
+  checks the database's sha256 against the sign-off run's record instead.
+* The shift views were also written from the committed SDC, in which
+  ``scan_en`` is free in ``shift`` and timed against both clocks. The port
+  read-back of that view passed at slow (213 ports, ``scan_en`` +1.454 ns).
+  The views of ``handoff-lead`` are those of the SDC that sign-off read.
+* The hand-off of the final databases has not been built yet. The top's
+  sign-off run must pass first.
