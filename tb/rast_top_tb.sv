@@ -1576,6 +1576,67 @@ module rast_top_tb;
     check_image("held merge");
   endtask
 
+  // TEST: PIECE-READ ARBITRATION
+  // A requesting walker waits at most NUM_ENGINES - 1 cycles for its piece SRAM, so a
+  // list of L entries is read at most (NUM_ENGINES - 1) * L cycles later than alone.
+  // The merge's wait for that tile grows by no more, plus one cycle because the merge
+  // issues tiles on even cycles.
+  localparam int SHORT_LIST = 32;
+
+  task automatic test_piece_reads();
+    bit [31:0] stall_start;
+    bit [31:0] stall_end;
+    int long_list;
+    int stall_alone;
+    int stall;
+    int bound;
+    int worst;
+
+    read_config();
+    set_register(A_COV_SHIFT, 0);
+    set_register(A_DECAY_SHIFT, 7);
+
+    // light every tile, so the merge spends two cycles on each
+    for (int r = 0; r < 16; r++)
+      segment(0, r * 256 + 100, 8191, r * 256 + 100, 255);
+    flush_and_wait("lit screen");
+
+    // short list in tile 0 alone
+    reg_read(A_MERGE_STALL, stall_start);
+    tile_stroke(0, SHORT_LIST, 200);
+    flush_and_wait("short list alone");
+    reg_read(A_MERGE_STALL, stall_end);
+    stall_alone = int'(stall_end - stall_start);
+    $display("piece reads: merge waited %0d cycles for %0d entries of tile 0 alone", stall_alone, SHORT_LIST);
+
+    // Tile 0 holds the short list and each of the last NUM_ENGINES tiles a long one, so
+    // every walker requests at once. With NUM_ENGINES + 1 occupied tiles a batch, dealing
+    // gives tile 0 to the next engine in each batch, and to every engine once. No engine
+    // reads more than 800 / NUM_ENGINES entries, which the bound lets take 800 cycles,
+    // and the merge needs over 1,000 cycles to reach the last row, so it waits only at tile 0.
+    long_list = 800 / engines - SHORT_LIST;
+    bound = stall_alone + (engines - 1) * SHORT_LIST + 1;
+    worst = 0;
+    for (int b = 0; b < engines; b++) begin
+      tile_stroke(0, SHORT_LIST, 200);
+      for (int e = 0; e < engines; e++)
+        tile_stroke(512 - engines + e, long_list, 100 + 25 * e);
+      reg_read(A_MERGE_STALL, stall_start);
+      flush_and_wait($sformatf("piece reads, batch %0d", b));
+      reg_read(A_MERGE_STALL, stall_end);
+      stall = int'(stall_end - stall_start);
+      if (stall > worst)
+        worst = stall;
+      $display("piece reads: batch %0d, merge waited %0d cycles, bound %0d", b, stall, bound);
+      if (stall > bound)
+        fail($sformatf("piece reads, batch %0d: merge waited %0d cycles for tile 0, bound %0d with %0d engines",
+                       b, stall, bound, engines));
+    end
+    $display("FIGURE piece_read_stall_cycles %0d", worst);
+    check_counters("piece reads");
+    check_image("piece reads");
+  endtask
+
   // TEST: REGISTER TRANSFERS CUT BY RESETS
 
   function automatic bit [31:0] fresh_value(int addr, bit [31:0] avoid_a, bit [31:0] avoid_b);
@@ -2003,6 +2064,7 @@ module rast_top_tb;
       "fade": test_fade();
       "geometry": test_geometry();
       "engines": test_engines();
+      "piece_reads": test_piece_reads();
       "reg_cut_core": test_reg_cut_core();
       "reg_cut_port": test_reg_cut_port();
       "reset_traffic": test_reset_traffic();
