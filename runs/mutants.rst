@@ -32,16 +32,91 @@ survivors. Two got better tests (commit e704961):
   the RTL, 12,573 with the mutant).
 
 Two survive the draw of commit e704961 (28 of 30, and 20 of 20 in control
-logic), and are left as known weaknesses:
+logic).
 
-* survivor 6, ``u_replay.load_bits[24]`` stuck at 1 in ``loaded_any``. The
-  scanner loads a row of the occupancy map only when that row's summary bit
-  was set at scan start, and no bit of the row is cleared before it is dealt,
-  so the mutated term equals the original after every reset. All twelve runs
-  gave identical outputs and cycle counts with it.
-* survivor 28, bit 2 of ``rotate`` stuck at 1 in the piece-read arbiter. The
-  arbiter then always favours the lowest engine. Data stay exact and nothing
-  deadlocks; in the workload the merge stall grew from 1,555 to 1,736 cycles
-  and binning stayed at 98%. The specification bounds only the binning rates
-  (at least 90), which the mutant meets, and gives no fairness rule for piece
-  reads, so no check can fail it without a rule we do not have.
+Survivor 6: row loads
+~~~~~~~~~~~~~~~~~~~~~
+
+``u_replay.load_bits[24]`` stuck at 1 in ``loaded_any``. The mutated term
+makes ``loaded_any`` 1 in every cycle, and ``loaded_any`` is read only at a row
+load, so the mutant is equivalent if a loaded row always holds an occupied
+tile. The scanner loads a row only when that row's summary bit was set at scan
+start, and no bit of the row is cleared before it is dealt. All twelve runs
+gave identical outputs and cycle counts with the mutant.
+
+We proved that invariant. ``formal/replay.sby`` (task ``scan``) joins
+``rast_binner`` and ``rast_replay`` as ``rast_top`` does, leaves every other
+input free, and binds into ``rast_replay`` the assertion that ``load_bits`` is
+not 0 in a cycle with ``load``. Fourteen helper assertions in the wrapper tie
+the scanned map to the scanner: the closed buffer is never the binner's active
+one, rows still to visit are occupied, scanner clears fall only in visited
+rows, ``next_row`` is the lowest row to visit, and the fetched row is that row.
+All are proven together by k-induction at depth 4 (smtbmc with Yices, about 2
+s). The four tasks run from the repository root in about 12 s::
+
+   sby -f -j 4 --prefix build/formal/replay formal/replay.sby
+
+The task ``scan_bad`` reads ``tests/cases/rast_replay_scan_bad.sv``, which
+asks for two occupied tiles in every loaded row, and fails as it must::
+
+   summary:   failed assertion replay_formal._witness_.check_3636 at rast_replay_scan_bad.sv:16.7-16.43 step 14
+   DONE (FAIL, rc=0)
+
+The proof starts from a core reset, as every run does. Sign-off did not prove
+the mutant equivalent itself, so its draw will still list it as a survivor.
+
+Survivor 28: piece-read arbitration
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Bit 2 of ``rotate`` stuck at 1 in the piece-read arbiter. Every pointer value
+then lies above the last engine, so each piece SRAM always serves the lowest
+requesting engine. Data stay exact and nothing deadlocks. In the workload the
+merge stall grew from 1,555 to 1,736 cycles and binning stayed at 98%.
+
+The specification now gives the rule (section Replay): a rotating pointer that
+steps every cycle, and a wait of at most ``NUM_ENGINES`` - 1 cycles for a
+requesting walker. Two checks test it.
+
+* ``rast_top_tb +test=piece_reads``. The bench sees no internal signal, so it
+  checks the bound where it shows at the pins, in MERGE_STALL. After a batch
+  with 32 entries in tile 0 alone, it bins four batches in which tile 0 holds
+  the same 32 entries and each of the last four tiles 168, so every walker
+  requests at once, and tile 0 goes to each engine in turn.
+  The bound allows each read of tile 0 three cycles more than alone, so the
+  merge may wait at most 3 x 32 + 1 cycles longer for tile 0 than it did
+  alone. The image must then match the model.
+* ``formal/replay.sby`` (tasks ``reads`` and ``reads8``). An assertion bound
+  into every ``rast_replay`` counts the cycles that each walker asks without a
+  grant and requires at most ``NUM_ENGINES`` - 1 of them, and requires a walker
+  that was not granted to ask again for the same slot. With the maps, closes
+  and all other inputs free, both are proven by k-induction at depth 4 for four
+  and for eight engines.
+
+We applied the mutant to a copy of the RTL
+(``tests/cases/rast_replay_rotate_stuck.patch``, ``patch -p1``) and ran both
+checks against it.
+
+=============================  ======================  ========================
+run                            RTL                     mutant 28
+=============================  ======================  ========================
+twelve runs of the bench list  pass                    pass
+``piece_reads``, tile 0 alone  51 cycles               51 cycles
+``piece_reads``, batches 0-3   79, 79, 82, 77 cycles   52, 218, 220, 51 cycles
+``piece_reads`` bound          148 cycles, pass        148 cycles, fail
+formal ``reads``               proven                  fails at step 1
+=============================  ======================  ========================
+
+::
+
+   BENCH FAIL at 108983.1 ns: piece reads, batch 1: merge waited 218 cycles for tile 0, bound 148 with 4 engines
+   BENCH FAIL at 127183.1 ns: piece reads, batch 2: merge waited 220 cycles for tile 0, bound 148 with 4 engines
+   BENCH FAIL: 2 errors
+
+Two of the four batches stay within the bound on the mutant. The formal task fails first on its pointer helper
+(``rotate`` at most ``NUM_ENGINES`` - 1). Without the helper, a bounded run
+of 20 steps on the mutant fails the wait bound itself at step 15, where
+engine 1 has asked four cycles in a row while engine 0 kept the SRAM.
+
+The ``piece_reads`` run is not in the design's bench list, which already holds
+the twelve runs that sign-off allows, so the sign-off draw will count survivor
+28 again until the run takes the place of another.
