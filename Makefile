@@ -199,7 +199,7 @@ signoff:
 
 # OWN CHECKS ON THE FINAL LAYOUTS
 .PHONY: own-checks scan-shift flat-timing tm2-check antenna-check final-floorplan
-own-checks: scan-shift flat-timing tm2-check antenna-check final-floorplan xcheck
+own-checks: scan-shift flat-timing tm2-check antenna-check final-floorplan xcheck formal
 
 tile_logs := $(FLOW_WORK)/logs/$(PLATFORM)/rast_tile/$(FLOW_VARIANT)
 top_logs := $(FLOW_WORK)/logs/$(PLATFORM)/rast_top/$(FLOW_VARIANT)
@@ -241,6 +241,13 @@ final-floorplan: tile-eco $(TOP_DONE)
 xcheck:
 	scripts/xcheck.sh
 
+# PROPERTIES OF THE REPLAY
+# Proves the scanner's load invariant and the piece-read wait bound, and fails unless the deliberately
+# wrong property of tests/cases fails.
+.PHONY: formal
+formal:
+	sby -f -j 4 --prefix $(BUILD)/formal/replay formal/replay.sby
+
 # CONTINUOUS INTEGRATION
 .PHONY: ci
 ci:
@@ -250,5 +257,6 @@ ci:
 	$(MAKE) early
 	$(MAKE) check-floorplan
 	$(MAKE) xcheck
+	$(MAKE) formal
 
 include mk/handoff.mk
