@@ -35,3 +35,7 @@ top-lead4-eco,rast_top,repair round 4 on a copy (guides kept; buf_1 and buf_2 ba
 top-lead3-signoff,rast_top,sign-off of round 3's database (stopped after routing failed: patches dropped),-0.081,-0.157,met at every corner,,routing: 16896 Min_Area Metal2,9215523,b4a5ad8
 cons-tile-timing,rast_tile,sign-off timing only with scan_en free in shift (shift setup +0.550 slow; scan_en paths +5.806 setup slow / +0.172 hold fast),0.385,0,0.032,,,593483,0bed557
 cons-top-timing,rast_top,sign-off timing only with scan_en free in shift (shift setup +0.015 slow on the scan_en pairing into reg_clk flops),-2.216,-21.180,-0.016 (fast),,,9215523,0bed557
+tile-tree-trials,rast_tile,clock tree trials on the placement of tile-lead (buffer 4/8/16 and repeater distance 100 to 400 um; buf_8 at 200 um: 64.42% after the tree),0.140 (placement estimate),0,-0.095 before repair (placement estimate),,,593483,cf352fb
+tile-tree1-cts,rast_tile,clock tree with sg13g2_buf_8 every 200 um on the placement of tile-lead,0.140 (placement estimate),0,0.050 after 262 hold buffers,,,593483,cf352fb
+tile-tree1-grt,rast_tile,global route (65.4% of the core),0.14 (flow),0,met after 63 hold buffers (flow),0,,593483,cf352fb
+tile-tree1-eco,rast_tile,final+hold ECO (44 hold buffers) and sign-off timing clocks electrical (PASS; 65.5% of the core),0.272,0,0.044,0,0 router violations,593483,cf352fb
