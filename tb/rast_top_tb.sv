@@ -1637,6 +1637,23 @@ module rast_top_tb;
     check_image("piece reads");
   endtask
 
+  // SECOND PART OF A RUN
+  // Both resets again, with the model, the counter bases and the driver settings
+  // back at their start, so the next test sees what a fresh run would.
+  task automatic restart(string label);
+    $display("restart for %s", label);
+    snap_on = 1'b0;
+    snaps.delete();
+    snap_floor = 0;
+    sample_gap_pct = 0;
+    read_gap_pct = 0;
+    trace_step = 0;
+    ready_runs.delete();
+    ready_run = 0;
+    reset_both();
+    read_config();
+  endtask
+
   // TEST: REGISTER TRANSFERS CUT BY RESETS
 
   function automatic bit [31:0] fresh_value(int addr, bit [31:0] avoid_a, bit [31:0] avoid_b);
@@ -2063,7 +2080,11 @@ module rast_top_tb;
       "rates": test_rates();
       "fade": test_fade();
       "geometry": test_geometry();
-      "engines": test_engines();
+      "engines": begin
+        test_engines();
+        restart("piece_reads");
+        test_piece_reads();
+      end
       "piece_reads": test_piece_reads();
       "reg_cut_core": test_reg_cut_core();
       "reg_cut_port": test_reg_cut_port();
