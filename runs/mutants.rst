@@ -106,6 +106,8 @@ twelve runs of the bench list  pass                    pass
 formal ``reads``               proven                  fails at step 1
 =============================  ======================  ========================
 
+The twelve runs in this table are the bench list before commit fa2befa.
+
 ::
 
    BENCH FAIL at 108983.1 ns: piece reads, batch 1: merge waited 218 cycles for tile 0, bound 148 with 4 engines
@@ -117,6 +119,51 @@ Two of the four batches stay within the bound on the mutant. The formal task fai
 of 20 steps on the mutant fails the wait bound itself at step 15, where
 engine 1 has asked four cycles in a row while engine 0 kept the SRAM.
 
-The ``piece_reads`` run is not in the design's bench list, which already holds
-the twelve runs that sign-off allows, so the sign-off draw will count survivor
-28 again until the run takes the place of another.
+The design's bench list already holds the twelve runs that sign-off allows,
+so the check joined an existing run (commit fa2befa). The ``engines`` run
+(``+test=engines +seed=2``) now applies both resets after its own checks,
+resets the model, the counter bases and the driver settings, and then runs the
+``piece_reads`` scenario. Its name and plusargs are unchanged, and
+``+test=piece_reads`` still runs the scenario alone.
+
+==================================  ======================  =======================
+``engines`` run                     RTL                     mutant 28
+==================================  ======================  =======================
+tile 0 alone                        51 cycles               51 cycles
+batches 0-3                         79, 82, 77, 79 cycles   52, 218, 220, 51 cycles
+bound                               148 cycles, pass        148 cycles, fail
+``engines`` part                    pass                    pass
+cycles in the run                   59,491                  59,779
+==================================  ======================  =======================
+
+The mutant column comes from a copy of the RTL with the patch applied. The
+run of that mutant in the sign-off draw below fails the same way::
+
+   restart for piece_reads
+   BENCH FAIL at 454363.1 ns: piece reads, batch 1: merge waited 218 cycles for tile 0, bound 148 with 4 engines
+   BENCH FAIL at 472523.1 ns: piece reads, batch 2: merge waited 220 cycles for tile 0, bound 148 with 4 engines
+   BENCH FAIL: 2 errors
+
+The ``engines`` run now takes 59,491 cycles, still below the 63,176 of the
+``fade`` run. The sign-off bench check of commit fa2befa passed all twelve
+runs, and its report gives 8.0 s for all runs together (``rtl_simulation_s``,
+limit 40 s).
+
+Draw of commit fa2befa
+~~~~~~~~~~~~~~~~~~~~~~
+
+===========================  ==================  ==================
+draw                         commit e704961      commit fa2befa
+===========================  ==================  ==================
+all modules                  28 of 30            29 of 30
+control logic                20 of 20            20 of 20
+survivors                    6, 28               6
+===========================  ==================  ==================
+
+In the draw of commit fa2befa, mutant 28 is caught by ``test=engines,seed=2``.
+Survivor 6 remains because sign-off does not read the SBY proof. Sign-off
+itself proved mutant 8 (as in the earlier draw) and control mutant 93
+equivalent and replaced them.
+Coverage in the same run was 100% of lines (1,119 of 1,119) and 99.4% of
+branches (471 of 474). The three branches not reached are the ``else`` arms
+at ``rast_readout.sv`` line 97 and ``rast_regs.sv`` lines 102 and 130.
