@@ -37,10 +37,11 @@ top_floorplan_in := $(addprefix flow/scripts/,top_floorplan.tcl scan_replace.tcl
 tile_place_in := $(addprefix flow/scripts/,scan_stitch.tcl check_global_place.tcl)
 top_place_in := $(tile_place_in) $(addprefix flow/scripts/,top_place_guides.tcl top_global_place.tcl top_rc.tcl)
 tile_cts_in := flow/scripts/post_cts.tcl
-top_cts_in := $(addprefix flow/scripts/,post_cts.tcl top_pre_cts.tcl top_post_cts.tcl)
+top_cts_in := $(addprefix flow/scripts/,post_cts.tcl top_pre_cts.tcl top_post_cts.tcl sram_hold.tcl)
 tile_route_in := flow/scripts/route_layers.tcl
 tile_eco_script := flow/scripts/eco_hold.tcl
 top_eco_script := flow/scripts/top_eco.tcl
+top_eco_in := flow/scripts/sram_hold.tcl
 top_route_in := $(addprefix flow/scripts/,route_layers.tcl top_route.tcl top_antennas.tcl)
 
 # One rule set for each level. A stage whose own inputs changed in content is cleaned first, and the
@@ -97,7 +98,7 @@ $(1)-final: $(1)-route
 # 6_1_fill.odb, and the flow's report and GDS steps then rebuild 6_final from it. A round that finds
 # nothing to repair leaves 6_final as it is.
 $(1)-eco: $(1)-final
-	$(STAMP) $$($(1)_stamps)/eco $$($(1)_eco_script)
+	$(STAMP) $$($(1)_stamps)/eco $$($(1)_eco_script) $$($(1)_eco_in)
 	if [ ! -f $$($(1)_results)/6_eco.done ] || [ $$($(1)_results)/5_route.odb -nt $$($(1)_results)/6_eco.done ] || \
 	   [ $$($(1)_stamps)/eco -nt $$($(1)_results)/6_eco.done ]; then \
 	  rm -f $$($(1)_results)/6_eco.written $$($(1)_results)/6_eco.unchanged; \

@@ -39,3 +39,7 @@ tile-tree-trials,rast_tile,clock tree trials on the placement of tile-lead (buff
 tile-tree1-cts,rast_tile,clock tree with sg13g2_buf_8 every 200 um on the placement of tile-lead,0.140 (placement estimate),0,0.050 after 262 hold buffers,,,593483,cf352fb
 tile-tree1-grt,rast_tile,global route (65.4% of the core),0.14 (flow),0,met after 63 hold buffers (flow),0,,593483,cf352fb
 tile-tree1-eco,rast_tile,final+hold ECO (44 hold buffers) and sign-off timing clocks electrical (PASS; 65.5% of the core),0.272,0,0.044,0,0 router violations,593483,cf352fb
+top-cl1-place,rast_top,detailed placement with per-SRAM input registers held at their pins (496),-0.20 (ideal clock),-0.20,,,,9215523,07d29ce
+top-cl1-grt,rast_top,global route after repair (setup margin 0.15) and antenna repair with a 20% margin (354 diodes),-0.71 (flow),-23.51,,0,,9215523,cf352fb
+top-cl1-route,rast_top,detailed route and own extraction before repair,-0.955 (own extraction),-17.845,-0.049,0,0 router violations,9215523,cf352fb
+top-cl1-eco1,rast_top,repair round 1 (hold margin 0.05) on the routed top; stopped in round 2,-2.259 (own extraction),-84.220,-0.027,0,,9215523,cf352fb

@@ -11,6 +11,7 @@ set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 set rounds [expr {[info exists ::env(RAST_ECO_ROUNDS)] ? $::env(RAST_ECO_ROUNDS) : 2}]
+source $::env(RAST_FLOW)/scripts/sram_hold.tcl
 
 # PARASITICS
 # One extraction with the kit's rules, read at the slow corner with 1.12 times its capacitance and at
@@ -76,6 +77,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
   }
   # Sign-off's fast corner reads the extraction at 0.88 of its capacitance and missed hold by 16 ps
   # at one scan input after a round with 0.03 ns (run top-lead-signoff2).
+  repair_sram_input_hold 0.05
   repair_timing -hold -hold_margin 0.05 -verbose
   detailed_placement
   check_placement -verbose

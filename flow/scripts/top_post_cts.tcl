@@ -349,4 +349,12 @@ foreach entry $::rast_tile_clocks {
     $inst_name $pin $at [expr {$at + $tile_latency}] $reference]
 }
 
+# SRAM input hold before the flow's repair, so that it finds those pins met
+source $::env(RAST_FLOW)/scripts/sram_hold.tcl
+set ::clock_tree_built 1
+source $::env(RAST_SDC)
+estimate_parasitics -placement
+repair_sram_input_hold $::env(HOLD_SLACK_MARGIN)
+detailed_placement
+
 source $::env(RAST_FLOW)/scripts/post_cts.tcl
