@@ -199,6 +199,18 @@ the predecessor's word and reads its link, at a cost of one cycle. Each piece
 SRAM serves one read per cycle, so replay reads up to two entries per cycle,
 twice the binning rate.
 
+A walker's read goes to the piece SRAM that holds its slot (slot bit 0), and
+walkers that want different SRAMs do not compete. Among the walkers that want
+the same SRAM in a cycle, the SRAM serves the first in the order p, p + 1, ...,
+``NUM_ENGINES`` - 1, 0, ..., p - 1. The pointer p is 0 in the first cycle after
+the core reset and steps by one every cycle, wrapping at ``NUM_ENGINES``,
+whether or not a read is granted, so each engine comes first at both SRAMs once
+in every ``NUM_ENGINES`` cycles. A walker that is not granted keeps requesting
+the same slot. A walker that requests in cycle n is therefore granted in one of
+the cycles n to n + ``NUM_ENGINES`` - 1, which is a wait of at most
+``NUM_ENGINES`` - 1 cycles (3 with four engines, and 7 with eight, the most
+that the 3-bit pointer allows).
+
 Pieces go to the engine of their tile one tile at a time, in dealing order,
 with the last piece of each tile marked. The top holds ``PC_CREDITS`` = 12
 credits per engine. The credit round trip across the registered boundary is at
@@ -524,53 +536,43 @@ wire lies inside it, and only the TopMetal grid crosses it.
 Tile area
 ~~~~~~~~~
 
-The tile area is an estimate until trial placement of ``rast_tile``. We count
-the flops that the function fixes and estimate the rest.
+The sizes below are measured. They come from *Cell counts and the engine
+count*, on the trial placement of both levels.
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 20 20
+   :widths: 40 20 20 20
 
-   * - part
-     - flops
-     - um2
-   * - accumulator, 64 x 16
-     - 1,024
-     -
-   * - result register, 64 x 16
-     - 1,024
-     -
-   * - touched bits
-     - 64
-     -
-   * - input FIFO, 12 x 43
-     - 516
-     -
-   * - port flops (48 in, 131 out)
-     - 179
-     -
-   * - crossing, divider and weight pipeline (estimate)
-     - about 500
-     -
-   * - all flops, as sg13g2_sdfrbpq_1 (16.80 x 3.78 um)
-     - about 3,300
-     - 209,600
-   * - clock gates, 64 x sg13g2_slgcp_1 (8.16 x 3.78 um)
-     -
-     - 2,000
-   * - other 11,600 cells at 7.3 to 11 um2 each
-     -
-     - 84,500 to 128,000
-   * - cell area
-     -
-     - 296,000 to 340,000
-   * - tile at 58% utilization
-     -
-     - 510,000 to 585,000
+   * - figure
+     - one tile
+     - top's own logic
+     - block, four tiles
+   * - cells after synthesis
+     - 13,743
+     - 38,515
+     - 93,487
+   * - instances after placement
+     - 18,288
+     - 50,434
+     - 123,586
+   * - flops
+     - 3,334
+     - 6,477
+     - 19,813
 
-The planned 1,200 x 445 um tile is 534,000 um2 and holds 310,000 um2 of cells
-at 58%, which corresponds to an average of 8.5 um2 for the cells other than
-flops and clock gates. Trial placement at 58% sets the final size.
+Synthesis counts the clock gates and plain flops. The placed level has scan
+flops in their place, a tie cell for the unused reset of every scan flop (3,334
+in a tile) and the placement's port and fanout buffers.
+
+The tile's 58% utilization is the share of its free core area that holds cells
+in the placed tile, after detailed placement, with scan flops, ties and
+placement buffers in and before the clock tree. The floorplan check holds it
+there to within 5 points, in CI on the tile's latest placement and on a final
+layout on the placed database of the same run. The ``lead`` tile holds
+335,395 um2 of cells in its 556,077 um2 core there, which is 60.3%. The clock
+tree, the hold buffers and the antenna diodes take its final layout to 70.5%,
+which the check prints but does not judge (*Tile utilization after
+placement*).
 
 Clocking
 --------
@@ -589,8 +591,10 @@ Clocking
      - 20 ns
      - reg_clk side of the register port, asynchronous to ``clk``
 
-There are two modes. In ``func`` both clocks run at the periods above. In
-``shift``, ``test_mode`` and ``scan_en`` are 1 and both clocks run at 20 ns.
+There are two modes. In ``func`` both clocks run at the periods above and
+``scan_en`` is 0. In ``shift``, ``test_mode`` is 1, both clocks run at 20 ns
+and ``scan_en`` is left free, so that its network to every scan enable and
+the capture cycle are timed at the shift period against the shift port budget.
 
 Clock gates are ``sg13g2_slgcp_1`` behind ``rast_clock_gate``, with the test
 enable on ``scan_en`` so every gated clock runs during shift. The RTL places
@@ -626,9 +630,10 @@ Current estimate, at 115 MHz from the kit's typical Liberty:
 * Piece SRAMs. One write and one read per cycle on average give 17.1 mW.
 * Head SRAMs. One read (19.6 pJ) and one write (23.5 pJ) per cycle give 5.0 mW.
 * SRAMs in all, 90.6 mW or 75 mA.
-* Logic, 77,500 cells at an assumed 1.3 uW each, 100 mW or 84 mA.
+* Logic, 123,586 cells placed (*Cell counts and the engine count*) at an
+  assumed 1.3 uW each, 161 mW or 134 mA.
 
-We design the grid for 200 mA. All current figures are estimates until the
+We design the grid for 210 mA. All current figures are estimates until the
 workload's power run on the routed top.
 
 The top's grid is TopMetal1 (vertical) and TopMetal2 (horizontal), with no
@@ -651,23 +656,23 @@ straps, with its supply pins on Metal5.
      - level
    * - TopMetal1
      - vertical
-     - 10.0
-     - 100
+     - 4.0
+     - 75.6
      - top
    * - TopMetal2
      - horizontal
-     - 5.0
-     - 100, VSS offset 50
+     - 4.0
+     - 75.6
      - top
    * - Metal5
      - horizontal
-     - 4.0
-     - 40
+     - 2.2
+     - 30.24 (tile), 20.16 (over each SRAM)
      - tile, and over each SRAM
    * - Metal4
      - vertical
-     - 1.6
-     - 80
+     - 1.84
+     - 60.48
      - tile
    * - Metal1
      - horizontal
@@ -681,24 +686,25 @@ for Metal1 and 0.103 for Metal2 to Metal5, with 20 ohm per cut for Via1 to Via4
 and 4 ohm for TopVia1. A strap fed at both ends with current spread evenly along it drops
 I * R / 8 at its middle. The drops below are first estimates.
 
-* Top. A TopMetal1 strap of 2,000 um at 10 um is 4.2 ohm. 37 straps per net
-  across 3,700 um carry 5.4 mA each and drop 2.8 mV. Over the image column the
-  eight banks and their registers draw about 63 mA on 8.3 straps, 7.6 mA each,
-  for 4.0 mV. The Metal5 straps and via arrays into each SRAM add under 0.5 mV,
-  so the top's worst drop is about 4.5 mV, 0.4% against its 1.5%.
-* Tile. About 16 mA over 534,000 um2 is 0.03 uA per um2. Metal1 rails between
-  Metal4 straps, Metal4 between Metal5 straps and Metal5 between TopMetal1
-  straps each drop under 0.05 mV. The via stacks from Metal4 to the rails
+* Top. A TopMetal1 strap of 2,196 um at 4 um is 11.5 ohm. 55 straps per net
+  across 4,200 um carry 3.8 mA each and drop 5.5 mV. Over the image column the
+  eight banks and their registers draw about 63 mA on 11 straps, 5.7 mA each,
+  for 8.2 mV. The Metal5 straps and via arrays into each SRAM add under 0.5 mV,
+  so the top's worst drop is about 9 mV, 0.75% against its 1.5%.
+* Tile. About 20 mA (18,288 cells placed) over 593,000 um2 is 0.03 uA per
+  um2. Metal1 rails between Metal4 straps, Metal4 between Metal5 straps and
+  Metal5 between TopMetal1 straps each drop under 0.05 mV. The via stacks from Metal4 to the rails
   (three cut layers of 20 ohm, three cuts each) drop about 0.2 mV, and the
   Metal5 to Metal4 arrays (at least eight cuts each) about 0.25 mV. Even at five times the average
   current density in the accumulator, the tile stays under 3 mV, 0.25% against
   its 1.5%.
 
-The margins are wide on purpose, as the logic current is a guess. TopMetal2
-straps are 5.0 um wide, no wider, and lie 45 um apart, so the kit's TM2.bR rule
-(5 um spacing beside a line wider than 5 um over more than 50 um) never binds.
-Metal fill brings TopMetal1 and TopMetal2 from the straps' 20% and 10% to the
-kit's 25% minimum density.
+The margins are wide on purpose, as the logic current is a guess. The
+TopMetal2 straps are 4.0 um wide, under the 5 um above which the kit's TM2.bR
+rule asks for 5 um of spacing beside a line over more than 50 um, so it never
+binds. The straps cover about 11% of TopMetal1 and of TopMetal2. The block
+carries no metal fill, and the chip's fill brings every layer to the kit's
+minimum density.
 
 Scan
 ----
@@ -717,8 +723,8 @@ ports.
      - flops per chain
    * - two per tile
      - ``clk``
-     - 3,300 a tile
-     - 1,650
+     - 3,334 a tile
+     - 1,667
    * - four at the top
      - ``clk``
      - 6,387 at trial synthesis

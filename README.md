@@ -42,7 +42,7 @@ the tile's from commit b62369f, whose sign-off was repeated on its current GDS w
 | top static IR drop | at most 1.5% | VDD 0.58%, VSS 0.53%, fed at both ends of each TopMetal1 strap | `top-lead-signoff2` | 078d675 |
 | further repair rounds | at least 0 | round 2: setup -0.432 ns, hold +0.026 ns; round 3: setup -0.081 ns, hold +0.028 ns; round 4, with the two smallest buffers barred from `repair_design`: setup -0.043 ns, hold +0.035 ns (each on its own extraction); after round 3, sign-off (`top-lead3-partial`, `top-lead3-signoff`): setup -0.081 ns (4 endpoints), hold met at every corner, slew 37 and capacitance 29 pins over at slow, LVS clean; its routing check failed with 16,896 Min_Area markers, since rounds 2 to 4 wrote their database after extraction, which drops the router's patches (the stage now writes it before) | `runs/top_route.rst` | b4a5ad8, 4f9b770 |
 | flat timing, tiles as gates | at least 0 | slow `func`: tile +0.435 / +0.216 ns, boundary +1.523 / +0.320 ns, top -2.216 / +0.127 ns (setup / hold); fast: tile hold +0.050 ns, boundary +0.065 ns, top -0.016 ns | `runs/flat_timing.rst` | 078d675 |
-| accumulate loop, each tile instance | at least 0 | setup +1.244 ns slow, hold +0.220 ns slow in all four instances; fast in `runs/flat_timing.rst` | `runs/flat_timing.rst` | 078d675 |
+| accumulate loop, each tile instance | at least 0 | setup +1.244 ns at slow, hold +0.362 ns at fast in all four instances, 1,024 loop endpoints each (the earlier hold figures were scan hops between the word flops) | `runs/loop_report.rst` (`loop-lead`) | 078d675 |
 | binning rate, full-screen trace | at least 90 entries per 100 cycles | 98 | `rast_top_tb +test=workload` | 5cc22d7 |
 | binning rate, slow trace in tile 511 | at least 90 | 99 | `rast_top_tb +test=slow` | 5cc22d7 |
 | tile accept rate | 100 | 100 | `rast_tile_tb +test=workload` | 95271f1 |
@@ -93,8 +93,7 @@ Open:
   capture flops driving over 300 fF), and clock-pin slew at three image capture flops,
 * the strict antenna deck finds eight gates of the top in 78 markers (`runs/antenna_strict.rst`),
 * the tile's floorplan check on its final layout fails on utilization (70.5% against 58% within 5 points),
-* two mutants of the top survive with no test that the specification can back (`runs/mutants.rst`),
-* the total cell count lies 21% above the plan's estimate (`runs/engine_count.rst`).
+* two mutants of the top survive with no test that the specification can back (`runs/mutants.rst`).
 
 ## Building and testing
 
@@ -113,8 +112,9 @@ check.
 
 Other targets: `make tile-place`, `make top-place` and the other stages (`synth`, `floorplan`, `place`, `cts`,
 `route`, `final`, `eco`), `make tile-views`, `make check-floorplan`, `make xcheck`, the own checks on the final
-layouts (`make scan-shift`, `make flat-timing`, `make tm2-check`, `make antenna-check`, `make final-floorplan`, or
-all of them with `make own-checks`), and `make signoff`, which rebuilds both levels to GDS, runs the whole sign-off of
+layouts (`make scan-shift`, `make flat-timing`, `make loop-report`, `make tm2-check`, `make antenna-check`,
+`make final-floorplan`, or all of them with `make own-checks`), the hand-off views with their manifest and read-back
+(`make handoff`, `make handoff-check`, into `build/handoff`), and `make signoff`, which rebuilds both levels to GDS, runs the whole sign-off of
 each and then every own check, and fails at the end if any of them failed. The top's sign-off and checks read the
 top after its repair stage (`make top-eco`, rounds of `flow/scripts/top_eco.tcl`, at most `RAST_ECO_ROUNDS`, default
 2). The figures above come from `FLOW_VARIANT=lead`, whose repair round ran the form of the stage at commit 078d675
