@@ -469,7 +469,9 @@ module rast_merge
 
     assign bank_wdata[2*p] = sum;
     assign bank_wdata[2*p+1] = sum;
-    assign pair_nonzero[p] = (sum != 64'd0);
+    // A saturating sum of unsigned pixels is zero exactly when both addends are, so the lit bit
+    // does not wait for the adders.
+    assign pair_nonzero[p] = (decayed != 64'd0) || (coverage != 64'd0);
   end
 
 endmodule

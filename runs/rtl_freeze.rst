@@ -90,3 +90,18 @@ The function is unchanged, so the specification and the testbench are as
 they were. The top's bench passed on the changed RTL (16 of 16 items,
 sign-off's ``bench`` group); coverage and the mutant draw run in CI.
 Synthesis gave 6,879 flops where it gave 6,483.
+
+Lit bits without the adders
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``rtl/rast_merge.sv``. Reason, from the global route of the top with the
+SRAM input registers (run ``top-cl2``, flow's report after repair): setup
+-0.70 ns from ``u_merge/g_pair[3].decayed[25]`` to
+``u_merge/gather_bits[9]``, and the repair stopped at -0.636 ns (with its
+0.15 ns margin) on the same endpoints. The path ran through the pair's
+saturating adders, the 64-bit test for a nonzero sum and the lit-row gather,
+about 8 ns of logic at the slow corner. A saturating sum of unsigned pixels is
+zero exactly when both addends are, so each pair's lit bit is now taken from
+the decayed word and the coverage word directly. The function is unchanged.
+The top's bench, coverage and mutant draw pass on the changed RTL (bench 16 of
+16 items, coverage 3 of 3, mutants 2 of 2).

@@ -43,3 +43,4 @@ top-cl1-place,rast_top,detailed placement with per-SRAM input registers held at 
 top-cl1-grt,rast_top,global route after repair (setup margin 0.15) and antenna repair with a 20% margin (354 diodes),-0.71 (flow),-23.51,,0,,9215523,cf352fb
 top-cl1-route,rast_top,detailed route and own extraction before repair,-0.955 (own extraction),-17.845,-0.049,0,0 router violations,9215523,cf352fb
 top-cl1-eco1,rast_top,repair round 1 (hold margin 0.05) on the routed top; stopped in round 2,-2.259 (own extraction),-84.220,-0.027,0,,9215523,cf352fb
+tile-tree1-signoff,rast_tile,full sign-off of the tile built with sg13g2_buf_8 every 200 um (28 checks passed; record failed only on figures not yet recorded: cell area 364364 um2; power 15.0 mW; 65.5% of the core),0.272,0,0.044,0,0,593483,cd22cb3
