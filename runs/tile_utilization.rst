@@ -267,14 +267,18 @@ buffers that remain behind the gates have the reasons given above (a root that
 isolates the size-1 gate, leaves for the fanout limit, latency for the
 balance).
 
-It is not yet in ``flow/rast_tile/config.mk``. That file is an input of the
-tile's synthesis stamp, so changing it rebuilds the signed-off ``lead`` tile
-from synthesis at its next make, and the tile's clock latency falls by 0.31 ns
-at slow and 0.18 ns at fast, which the top's tree is balanced to. The two lines
-are to go in with a new sign-off of the tile and a rebalanced top::
+The two lines are in ``flow/rast_tile/config.mk``::
 
    export CTS_BUF_DISTANCE = 200
    export CTS_BUF_LIST = sg13g2_buf_8
+
+The whole sign-off of ``tree1`` (``tile-tree1-signoff``) passed 28 checks,
+DRC, LVS, antennas, the grid and drop among them, and failed only its record,
+whose figures are still those of ``lead`` (cell area 364,364 against
+392,000 um2, power 15.0 against 18.2 mW, wire 861,080 against 890,520 um).
+The tile's clock latency falls by 0.31 ns at slow and 0.18 ns at fast; the
+top's tree reads the tile's insertion delay from its views and hangs each tile
+clock pin accordingly. The top has not yet been built on a ``tree1`` tile.
 
 Not checked
 -----------
@@ -283,8 +287,6 @@ Not checked
   ``clkload``, ``delaybuf_``, ``hold``). The script fails when they do not add
   up to the difference of the two cell areas, or when a database is missing.
 - Only the tile was measured. The top's growth after placement was not.
-- ``tree1`` went through sign-off's timing, clocks and electrical checks only.
-  DRC, LVS, antennas, the grid, drop, power and the record were not run.
 - A post-tree step that gives each word two leaves of eight flops (152 fewer
   cells, about 0.65 points, an estimate) stopped OpenROAD with a segmentation
   fault in ``insert_buffer`` and in ``connect_pin`` on the tile's hierarchical

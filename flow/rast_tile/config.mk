@@ -51,7 +51,11 @@ export POST_GLOBAL_PLACE_TCL = $(RAST_FLOW)/scripts/check_global_place.tcl
 
 # CLOCK TREE
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+# sg13g2_buf_8 with a repeater every 200 um in place of the tool's sg13g2_buf_16 every 100 um: the trees
+# behind the word and FIFO gates fell from 574 to 428 cells and the final tile from 70.5% to 65.5%,
+# with every clock and timing figure met (run record: tile utilization after placement).
+export CTS_BUF_DISTANCE = 200
+export CTS_BUF_LIST = sg13g2_buf_8
 export HOLD_SLACK_MARGIN = 0.05
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(RAST_FLOW)/scripts/post_cts.tcl

@@ -1,0 +1,127 @@
+Closure of the top
+==================
+
+The second routed top (run ``top-lead-signoff2``) missed setup at the slow
+corner by 2.216 ns, hold at the fast corner by 16 ps, slew and capacitance at
+58 and 29 pins, and clock-pin slew at three flops; the strict antenna deck
+found eight gates. This record takes the classes one at a time, with the
+cause, the fix and the figures of the runs that followed (``top-cl1`` to
+``top-cl3``, all from synthesis, tile variant ``lead``).
+
+Setup at the slow corner
+------------------------
+
+Sign-off's worst path ran from one register to the same input of all eight
+image banks down the 1.8 mm column::
+
+   slack setup/func/slow_1p08V_125C fail -2.2157 ns (at least 0),
+   u_image_store/sweep_busy$_SDFF_PN1_/Q to
+   u_image_store/g_bank[3].u_sram/u_macro/A_ADDR[7]; 56 of 14183 endpoints miss
+
+The binner's write registers fed all six piece and head SRAMs the same way,
+and synthesis had merged the merge's four per-pair copies of ``decay_pair``
+into one. Each SRAM now has its own kept copy of the registers that drive its
+inputs, and the flow holds every register that reaches exactly one SRAM
+behind that SRAM's capture flops during global placement (496 registers).
+The RTL change and its reason are in the RTL freeze record.
+
+With the copies, two further causes showed, one after the other:
+
+* Hold at the SRAM data inputs. The banks hold ``A_DIN`` 0.37 ns past the
+  clock at the fast corner. The flow's hold repair put its delay ahead of
+  logic that the pin shares with the lit-bit gather (a 1.74 ns
+  ``sg13g2_dlygate4sd3_1`` in front of a pair's adder), and in ``top-cl1``
+  the gather then missed setup by 0.955 ns on extraction; a repair round with
+  a larger hold margin made it -2.259 ns. Each SRAM input under the hold
+  margin now gets a delay cell of its own in front of the pin
+  (``flow/scripts/sram_hold.tcl``), after the tree and in every repair round,
+  before the general hold repair. In ``top-cl2`` that placed 590 such cells
+  after the tree.
+* The lit-bit gather itself. In ``top-cl2`` the worst path at global route
+  ran from ``g_pair[3].decayed[25]`` through the saturating adder, the 64-bit
+  nonzero test and the gather (about 8 ns of logic), and repair stopped at
+  -0.636 ns with its 0.15 ns margin. A saturating sum of unsigned pixels is
+  zero exactly when both addends are, so the lit bit now comes from the
+  addends (RTL freeze record).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage
+     - worst setup (ns)
+     - total (ns)
+     - worst hold (ns)
+   * - ``top-lead``
+     - detailed placement, ideal clocks
+     - -1.44
+     - -53.02
+     -
+   * - ``top-cl1``
+     - detailed placement, ideal clocks
+     - -0.20
+     - -0.20
+     -
+   * - ``top-cl1``
+     - routed, own extraction
+     - -0.955
+     - -17.845
+     - -0.049
+   * - ``top-cl1``
+     - after one repair round (hold margin 0.05 ns)
+     - -2.259
+     - -84.220
+     - -0.027
+   * - ``top-cl2``
+     - global route, flow's report
+     - -0.70
+     - -18.81
+     -
+
+Global routing
+--------------
+
+``top-cl3`` (the lit-bit change) ended global routing with 237 overflows,
+181 of them on Metal5, in 200 um boxes at x 200 to 400 and 1,000 to 1,200 um
+and y 1,200 to 1,400 um, over the piece SRAMs. ``top-cl1`` and ``top-cl2``
+had routed there with none. The congestion report names replay, binner and
+piece-store nets, and 1,251 replay cells had been placed in the strip between
+the west core edge and the piece column, wired east to the tiles across the
+SRAMs. A soft blockage now keeps logic out of that strip
+(``flow/scripts/top_place_guides.tcl``).
+
+Slew and capacitance
+--------------------
+
+At sign-off of ``top-lead-signoff2`` the SRAM address and data pins were over
+the SRAMs' own slew limits (``B_DIN[5]`` of a head SRAM at 1.832 ns against
+0.595 ns), driven by the shared registers that the copies above replace, and
+``u_merge/wave_tile[77]`` drove 406.7 fF. The own extraction of ``top-cl1``
+before repair counted 77 slew and capacitance misses.
+
+Clock-pin slew
+--------------
+
+The three image capture flops over the limit (181.9 ps against 150 ps at the
+typical corner) hung on a tree net that also drove three ``sg13g2_buf_16`` of
+the next level and 300 um of trunk. After the tree, every group of registers
+on such a net now gets a leaf buffer of its own (72 groups in ``top-cl1``, 77
+in ``top-cl2``).
+
+Hold at the fast corner
+-----------------------
+
+Sign-off read -0.016 ns at one scan input after a repair round with a hold
+margin of 0.03 ns. The repair stage now uses 0.05 ns, and the SRAM inputs are
+repaired at their pins as above.
+
+Antennas
+--------
+
+``check_antennas`` credits a gate with its driver's diffusion once a higher
+metal joins them, as the kit's deck does, and the flow's repair stopped just
+under the limit: on the routed ``lead`` top, 740 gates read between 100 and
+199.9, while the strict deck read 200 to 235 at eight gates. A second repair
+after global routing, and the repair in each ECO round, now run with a 20%
+margin (``flow/scripts/top_antennas.tcl``). In ``top-cl1`` it placed 354
+diodes and 12 jumpers.
