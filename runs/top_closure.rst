@@ -81,14 +81,19 @@ With the copies, two further causes showed, one after the other:
 Global routing
 --------------
 
-``top-cl3`` (the lit-bit change) ended global routing with 237 overflows,
-181 of them on Metal5, in 200 um boxes at x 200 to 400 and 1,000 to 1,200 um
-and y 1,200 to 1,400 um, over the piece SRAMs. ``top-cl1`` and ``top-cl2``
-had routed there with none. The congestion report names replay, binner and
-piece-store nets, and 1,251 replay cells had been placed in the strip between
-the west core edge and the piece column, wired east to the tiles across the
-SRAMs. A soft blockage now keeps logic out of that strip
-(``flow/scripts/top_place_guides.tcl``).
+``top-cl1`` and ``top-cl2`` routed globally with no overflow. ``top-cl3``
+(the lit-bit change) ended its first global route with 237 overflows, 181 of
+them on Metal5, in 200 um boxes at x 200 to 400 and 1,000 to 1,200 um and
+y 1,200 to 1,400 um, over the piece SRAMs, and stopped (``GRT-0116``). 1,251
+replay cells had been placed in the strip between the west core edge and the
+piece column. A soft blockage over that strip (run ``top-cl3``, second
+placement) moved them, but the overflow stayed (243, 120 on Metal5 and 89 on
+Metal3) and moved down to y 1,000 to 1,200 um. Its congestion report names
+``u_piece_store`` nets 321 times, mostly the capture flops of the piece SRAMs
+and the read-data muxes behind them (``pr_data``), so the cause is the piece
+read data crossing between the two buffers' channels, not the strip. The
+blockage was taken out again. The top routes on some placements and not on
+others, and this stays open.
 
 Slew and capacitance
 --------------------

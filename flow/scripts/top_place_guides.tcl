@@ -195,26 +195,6 @@ foreach sram [$block getInsts] {
 }
 puts "Placed $held_inputs SRAM input registers behind the capture flops"
 
-# WEST STRIP
-# Between the west core edge and the piece column the placer put 1,251 replay cells, whose nets to the
-# tiles then crossed the piece SRAMs on Metal3 and Metal5: global routing of run top-cl3 ended with 237
-# overflows there (x 200 to 400 and 1,000 to 1,200 um, y 1,200 to 1,400 um). A soft blockage keeps
-# logic out of that strip beside the column, so the replay sits east of it or below it, and only wires
-# from the west pins pass there.
-set piece_west [$core xMax]
-set piece_south [$core yMax]
-foreach inst [$block getInsts] {
-  if {[string match u_piece_store/* [$inst getName]] && [[$inst getMaster] isBlock]} {
-    set piece_west [expr {min($piece_west, [[$inst getBBox] xMin])}]
-    set piece_south [expr {min($piece_south, [[$inst getBBox] yMin])}]
-  }
-}
-set strip [odb::dbBlockage_create $block [$core xMin] $piece_south $piece_west [$core yMax]]
-$strip setSoft
-puts [format "Soft blockage west of the piece column: x %.1f to %.1f um, y %.1f to %.1f um" \
-  [ord::dbu_to_microns [$core xMin]] [ord::dbu_to_microns $piece_west] \
-  [ord::dbu_to_microns $piece_south] [ord::dbu_to_microns [$core yMax]]]
-
 # READOUT FENCE
 # The readout selects one of 512 bank outputs, so its logic gathers wires from all four pin channels.
 # Left to itself the placer put it in the middle channels, where the wires from the outer channels
