@@ -4,6 +4,7 @@
 # shares with other paths: a 1.74 ns sg13g2_dlygate4sd3_1 in front of a bank pair's adder also slowed
 # the lit-bit gather behind it, which then missed setup by 0.955 ns (run top-cl1, before its repair
 # stage). Each such pin gets a delay cell of its own right in front of it.
+set ::rast_sram_hold_index 0
 proc repair_sram_input_hold {margin} {
   set block [ord::get_db_block]
   set inserted 0
@@ -23,8 +24,13 @@ proc repair_sram_input_hold {margin} {
       }
       set iterm [sta::sta_to_db_pin $pin]
       set net [$iterm getNet]
-      set delay [odb::dbInst_create $block [[ord::get_db] findMaster $master] "sram_hold_$inserted"]
-      set pin_net [odb::dbNet_create $block "sram_hold_net_$inserted"]
+      # Names stay unique across the tree's step and every repair round.
+      while {[$block findInst "sram_hold_$::rast_sram_hold_index"] ne "NULL"
+             || [$block findNet "sram_hold_net_$::rast_sram_hold_index"] ne "NULL"} {
+        incr ::rast_sram_hold_index
+      }
+      set delay [odb::dbInst_create $block [[ord::get_db] findMaster $master] "sram_hold_$::rast_sram_hold_index"]
+      set pin_net [odb::dbNet_create $block "sram_hold_net_$::rast_sram_hold_index"]
       $iterm disconnect
       $iterm connect $pin_net
       [$delay findITerm A] connect $net
