@@ -44,3 +44,8 @@ top-cl1-grt,rast_top,global route after repair (setup margin 0.15) and antenna r
 top-cl1-route,rast_top,detailed route and own extraction before repair,-0.955 (own extraction),-17.845,-0.049,0,0 router violations,9215523,cf352fb
 top-cl1-eco1,rast_top,repair round 1 (hold margin 0.05) on the routed top; stopped in round 2,-2.259 (own extraction),-84.220,-0.027,0,,9215523,cf352fb
 tile-tree1-signoff,rast_tile,full sign-off of the tile built with sg13g2_buf_8 every 200 um (28 checks passed; record failed only on figures not yet recorded: cell area 364364 um2; power 15.0 mW; 65.5% of the core),0.272,0,0.044,0,0,593483,cd22cb3
+top-cl2-cts,rast_top,clock tree with SRAM input hold at the pins (590 delay cells) and 77 trunk-hung register groups given a leaf buffer; 585 further hold buffers,0.152 (flow repair; margin 0.15),,0.050 (flow repair),,,9215523,7ec9e9a
+top-cl2-grt,rast_top,global route after repair (setup repair stopped at -0.636 with its 0.15 margin on the lit-row gather),-0.70 (flow),-18.81,,0,,9215523,7ec9e9a
+top-cl2-route,rast_top,detailed route and own extraction before repair (the repair stage then stopped on a repeated cell name: ODB-0440),-1.048 (own extraction),-34.000,-0.103,0,0 router violations,9215523,7ec9e9a
+top-cl3-grt,rast_top,global route with the lit bit from the addends: stopped with 237 overflows over the piece SRAMs (GRT-0116),,,,237,,9215523,befc3e4
+top-cl3-grt2,rast_top,second placement with a soft blockage west of the piece column: global route stopped with 243 overflows (GRT-0116),,,,243,,9215523,96439fe

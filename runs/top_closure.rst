@@ -77,6 +77,20 @@ With the copies, two further causes showed, one after the other:
      - -0.70
      - -18.81
      -
+   * - ``top-cl2``
+     - routed, own extraction
+     - -1.048
+     - -34.000
+     - -0.103
+
+In ``top-cl2`` the lit-row gather still held 32 of the failing endpoints
+after routing, with the merge's control registers behind it (``tag_cur``
+-1.00 ns, ``merge_done`` -0.72 ns, ``merge_busy`` -0.47 ns), and a piece SRAM
+read address (-0.14 ns) and a walker's credits (-0.10 ns) beyond it. Its
+repair stage stopped before changing anything (``ODB-0440``): the SRAM hold
+step of the round named a net as the tree's step had already done; the names
+are now kept unique. The lit-bit change has not yet reached a routed top,
+since ``top-cl3`` stopped at global routing (below).
 
 Global routing
 --------------

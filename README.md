@@ -6,20 +6,29 @@ per 8 x 8 tile, and lets four hardened coverage tiles (`rast_tile`) accumulate e
 the 256 x 128 persistence image and adds the new coverage, and the display controller reads the image between merges.
 The block is `rast_top` on IHP SG13G2 at 115 MHz, with fourteen SRAMs and `NUM_ENGINES` = 4 copies of the tile.
 
-![Routed rast_top](runs/rast_top_lead_routed.png)
+![Routed rast_top, run top-cl2](runs/rast_top_cl2_routed.png)
 
-`rast_tile` is routed and signed off. `rast_top` is routed to GDS, repaired after routing and has been through the
-whole sign-off, which it does not pass: setup at the slow corner, hold at the fast corner, slew and capacitance, and
-clock-pin slew miss, as listed in `signoff/pending` with their figures. Two further repair rounds, judged so far on
-their own extraction and by a partial sign-off run, bring setup close to closure (below). The RTL is frozen
-(`runs/rtl_freeze.rst`); one later change is recorded there with its reason.
+The picture is the routed top of run `top-cl2` (before its repair stage): piece and head SRAMs on the west, the four
+tiles in the middle column, the image banks on the east.
+
+`rast_tile` is signed off. `rast_top` has been routed to GDS and through the whole sign-off, which it does not pass;
+its misses stand in `signoff/pending` with their figures. **The design is not signed off.**
+
+Since that sign-off (`top-lead-signoff2`, commit 078d675), the causes of its misses were taken one class at a time
+(`runs/top_closure.rst`): every SRAM has its own copy of the registers that drive its inputs, held at its pins during
+placement (an RTL change after freeze, `runs/rtl_freeze.rst`); SRAM inputs that need hold delay get it right at the
+pin; registers that the tree builder hung on trunk nets get a leaf buffer; antennas are repaired with a 20% margin;
+and each merge pair's lit bit is taken from its addends. These changes have been run through detailed routing
+(`top-cl1`, `top-cl2`) but not through sign-off, and the last of them (`top-cl3`) has not yet routed: its global route
+stopped with 237 overflows over the piece SRAMs. The tile's clock tree now uses `sg13g2_buf_8` every 200 um, which
+passed the tile's whole sign-off at 65.5% final utilization (`tile-tree1-signoff`); the signed-off tile figures below
+are those of the earlier tree. `shift` now leaves `scan_en` free at both levels (`runs/scan_enable_shift.rst`).
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
-[doc/interface.rst](doc/interface.rst), the review table in [doc/design_review.rst](doc/design_review.rst) and the
-integration notes in [doc/integration.rst](doc/integration.rst). The top's figures below come from the flow and RTL
-of commit 078d675 (runs `top-lead-cts2` to `top-lead-route2`, then one repair round, `top-lead-eco`) and its sign-off run `top-lead-signoff2`;
-the tile's from commit b62369f, whose sign-off was repeated on its current GDS with the same figures.
-`runs/runs.csv` lists every run.
+[doc/interface.rst](doc/interface.rst), the review table in [doc/design_review.rst](doc/design_review.rst), the
+integration notes in [doc/integration.rst](doc/integration.rst) and the draft release notes in
+[doc/release_notes.rst](doc/release_notes.rst). Each figure below names its run and commit; `runs/runs.csv` lists
+every run.
 
 ## Targets and results
 
@@ -31,10 +40,13 @@ the tile's from commit b62369f, whose sign-off was repeated on its current GDS w
 | tile DRC, LVS, antennas | none | 0 markers, LVS clean, 0 antenna violations; strict antenna deck 0 markers | tile sign-off, `scripts/antenna_strict.sh` | b62369f |
 | tile static IR drop | at most 1.5% | 0.08% (1.0 mV, fed at its Metal5 pins) | tile sign-off | b62369f |
 | tile power | (recorded) | 18.2 mW on the tile workload | tile sign-off | b62369f |
-| tile utilization | 58% | 58.0% at the floorplan; 70.5% of the core after scan, ties, hold buffers and repair | tile sign-off | b62369f |
+| tile utilization | 58% at placement | 60.3% of the free core after detailed placement (CI's check); 70.5% on the final layout | `make check-floorplan`, `runs/tile_utilization.rst` | 4868086 |
+| tile with the committed clock tree | SIGNOFF PASS | 28 checks passed, record failed only on the old figures: setup +0.272 ns (`func`) / +0.478 ns (`shift`), hold +0.044 ns at fast, 65.5% final utilization, 15.0 mW, DRC 0, LVS clean | `tile-tree1-signoff` | cd22cb3 (settings as committed in 96439fe) |
 | sign-off of `rast_top` | SIGNOFF PASS | not passed: SIGNOFF FAIL, 23 checks passed; slack, clocks and electrical open; rtl, drc, lvs, levels and record failed only on pending rows that named misses of the first routed top and no longer fail, and those rows are gone | `top-lead-signoff2` | 078d675 |
 | top global and detailed route | no overflow, no violations | 0 overflow; 0 router violations after the flow's route and after the repair round's reroute, 5.39 m of wire | `runs/top_route.rst` | 078d675 |
 | top setup, 8.70 ns | at least 0, slow corner | -2.216 ns in `func` (56 of 14,183 endpoints, -21.18 ns in all), on image SRAM address nets; `shift` met | `top-lead-signoff2` | 078d675 |
+| top setup and hold after the SRAM register copies | at least 0 | routed, own extraction before repair: setup -1.048 ns (lit-row gather), hold -0.103 ns; not signed off | `top-cl2` | 7ec9e9a |
+| top global route after the lit-bit change | no overflow | 237 overflows over the piece SRAMs, stopped | `top-cl3` | befc3e4 |
 | top hold | at least 0 at every corner | -0.016 ns at fast (one scan input) in both modes; met at slow and typical | `top-lead-signoff2` | 078d675 |
 | top slew and capacitance | Liberty's and the SDC's limits | slow: 58 pins over the slew limit (worst 3.408 ns against 2.507 ns), 29 over the capacitance limit (worst 406.7 fF against 300 fF); typical 5 and 13, fast 3 and 3 | `top-lead-signoff2` | 078d675 |
 | top clock-pin slew and port skew | at most 150 ps at typical; port registers within 500 ps of the mean | clock-pin slew 181.9 ps at 3 of 6,464 clock pins (image capture flops); port skew met | `top-lead-signoff2` | 078d675 |
@@ -46,7 +58,7 @@ the tile's from commit b62369f, whose sign-off was repeated on its current GDS w
 | binning rate, full-screen trace | at least 90 entries per 100 cycles | 98 | `rast_top_tb +test=workload` | 5cc22d7 |
 | binning rate, slow trace in tile 511 | at least 90 | 99 | `rast_top_tb +test=slow` | 5cc22d7 |
 | tile accept rate | 100 | 100 | `rast_tile_tb +test=workload` | 95271f1 |
-| coverage, mutants | 90% of lines and branches, mutant bars | pass on both levels (top: 28 of 30, 20 of 20) | `runs/mutants.rst` | 5cc22d7 |
+| coverage, mutants | 90% of lines and branches, mutant bars | pass on both levels; top: lines 100%, branches 99.37%, 29 of 30 and 20 of 20 caught (survivor 6 remains, proven equivalent by `make formal`) | `runs/mutants.rst` | c8ef924 |
 | scan chains | at most 2,000 flops | tile 2 x 1,667; top 1,599, 1,599, 1,599, 1,596 on `clk` and 71 on `reg_clk`; shift simulation passes on both final netlists | `runs/scan_shift.rst` | 078d675 |
 | TopMetal2 spacing (TM2.bR) | 5 um beside lines wider than 5 um | no TopMetal2 line wider than 5 um on the top's GDS (58 shapes) | `scripts/check_tm2_spacing.py` | 078d675 |
 | clock-path slew in the SDC | measured if the SDC limits it | the SDC sets no clock-path limit, so no own measurement; sign-off's clock-pin check is above | | |
@@ -64,41 +76,34 @@ figures in `signoff/pending`. The run's figures are in `runs/signoff.csv`.
 
 Closed:
 
-* specification, interface, review table and integration notes,
+* specification, interface, review table, integration notes and draft release notes,
 * bit-exact reference model (`tb/rast_model_pkg.sv`) and the full RTL at size, one module per file, `NUM_ENGINES` = 4,
-* tile and top benches with every review finding covered, coverage and the mutant draw passing on both levels,
-* constraints for the `func` and `shift` modes of both levels and sign-off configurations with the locked limits,
-* `rast_tile` from RTL to GDS with a scripted hold ECO, its views at three corners, and SIGNOFF PASS,
-* `rast_top` from RTL to GDS: 120 um SRAM pin channels, capture flops placed in front of their SRAM pins, the readout
-  fenced into its column, a clock tree in two regions with the tiles hung where their insertion delay meets the top's
-  flops (`runs/top_clock_tree.rst`), clocks on Metal4 and Metal5, zero global-route overflow, zero router violations,
-  and a scripted repair stage that ends in a clean reroute,
-* a whole sign-off run of the top, every miss listed in `signoff/pending`; the register-naming miss of the
-  netlist-to-RTL check, the port skew and the boundary hold of the first routed top are closed,
-* the project's own checks, run on the final layouts: scan shift simulation of all 15 chains, flat timing across the
-  hierarchy at both corners and in both modes with the accumulate loop of each tile instance, floorplan and scan
-  check, keep-out check on the GDS, TopMetal2 spacing, the strict antenna deck, and the four-state reset check,
-* RTL freeze, with both outlines (`runs/rtl_freeze.rst`).
+* tile and top benches with every review finding covered, coverage and the mutant draw passing on both levels; the
+  piece-read arbitration is stated with its wait bound, checked in the top bench and proven with SBY, and the
+  scanner's load invariant behind survivor 6 is proven (`make formal`, `runs/mutants.rst`),
+* constraints for the `func` and `shift` modes of both levels, `scan_en` free in `shift`, and sign-off configurations
+  with the locked limits, outline goals included,
+* `rast_tile` from RTL to GDS with a scripted hold ECO, its views at three corners, and SIGNOFF PASS; the clock tree
+  behind the word and FIFO gates cut from 574 to 428 cells (`runs/tile_utilization.rst`),
+* `rast_top` from RTL to GDS and through the whole sign-off (`top-lead-signoff2`), with every miss in `signoff/pending`,
+* the project's own checks on the final layouts of that run, the accumulate-loop report of each tile instance
+  (`runs/loop_report.rst`) and the hand-off build with its read-back (`make handoff`),
+* RTL freeze with both outlines, and the later changes with their reasons (`runs/rtl_freeze.rst`).
 
 Open:
 
-* the top's timing closure: setup -2.216 ns and hold -0.016 ns at sign-off after one repair round. Each round's
-  `repair_design` inserted `sg13g2_buf_1` buffers on nets that had no extracted parasitics yet, which the next
-  round's reroute showed overloaded (0.236 to 0.361 pF); the rounds converge (setup -2.216, -0.432, -0.081,
-  -0.043 ns) but were not run to the end. Rounds 2 and 4 were judged on their own extraction only, round 3 also by
-  the sign-off runs above, which also found round 3's database without the router's patches. Round 4 barred the two smallest buffers from `repair_design`, as the committed
-  stage now does,
-* slew and capacitance misses (58 and 29 pins at slow after round 1), of which the stage's own count was 63 and 66
-  after rounds 2 and 3 and 51 after round 4 (SRAM address and data pins over the SRAMs' own slew limits, and image
-  capture flops driving over 300 fF), and clock-pin slew at three image capture flops,
-* the strict antenna deck finds eight gates of the top in 78 markers (`runs/antenna_strict.rst`),
-* the tile's floorplan check on its final layout fails on utilization (70.5% against 58% within 5 points),
-* two mutants of the top survive with no test that the specification can back (`runs/mutants.rst`).
+* the top's timing closure: the register copies, pin-side hold cells and the lit-bit change have not yet been through
+  a routed and signed-off top (latest routed figures above, `runs/top_closure.rst`),
+* global routing of the top over the piece SRAMs: `top-cl1` and `top-cl2` routed with no overflow, `top-cl3` stopped
+  with 237 overflows, which the congestion report puts on the piece capture flops and their read-data muxes,
+* slew and capacitance, and clock-pin slew, at sign-off (their fixes are in the flow but not signed off),
+* the strict antenna deck's eight gates (`runs/antenna_strict.rst`; repair with a margin is in the flow),
+* the top has not been built on the tile with the committed clock tree, and no clean `make signoff` has run.
 
 ## Building and testing
 
 The project needs the installed tools: `signoff` (the sign-off command), OpenROAD and OpenROAD-flow-scripts
-(`$FLOW_HOME`), Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout, and the IHP SG13G2 kit in `$PDK_ROOT`.
+(`$FLOW_HOME`), Yosys with `read_slang`, SymbiYosys (`sby`) with Yices, Verilator, Icarus Verilog, KLayout, and the IHP SG13G2 kit in `$PDK_ROOT`.
 `build/` holds every product and is never committed.
 
 The test command, which CI runs through `.ci/run`:
@@ -107,8 +112,8 @@ The test command, which CI runs through `.ci/run`:
 
 It runs `signoff run --only lock,design,bench,coverage,mutants` on both levels, the tile's flow through global
 placement (which stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an
-unconnected supply), `signoff run --early` on both levels, the floorplan and scan check and the four-state reset
-check.
+unconnected supply), `signoff run --early` on both levels, the floorplan and scan check, the four-state reset
+check and the replay's SBY proofs (`make formal`).
 
 Other targets: `make tile-place`, `make top-place` and the other stages (`synth`, `floorplan`, `place`, `cts`,
 `route`, `final`, `eco`), `make tile-views`, `make check-floorplan`, `make xcheck`, the own checks on the final
@@ -117,13 +122,9 @@ layouts (`make scan-shift`, `make flat-timing`, `make loop-report`, `make tm2-ch
 (`make handoff`, `make handoff-check`, into `build/handoff`), and `make signoff`, which rebuilds both levels to GDS, runs the whole sign-off of
 each and then every own check, and fails at the end if any of them failed. The top's sign-off and checks read the
 top after its repair stage (`make top-eco`, rounds of `flow/scripts/top_eco.tcl`, at most `RAST_ECO_ROUNDS`, default
-2). The figures above come from `FLOW_VARIANT=lead`, whose repair round ran the form of the stage at commit 078d675
-(one round, all guides anew). The committed stage runs up to two rounds that keep the guides, as rounds 2 to 4 did
-on copies (`lead2` to `lead4`), bars the two smallest buffers from its `repair_design` as round 4 did, and writes
-its database before each round's extraction as round 1 did; the stage in this committed form has not been run as a
-whole. In a clean build the stage starts from the flow's routed top; in an existing build a
-changed stage repairs the database that the last round left, as those copies did. The default variant rebuilds the
-same scripts in a folder of its own. `SIGNOFF_FLAGS=--record` writes a run's figures to `runs/signoff.csv`.
+2). The repair stage in its committed form (with the SRAM hold step and the 0.05 ns hold margin) has not yet been run
+as a whole; `top-cl1` ran one round of an earlier form. In a clean build the stage starts from the flow's routed top.
+`make formal` runs the replay's SBY proofs, which CI runs too. `SIGNOFF_FLAGS=--record` writes a run's figures to `runs/signoff.csv`.
 
 ## Layout of the repository
 
@@ -136,3 +137,6 @@ same scripts in a folder of its own. `SIGNOFF_FLAGS=--record` writes a run's fig
 | `designs/`, `signoff/` | design descriptions and sign-off configurations, with the locked limits |
 | `scripts/` | the project's own checks and the layout picture script |
 | `runs/` | run records, the runs table and layout pictures |
+| `formal/` | SBY properties of the replay |
+| `mk/` | make rules of the hand-off and the accumulate-loop report |
+| `tests/cases/` | inputs written here on which the own checks are seen to fail |
