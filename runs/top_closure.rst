@@ -109,6 +109,15 @@ read data crossing between the two buffers' channels, not the strip. The
 blockage was taken out again. The top routes on some placements and not on
 others, and this stays open.
 
+The piece column explains where. Its SRAMs stand, from the north, as the
+heads, buffer 0's SRAMs 0 and 1, then buffer 1's SRAMs 0 and 1, and the read
+data of SRAM j of both buffers meet in one mux (``pr_data[j]``) before the
+walkers. The two inputs of each mux therefore sit in channels one or two SRAMs
+apart, and the SRAMs block Metal1 to Metal4, so 64 wires a mux go round the
+SRAMs' ends, which is where the overflow lies. Ordering the column so that the
+SRAMs of one ``j`` face each other across a channel, or moving the muxes to
+the walkers, are the candidates; neither has been tried.
+
 Slew and capacitance
 --------------------
 
