@@ -49,3 +49,5 @@ top-cl2-grt,rast_top,global route after repair (setup repair stopped at -0.636 w
 top-cl2-route,rast_top,detailed route and own extraction before repair (the repair stage then stopped on a repeated cell name: ODB-0440),-1.048 (own extraction),-34.000,-0.103,0,0 router violations,9215523,7ec9e9a
 top-cl3-grt,rast_top,global route with the lit bit from the addends: stopped with 237 overflows over the piece SRAMs (GRT-0116),,,,237,,9215523,befc3e4
 top-cl3-grt2,rast_top,second placement with a soft blockage west of the piece column: global route stopped with 243 overflows (GRT-0116),,,,243,,9215523,96439fe
+tile-r2-signoff,rast_tile,tile rebuilt from synthesis with sg13g2_buf_8 every 200 um and signed off with --record (SIGNOFF PASS; strict antenna deck 0 markers; scan shift pass; 60.3% placed / 65.5% final),0.272,0,0.044,0,0,593483,19c8870
+top-cl3-grt3,rast_top,on the rebuilt tile (and the lit-bit change): first global route 32 overflows (allowed for the trial); the route after repair_design stopped (GRT-0116),,,,32,,9215523,19c8870

@@ -118,6 +118,12 @@ SRAMs' ends, which is where the overflow lies. Ordering the column so that the
 SRAMs of one ``j`` face each other across a channel, or moving the muxes to
 the walkers, are the candidates; neither has been tried.
 
+A third attempt (``top-cl3-grt3``) ran on the tile rebuilt with its new clock
+tree and let the first global route finish with congestion, as a trial: it
+had 32 overflows (28 on Metal5), at x 1,000 to 1,200 um and y 1,200 to
+1,600 um, and the incremental route after the flow's ``repair_design``
+stopped on them (``GRT-0116``).
+
 Slew and capacitance
 --------------------
 

@@ -20,9 +20,9 @@ placement (an RTL change after freeze, `runs/rtl_freeze.rst`); SRAM inputs that 
 pin; registers that the tree builder hung on trunk nets get a leaf buffer; antennas are repaired with a 20% margin;
 and each merge pair's lit bit is taken from its addends. These changes have been run through detailed routing
 (`top-cl1`, `top-cl2`) but not through sign-off, and the last of them (`top-cl3`) has not yet routed: its global route
-stopped with 237 overflows over the piece SRAMs. The tile's clock tree now uses `sg13g2_buf_8` every 200 um, which
-passed the tile's whole sign-off at 65.5% final utilization (`tile-tree1-signoff`); the signed-off tile figures below
-are those of the earlier tree. `shift` now leaves `scan_en` free at both levels (`runs/scan_enable_shift.rst`).
+stopped with 237 overflows over the piece SRAMs. The tile's clock tree now uses `sg13g2_buf_8` every 200 um; the tile was
+rebuilt from synthesis with it and signed off again (`tile-r2-signoff`), at 65.5% final utilization where the earlier
+tree gave 70.5%. The top has not yet been built on this tile. `shift` now leaves `scan_en` free at both levels (`runs/scan_enable_shift.rst`).
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the review table in [doc/design_review.rst](doc/design_review.rst), the
@@ -34,19 +34,19 @@ every run.
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
-| sign-off of `rast_tile` | SIGNOFF PASS | SIGNOFF PASS, 29 checks | `make tile-signoff FLOW_VARIANT=lead` | b62369f |
-| tile setup, 8.70 ns | at least 0 in `func` and `shift`, slow corner with 5% OCV | +0.385 ns (`func`), +0.550 ns (`shift`) | tile sign-off | b62369f |
-| tile hold | at least 0 at every corner | +0.032 ns at fast | tile sign-off | b62369f |
-| tile DRC, LVS, antennas | none | 0 markers, LVS clean, 0 antenna violations; strict antenna deck 0 markers | tile sign-off, `scripts/antenna_strict.sh` | b62369f |
-| tile static IR drop | at most 1.5% | 0.08% (1.0 mV, fed at its Metal5 pins) | tile sign-off | b62369f |
-| tile power | (recorded) | 18.2 mW on the tile workload | tile sign-off | b62369f |
-| tile utilization | 58% at placement | 60.3% of the free core after detailed placement (CI's check); 70.5% on the final layout | `make check-floorplan`, `runs/tile_utilization.rst` | 4868086 |
-| tile with the committed clock tree | SIGNOFF PASS | 28 checks passed, record failed only on the old figures: setup +0.272 ns (`func`) / +0.478 ns (`shift`), hold +0.044 ns at fast, 65.5% final utilization, 15.0 mW, DRC 0, LVS clean | `tile-tree1-signoff` | cd22cb3 (settings as committed in 96439fe) |
+| sign-off of `rast_tile` | SIGNOFF PASS | SIGNOFF PASS, 28 checks, figures recorded in `runs/signoff.csv` | `tile-r2-signoff` (`signoff run ... --record`) | 19c8870 |
+| tile setup, 8.70 ns | at least 0 in `func` and `shift`, slow corner with 5% OCV | +0.272 ns (`func`), +0.478 ns (`shift`); typical +1.014 ns, fast +1.311 ns | `tile-r2-signoff` | 19c8870 |
+| tile hold | at least 0 at every corner | +0.044 ns at fast, +0.110 ns typical, +0.177 ns slow | `tile-r2-signoff` | 19c8870 |
+| tile DRC, LVS, antennas | none | 0 markers, LVS clean, 0 antenna violations; strict antenna deck 0 markers | `tile-r2-signoff`, `scripts/antenna_strict.sh` | 19c8870 |
+| tile static IR drop | at most 1.5% | 0.08% (0.9 mV, fed at its Metal5 pins) | `tile-r2-signoff` | 19c8870 |
+| tile power | (recorded) | 15.0 mW on the tile workload | `tile-r2-signoff` | 19c8870 |
+| tile utilization | 58% at placement | 60.3% of the free core after detailed placement; 65.5% on the final layout (printed, not judged) | `make final-floorplan` (tile part), `runs/tile_utilization.rst` | 19c8870 |
+| tile scan chains | at most 2,000 flops | 2 x 1,667; shift simulation passes on the final netlist | `scripts/scan_shift` | 19c8870 |
 | sign-off of `rast_top` | SIGNOFF PASS | not passed: SIGNOFF FAIL, 23 checks passed; slack, clocks and electrical open; rtl, drc, lvs, levels and record failed only on pending rows that named misses of the first routed top and no longer fail, and those rows are gone | `top-lead-signoff2` | 078d675 |
 | top global and detailed route | no overflow, no violations | 0 overflow; 0 router violations after the flow's route and after the repair round's reroute, 5.39 m of wire | `runs/top_route.rst` | 078d675 |
 | top setup, 8.70 ns | at least 0, slow corner | -2.216 ns in `func` (56 of 14,183 endpoints, -21.18 ns in all), on image SRAM address nets; `shift` met | `top-lead-signoff2` | 078d675 |
 | top setup and hold after the SRAM register copies | at least 0 | routed, own extraction before repair: setup -1.048 ns (lit-row gather), hold -0.103 ns; not signed off | `top-cl2` | 7ec9e9a |
-| top global route after the lit-bit change | no overflow | 237 overflows over the piece SRAMs, stopped | `top-cl3` | befc3e4 |
+| top global route after the lit-bit change | no overflow | 237 overflows over the piece SRAMs, stopped (`top-cl3-grt`); on the rebuilt tile 32, allowed for the trial, and the route after the flow's repair stopped (`top-cl3-grt3`) | `runs/top_closure.rst` | befc3e4, 19c8870 |
 | top hold | at least 0 at every corner | -0.016 ns at fast (one scan input) in both modes; met at slow and typical | `top-lead-signoff2` | 078d675 |
 | top slew and capacitance | Liberty's and the SDC's limits | slow: 58 pins over the slew limit (worst 3.408 ns against 2.507 ns), 29 over the capacitance limit (worst 406.7 fF against 300 fF); typical 5 and 13, fast 3 and 3 | `top-lead-signoff2` | 078d675 |
 | top clock-pin slew and port skew | at most 150 ps at typical; port registers within 500 ps of the mean | clock-pin slew 181.9 ps at 3 of 6,464 clock pins (image capture flops); port skew met | `top-lead-signoff2` | 078d675 |
@@ -83,8 +83,8 @@ Closed:
   scanner's load invariant behind survivor 6 is proven (`make formal`, `runs/mutants.rst`),
 * constraints for the `func` and `shift` modes of both levels, `scan_en` free in `shift`, and sign-off configurations
   with the locked limits, outline goals included,
-* `rast_tile` from RTL to GDS with a scripted hold ECO, its views at three corners, and SIGNOFF PASS; the clock tree
-  behind the word and FIFO gates cut from 574 to 428 cells (`runs/tile_utilization.rst`),
+* `rast_tile` from RTL to GDS with a scripted hold ECO, its views at three corners, and SIGNOFF PASS at the committed
+  settings; the clock tree behind the word and FIFO gates cut from 574 to 428 cells (`runs/tile_utilization.rst`),
 * `rast_top` from RTL to GDS and through the whole sign-off (`top-lead-signoff2`), with every miss in `signoff/pending`,
 * the project's own checks on the final layouts of that run, the accumulate-loop report of each tile instance
   (`runs/loop_report.rst`) and the hand-off build with its read-back (`make handoff`),
@@ -98,7 +98,9 @@ Open:
   with 237 overflows, which the congestion report puts on the piece capture flops and their read-data muxes,
 * slew and capacitance, and clock-pin slew, at sign-off (their fixes are in the flow but not signed off),
 * the strict antenna deck's eight gates (`runs/antenna_strict.rst`; repair with a margin is in the flow),
-* the top has not been built on the tile with the committed clock tree, and no clean `make signoff` has run.
+* the top has not been routed on the tile with the committed clock tree: its first global route there (`top-cl3`,
+  third attempt) had 32 overflows, and the route after the flow's repair stopped (`GRT-0116`); no clean
+  `make signoff` has run.
 
 ## Building and testing
 
