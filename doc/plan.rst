@@ -465,7 +465,8 @@ fixed at RTL freeze from trial placement.
    * - piece and head SRAMs
      - 945
      - from the north, both heads side by side in R0, then the four piece SRAMs
-       as MX, R0, MX, R0
+       in two facing pairs, one pair per piece slot: buffer 0 in R0 over
+       buffer 1 in MX
    * - replay
      - 150
      - scanner, occupancy maps, walkers, owner queue, register block at the
@@ -511,11 +512,16 @@ a logic channel. From the kit's LEF, RM_IHPSG13_1P_512x64_c2_bm_bist is
   global placement, so the logic behind it follows into the same channel.
 * Piece and head column. The heads take 2 x 402.61 + 20 = 825.22 um with the
   gap between them, and 60 um on each side make the column 945.22 um. A piece
-  SRAM leaves 80.37 um on each side. The stack is 219.77 (heads) + 120 (channel) +
-  191.34 (MX) + 20 (backs) + 191.34 (R0) + 120 (channel) + 191.34 (MX) + 20
-  (backs) + 191.34 (R0) + 120 (channel below) = 1,385.13 um, placed against the
-  north core edge. The heads' pins and the first piece SRAM's pins share the
-  first channel.
+  SRAM leaves 80.37 um on each side. The stack is 219.77 (heads) + 120 (their
+  channel) + 191.34 (R0) + 120 (channel) + 191.34 (MX) + 20 (backs) + 191.34
+  (R0) + 120 (channel) + 191.34 (MX) = 1,365.13 um, placed against the north
+  core edge. The heads have the first channel to themselves. Each further
+  channel holds both buffers' SRAMs of one piece slot, so the two inputs of
+  that slot's read-data mux (``pr_data``) are captured in one channel and only
+  the mux output leaves it. In the first order (MX, R0, MX, R0) each mux took
+  its inputs from channels one SRAM apart, and global routing of the top
+  overflowed at the east mouth of the middle channel, where those captures,
+  the read data and the piece write data all left (runs/top_closure.rst).
 * Image column. An SRAM with 60 um on each side makes 904.48 um. A facing pair with its
   120 um channel, which holds that bank's read and write registers, is
   2 x 191.34 + 120 = 502.68 um, and four pairs with three 20 um gaps between

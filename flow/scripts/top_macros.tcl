@@ -39,8 +39,10 @@ dict for {column width} $::rast_columns {
 }
 
 # HEAD AND PIECE SRAMS
-# From the north edge: both head SRAMs side by side, pins down, then the piece SRAMs alternately
-# mirrored, so that every pin edge faces a pin channel and backs meet across 20 um.
+# From the north edge: both head SRAMs side by side, pins down into a channel of their own. Below
+# them the piece SRAMs stand in two facing pairs, each pair the two buffers of one piece slot (buffer
+# 0 pins down above buffer 1 pins up), so that the two inputs of each piece read-data mux sit in one
+# channel and only the mux's output leaves it. Backs of the pairs meet across 20 um.
 set heads [instances_of RM_IHPSG13_2P_512x16_c2_bm_bist *]
 set pieces [instances_of RM_IHPSG13_1P_512x64_c2_bm_bist *piece*]
 expect "head SRAMs" $heads 2
@@ -53,11 +55,21 @@ foreach head $heads {
   place $head $head_x $y R0
   set head_x [expr {$head_x + $head_width + 20.0}]
 }
+proc piece_sram {buffer slot} {
+  set found {}
+  foreach inst [instances_of RM_IHPSG13_1P_512x64_c2_bm_bist *piece*] {
+    if {[regexp [format {g_buffer\\?\[%d\\?\]\.g_piece\\?\[%d\\?\]} $buffer $slot] [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  expect "piece SRAMs of buffer $buffer slot $slot" $found 1
+  return [lindex $found 0]
+}
 set piece_x [expr {$column + ($column_width - $piece_width) / 2}]
 set y [expr {$y - $::env(RAST_PIECE_CHANNEL)}]
-foreach piece $pieces orient {MX R0 MX R0} gap [list 20.0 $::env(RAST_PIECE_CHANNEL) 20.0 $::env(RAST_PIECE_CHANNEL)] {
+foreach buffer {0 1 0 1} slot {0 0 1 1} orient {R0 MX R0 MX} gap [list $::env(RAST_PIECE_CHANNEL) 20.0 $::env(RAST_PIECE_CHANNEL) 0.0] {
   set y [expr {$y - $piece_height}]
-  place $piece $piece_x $y $orient
+  place [piece_sram $buffer $slot] $piece_x $y $orient
   set y [expr {$y - $gap}]
 }
 
