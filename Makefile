@@ -35,7 +35,7 @@ top_synth_in := $(wildcard rtl/*.sv) flow/sdc/rast_top.sdc flow/rast_top/config.
 top_floorplan_in := $(addprefix flow/scripts/,top_floorplan.tcl scan_replace.tcl make_tracks.tcl \
                     fastroute.tcl top_macros.tcl top_pins.tcl top_pdn.tcl)
 tile_place_in := $(addprefix flow/scripts/,scan_stitch.tcl check_global_place.tcl)
-top_place_in := $(tile_place_in) $(addprefix flow/scripts/,top_place_guides.tcl top_global_place.tcl top_rc.tcl)
+top_place_in := $(tile_place_in) $(addprefix flow/scripts/,top_place_guides.tcl top_global_place.tcl piece_channels.tcl top_rc.tcl)
 tile_cts_in := flow/scripts/post_cts.tcl
 top_cts_in := $(addprefix flow/scripts/,post_cts.tcl top_pre_cts.tcl top_post_cts.tcl sram_hold.tcl)
 tile_route_in := flow/scripts/route_layers.tcl

@@ -124,6 +124,27 @@ had 32 overflows (28 on Metal5), at x 1,000 to 1,200 um and y 1,200 to
 1,600 um, and the incremental route after the flow's ``repair_design``
 stopped on them (``GRT-0116``).
 
+Pairing the piece SRAMs by slot (``top-cl4``, commit cc1babb): the column now
+stands, from the north, as the heads with a channel of their own, then buffer
+0's SRAM 0 in R0 over buffer 1's SRAM 0 in MX across a channel, 20 um of backs,
+and the same pair for SRAM 1, so each ``pr_data`` mux has both inputs in one
+channel. Global routing then overflowed by 1,260 (Metal2 238, Metal3 474,
+Metal4 219, Metal5 329), in the lower pair's channel (y 999 to 1,119 um) and
+along the column sides from y 850 to 1,250 um. Its congestion report names
+``occ_map`` 686 times, binner nets 752 times and replay nets 674 times. The
+placement shows why: 1,772 binner cells stood between y 1,000 and 1,100 um
+(x 240 to 1,335 um), 941 of them between x 450 and 1,104 um, where
+``top-cl3`` had 136 and its binner stood south of the column; the lower channel is now closed to the south by the lower SRAM's back,
+so all of that logic's wires left through the 80 um sides. The old order had
+left the lowest channel open to the free area south of the column.
+
+Fix (``top-cl5``): during global placement the free rows of both piece
+channels are blocked (the two rows along each pin edge and the middle from ten
+rows off each pin edge), and opened again after it
+(``flow/scripts/piece_channels.tcl``), so only the capture flops and input
+registers held in front of the pins, and the logic that the placer draws to
+them, stand there.
+
 Slew and capacitance
 --------------------
 

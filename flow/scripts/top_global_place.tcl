@@ -10,3 +10,20 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 puts "Released $released capture flops and input registers"
+
+# PIECE CHANNELS
+# Their middles were blocked for global placement only (flow/scripts/top_place_guides.tcl).
+source $::env(RAST_FLOW)/scripts/piece_channels.tcl
+set boxes [piece_channel_boxes [ord::get_db_block]]
+set opened 0
+foreach blockage [[ord::get_db_block] getBlockages] {
+  set box [$blockage getBBox]
+  if {[list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] in $boxes} {
+    odb::dbBlockage_destroy $blockage
+    incr opened
+  }
+}
+if {$opened != [llength $boxes]} {
+  error "opened $opened piece channel blockages of [llength $boxes]"
+}
+puts "Opened $opened piece channels"

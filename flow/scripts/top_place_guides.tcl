@@ -195,6 +195,23 @@ foreach sram [$block getInsts] {
 }
 puts "Placed $held_inputs SRAM input registers behind the capture flops"
 
+# PIECE CHANNELS
+# Each piece channel holds the capture flops and input registers of the two SRAMs that face across it.
+# The global placer filled the rest of the lower channel with about 1,800 binner cells, whose wires
+# then left through the 80 um column sides, and global routing overflowed there by 1,260 (run
+# top-cl4). The channel's free rows are blocked for global placement and opened again after it
+# (flow/scripts/top_global_place.tcl), so that the tree, hold cells and repair may still use them.
+source $::env(RAST_FLOW)/scripts/piece_channels.tcl
+set boxes [piece_channel_boxes $block]
+if {[llength $boxes] != 6} {
+  error "found [llength $boxes] boxes in the piece channels between facing SRAMs, the floorplan has 2 channels of 3"
+}
+foreach box $boxes {
+  odb::dbBlockage_create $block {*}$box
+  puts [format "Blocked a piece channel box from (%.2f, %.2f) to (%.2f, %.2f) um for global placement" \
+    {*}[lmap value $box {ord::dbu_to_microns $value}]]
+}
+
 # READOUT FENCE
 # The readout selects one of 512 bank outputs, so its logic gathers wires from all four pin channels.
 # Left to itself the placer put it in the middle channels, where the wires from the outer channels
