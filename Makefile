@@ -191,9 +191,15 @@ top-signoff: $(TOP_DONE)
 	signoff run signoff/rast_top.toml -D variant=$(FLOW_VARIANT) -j $(NUM_CORES) $(SIGNOFF_FLAGS) --out $(top_signoff_out)
 
 # Every level and every own check runs even when an earlier one fails, and the target fails at the end.
+# Once the tile's views are written, the tile's sign-off runs beside the top's flow, which needs only
+# the views; its output follows when both have ended.
 signoff:
 	status=0; \
-	$(MAKE) tile-signoff || status=1; \
+	$(MAKE) tile-views || status=1; \
+	$(MAKE) tile-signoff > $(BUILD)/tile-signoff.log 2>&1 & tile=$$!; \
+	$(MAKE) $(TOP_DONE) || status=1; \
+	wait $$tile || status=1; \
+	cat $(BUILD)/tile-signoff.log; \
 	$(MAKE) top-signoff || status=1; \
 	$(MAKE) -k own-checks || status=1; \
 	exit $$status
