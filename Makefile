@@ -37,12 +37,12 @@ top_floorplan_in := $(addprefix flow/scripts/,top_floorplan.tcl scan_replace.tcl
 tile_place_in := $(addprefix flow/scripts/,scan_stitch.tcl check_global_place.tcl)
 top_place_in := $(tile_place_in) $(addprefix flow/scripts/,top_place_guides.tcl top_global_place.tcl piece_channels.tcl top_rc.tcl)
 tile_cts_in := flow/scripts/post_cts.tcl
-top_cts_in := $(addprefix flow/scripts/,post_cts.tcl top_pre_cts.tcl top_post_cts.tcl sram_hold.tcl)
+top_cts_in := $(addprefix flow/scripts/,post_cts.tcl top_pre_cts.tcl top_post_cts.tcl sram_hold.tcl buffer_chains.tcl)
 tile_route_in := flow/scripts/route_layers.tcl
 tile_eco_script := flow/scripts/eco_hold.tcl
 top_eco_script := flow/scripts/top_eco.tcl
 top_eco_in := flow/scripts/sram_hold.tcl
-top_route_in := $(addprefix flow/scripts/,route_layers.tcl top_route.tcl top_antennas.tcl)
+top_route_in := $(addprefix flow/scripts/,route_layers.tcl top_route.tcl top_grt_chains.tcl top_antennas.tcl buffer_chains.tcl)
 
 # One rule set for each level. A stage whose own inputs changed in content is cleaned first, and the
 # flow's make then rebuilds it and every stage after it.

@@ -145,6 +145,23 @@ rows off each pin edge), and opened again after it
 registers held in front of the pins, and the logic that the placer draws to
 them, stand there.
 
+``top-cl5`` (commit 4d1f04d) placed 316 binner cells in that band where
+``top-cl4`` had 1,772, and its global route ended with no overflow on any
+layer (17.1% of the derated resources used). Its repair on global-route
+parasitics then ended at -1.376 ns against the 0.15 ns margin, and the
+global-route database read -1.975 ns: from ``u_piece_store/active_delay_2``
+(the read-data mux select) through ``u_replay/g_walker[0]`` into that walker's
+clock gate, through a chain of 49 ``sg13g2_buf_1``/``sg13g2_buf_2`` rebuffer
+cells of 6.5 ns. The same walker already held chains of 43 and 36 such cells
+after the tree; through them hold stood at +2.26 and +1.92 ns, so they served
+nothing. Removing the 77 chained cells from the tree stage's database took its
+setup on placement estimates from -0.772 to -0.234 ns (the rest is the path
+from the mux select through the walker's decode and the replay arbitration
+into the walker's credits, 7.8 ns of logic). Fix (``top-cl6``): after the
+tree's repair and after the flow's repair on global-route parasitics, every
+run of four or more single-fanout rebuffer cells is removed and setup is
+repaired again by sizing and pin swaps only (``flow/scripts/buffer_chains.tcl``).
+
 Slew and capacitance
 --------------------
 

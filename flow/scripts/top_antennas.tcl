@@ -1,3 +1,7 @@
+# AFTER GLOBAL ROUTING (POST_GLOBAL_ROUTE_TCL)
+# Buffer chains from the flow's repair go first, then the antennas.
+source $::env(RAST_FLOW)/scripts/top_grt_chains.tcl
+
 # STRICT ANTENNA MARGIN
 # check_antennas credits a gate with its driver's diffusion once a higher metal joins them, as the kit's
 # deck does, and the flow's repair stops just under the limit of 200 (the routed top had 740 gates

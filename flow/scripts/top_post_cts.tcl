@@ -358,3 +358,18 @@ repair_sram_input_hold $::env(HOLD_SLACK_MARGIN)
 detailed_placement
 
 source $::env(RAST_FLOW)/scripts/post_cts.tcl
+
+# BUFFER CHAINS
+# The repair above can string rebuffer cells into chains (flow/scripts/buffer_chains.tcl). They are
+# removed and setup is repaired again by sizing and pin swaps only, which add no buffers.
+source $::env(RAST_FLOW)/scripts/buffer_chains.tcl
+if {[remove_buffer_chains] > 0} {
+  estimate_parasitics -placement
+  report_worst_slack -max -digits 3
+  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -sequence "sizeup,swap" -verbose
+  detailed_placement
+  check_placement -verbose
+  estimate_parasitics -placement
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
+}
