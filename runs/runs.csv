@@ -51,3 +51,8 @@ top-cl3-grt,rast_top,global route with the lit bit from the addends: stopped wit
 top-cl3-grt2,rast_top,second placement with a soft blockage west of the piece column: global route stopped with 243 overflows (GRT-0116),,,,243,,9215523,96439fe
 tile-r2-signoff,rast_tile,tile rebuilt from synthesis with sg13g2_buf_8 every 200 um and signed off with --record (SIGNOFF PASS; strict antenna deck 0 markers; scan shift pass; 60.3% placed / 65.5% final),0.272,0,0.044,0,0,593483,19c8870
 top-cl3-grt3,rast_top,on the rebuilt tile (and the lit-bit change): first global route 32 overflows (allowed for the trial); the route after repair_design stopped (GRT-0116),,,,32,,9215523,19c8870
+top-cl4-grt,rast_top,piece SRAMs paired by slot: global route stopped with 1260 overflows (binner placed in the lower piece channel; GRT-0116),,,,1260,,9215523,cc1babb
+top-cl5-grt,rast_top,piece channels blocked during global placement: global route 0 overflow; repair on global-route parasitics -1.376 ns against the 0.15 ns margin (rebuffer chains in walker 0),-1.975,-27.169,,0,,9215523,4d1f04d
+top-cl6-grt,rast_top,rebuffer chains removed after the tree and after global routing: global route 0 overflow; repair ended -0.148 ns against the 0.15 ns margin; hold met with 0.05 ns margin,,,,0,,9215523,db2c711
+top-cl6-route,rast_top,detailed route 0 violations; repair stage's own extraction before repair (setup on merge clock-gate enables; hold at image SRAM A_DIN; 40 slew/capacitance misses),-0.135,-0.382,-0.124,0,0,9215523,db2c711
+top-cl6-eco1,rast_top,repair round 1 with delay cells taken as fanout buffers by repair_design (64 slew/capacitance misses); stopped and started again with them barred,-1.648,-20.400,0.022,0,0,9215523,db2c711

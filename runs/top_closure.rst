@@ -162,6 +162,20 @@ tree's repair and after the flow's repair on global-route parasitics, every
 run of four or more single-fanout rebuffer cells is removed and setup is
 repaired again by sizing and pin swaps only (``flow/scripts/buffer_chains.tcl``).
 
+``top-cl6`` (commit db2c711): no chains were left after either repair, the
+global route had no overflow, its repair ended at -0.148 ns against the
+0.15 ns margin (+0.002 ns), and hold met its 0.05 ns margin. Detailed routing
+ended with 0 violations after three antenna rounds. On the repair stage's own
+extraction the routed top read setup -0.135 ns (TNS -0.382 ns, five merge
+clock-gate enables behind ``u_merge/wave_valid[4]``, a flop that drove
+0.406 pF at 2.1 ns slew), hold -0.124 ns (image SRAM ``A_DIN`` at fast) and
+40 slew and capacitance misses. Its first repair round made it worse: setup
+-1.648 ns (TNS -20.4 ns) and 64 misses, because ``repair_design``, with
+``sg13g2_buf_1`` and ``sg13g2_buf_2`` barred, took ``sg13g2_dlygate4sd3_1`` as
+a fanout buffer, two in series on a binner net to the piece write registers
+(2.1 and 1.9 ns). The delay cells are now barred from that step as well, and
+the repair stage was started again from the routed database.
+
 Slew and capacitance
 --------------------
 

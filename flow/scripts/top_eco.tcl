@@ -69,9 +69,15 @@ for {set round 1} {$round <= $rounds} {incr round} {
   # chose sg13g2_buf_1 for them, which the reroute then showed driving up to 0.36 pF; with the two
   # smallest buffers barred here, a round on the database of round 3 reached setup -0.043 ns where
   # the round before it had -0.081 ns, and left 51 slew and capacitance misses where it had 66.
-  set_dont_use {sg13g2_buf_1 sg13g2_buf_2}
+  # With those barred it took sg13g2_dlygate4sd3_1 as a fanout buffer instead (run top-cl6, round 1:
+  # two in series on a binner net, 2.1 and 1.9 ns, setup -1.648 ns), so the delay cells are barred
+  # too; the hold repair below uses them again.
+  set repair_barred {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+  set_dont_use $repair_barred
   repair_design -verbose
-  unset_dont_use {sg13g2_buf_1 sg13g2_buf_2}
+  unset_dont_use $repair_barred
+  # The design's own dont-use list stays in force.
+  set_dont_use $::env(DONT_USE_CELLS)
   if {[worst_slack -max] < 0.0} {
     repair_timing -setup -setup_margin 0.05 -sequence "sizeup,swap" -verbose
   }
