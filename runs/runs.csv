@@ -56,3 +56,6 @@ top-cl5-grt,rast_top,piece channels blocked during global placement: global rout
 top-cl6-grt,rast_top,rebuffer chains removed after the tree and after global routing: global route 0 overflow; repair ended -0.148 ns against the 0.15 ns margin; hold met with 0.05 ns margin,,,,0,,9215523,db2c711
 top-cl6-route,rast_top,detailed route 0 violations; repair stage's own extraction before repair (setup on merge clock-gate enables; hold at image SRAM A_DIN; 40 slew/capacitance misses),-0.135,-0.382,-0.124,0,0,9215523,db2c711
 top-cl6-eco1,rast_top,repair round 1 with delay cells taken as fanout buffers by repair_design (64 slew/capacitance misses); stopped and started again with them barred,-1.648,-20.400,0.022,0,0,9215523,db2c711
+top-cl6-eco,rast_top,repair stage restarted with delay cells barred: round 1 setup +0.026 / hold +0.012 / 31 slew+cap misses; round 2 (own extraction) as given,0.122,0,0.036,0,0,9215523,97de896
+top-cl7-eco,rast_top,one more round on a copy of top-cl6 with placement estimates for repair_design (taken out again): own extraction,-0.210,-0.633,0.015,0,0,9215523,97de896
+top-cl6-signoff,rast_top,signoff run --record on the repair stage's result: SIGNOFF FAIL with 26 checks passed; crossings (shift entries missing; fixed and passed alone as top-cl6-crossings) and slack (pending row without a miss) failed; clocks (shift port skew 0.861 ns) and electrical (6 slew and 21 capacitance pins at slow) open; DRC 0 and LVS clean; IR 0.576%; 172.6 mW,0.122,0,0.036,0,0,9215523,97de896

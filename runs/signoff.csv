@@ -17,21 +17,22 @@ rast_top,bench_bin_rate_pct,98
 rast_top,bench_cycles,22933
 rast_top,bench_edge_bin_rate_pct,100
 rast_top,bench_merge_stall_cycles,1555
+rast_top,bench_piece_read_stall_cycles,82
 rast_top,bench_row_sweep_bin_rate_pct,100
 rast_top,bench_slow_bin_rate_pct,99
 rast_top,bench_stride_bin_rate_pct,99
 rast_top,bench_window_end_ns,153190
 rast_top,bench_window_start_ns,5323
-rast_top,cell_area_um2,953982
+rast_top,cell_area_um2,994543
 rast_top,core_area_um2,8.93846e+06
 rast_top,die_area_um2,9.21552e+06
-rast_top,excepted_endpoints,13590
+rast_top,excepted_endpoints,14382
 rast_top,exceptions,7
-rast_top,hold_slack_ns,-0.016255
+rast_top,hold_slack_ns,0.03617
 rast_top,max_delays_ns,28.7
 rast_top,period_ns,8.7
-rast_top,power_mw,181.614
-rast_top,setup_slack_ns,-2.21567
-rast_top,synth_cells,38613
-rast_top,timed_endpoints,34135
-rast_top,wire_length_um,5.38773e+06
+rast_top,power_mw,172.567
+rast_top,setup_slack_ns,0.122412
+rast_top,synth_cells,39439
+rast_top,timed_endpoints,36115
+rast_top,wire_length_um,5.10415e+06

@@ -176,6 +176,37 @@ a fanout buffer, two in series on a binner net to the piece write registers
 (2.1 and 1.9 ns). The delay cells are now barred from that step as well, and
 the repair stage was started again from the routed database.
 
+Started again (commit 97de896), the repair stage's first round ended at
+setup +0.026 ns, hold +0.012 ns and 31 slew and capacitance misses, and its
+second at setup +0.122 ns, hold +0.036 ns and 27 misses, all on its own
+extraction. The stage's script was edited while the second round ran, and the
+tool read the rest of the file at the changed offset, so it stopped after that
+round's judgement (``invoked "break" outside of a loop``) without writing its
+two closing files; these (the SDC copy and the ``6_eco.written`` marker) were
+made by hand exactly as the script makes them, and the flow's report and GDS
+steps then ran as the stage runs them. The misses left are the class below.
+
+Sign-off of the result (``top-cl6-signoff``, ``signoff run ... --record``):
+26 checks passed, among them DRC (0 markers), LVS, IR drop (VDD 0.576%,
+VSS 0.414%), power (172.6 mW) and routing. Setup and hold pass at every corner
+in both modes: ``func`` setup +0.122 / +2.611 / +2.981 ns and hold +0.179 /
++0.100 / +0.036 ns (slow / typical / fast), ``shift`` setup +0.739 / +4.081 /
++5.986 ns and hold +0.192 / +0.107 / +0.042 ns. The slack check failed only
+because its pending row named no failing item any more; the row is removed.
+Crossings failed in ``shift``: with ``scan_en`` free there, the register
+port's four crossings were searched in that mode as well and their entries
+named only ``func``; they now name both modes and the check passes on the same
+layout (``top-cl6-crossings``). Clocks are open on the port skew of ``shift``
+(0.861 ns at slow, 0.605 ns at typical, against 3% of the 20 ns period):
+every flop's scan-enable pin is on a port path there, 40 of 6,789 registers
+stand over, the latest ``u_merge/bank_addr[21]`` at 4.781 ns against a mean
+of 3.92 ns; clock-pin slew is at most 64.6 ps. Electrical is open (below).
+Flat timing passes at both corners in both modes (top +0.122 / +0.179 ns at
+slow ``func``, +0.036 ns hold at fast), and the accumulate loop of every tile
+instance reads setup +1.196 ns at slow and hold +0.352 ns at fast. Scan shift,
+the TopMetal2 spacing, keep-out and floorplan checks pass on the final
+layouts; the strict antenna deck finds 24 markers on four gates.
+
 Slew and capacitance
 --------------------
 
@@ -184,6 +215,28 @@ the SRAMs' own slew limits (``B_DIN[5]`` of a head SRAM at 1.832 ns against
 0.595 ns), driven by the shared registers that the copies above replace, and
 ``u_merge/wave_tile[77]`` drove 406.7 fF. The own extraction of ``top-cl1``
 before repair counted 77 slew and capacitance misses.
+
+In ``top-cl6`` the SRAM pins are met: after the second repair round the own
+extraction's misses at slow are one merge net (``u_merge/_10853_/Y`` into
+``u_merge/g_pair[3].decayed[32]``, 3.30 ns against 2.51 ns), four pins
+within 0.05 ns of the limit, 21 drivers between 0.30 and 0.40 pF (the merge's
+``wave_tile`` flops, image capture flops, and buffers that the repair rounds
+added), and six nets over the fanout limit of 8 (up to 17), which sign-off's
+electrical check counts as well. The repair rounds did not touch them:
+``repair_design`` judges nets on the resizer's own estimate, and with none
+made after the extraction was read it used wire-load models (``EST-0027``),
+so long nets looked short to it. A third round on a copy of the result
+(``top-cl7``) gave it placement estimates first and read the extraction again
+for the timing repair: on placement estimates it saw only the six fanout
+misses (and buffered them), and after its full reroute the own extraction read
+setup -0.210 ns (TNS -0.633 ns), hold +0.015 ns and 40 misses, worse than the
+round before, so that change was taken out again. Each round routes every
+signal net anew, which moves slack and loads by about as much as the round
+repairs. What stays in the stage is its judgement: it now counts fanout misses
+as well (from ``report_check_types``, since ``sta::max_fanout_violation_count``
+crashed the tool with signal 11). The drivers over their limits need a fix
+before routing (the merge's ``wave_tile`` flops and ``g_pair[3]`` datapath
+placed beside their banks, or buffered at placement with sign-off's scales).
 
 Clock-pin slew
 --------------

@@ -1,4 +1,4 @@
-# HOLD, SETUP, SLEW AND CAPACITANCE ECO ON THE ROUTED TOP
+# HOLD, SETUP, SLEW, CAPACITANCE AND FANOUT ECO ON THE ROUTED TOP
 # The top's timing is judged on extracted parasitics at both corners. Where it is met, the routed
 # database stands as it is. Otherwise the misses are repaired in place, every signal wire is removed
 # and the nets are routed again along the global route's guides, which are kept for unchanged nets;
@@ -35,8 +35,14 @@ proc judge {label} {
   report_worst_slack -min -digits 3
   report_worst_slack -max -digits 3
   report_tns -digits 3
-  set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-  puts "ECO $label: $electrical slew and capacitance misses"
+  # Sign-off's electrical check holds fanout to Liberty's limit as well. sta::max_fanout_violation_count
+  # crashed here (signal 11 in CheckFanouts::check), so the fanout misses are counted from the report.
+  with_output_to_variable fanout_report {
+    report_check_types -max_fanout -violators
+  }
+  set fanout [regexp -all {\(VIOLATED\)} $fanout_report]
+  set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + $fanout}]
+  puts "ECO $label: $electrical slew, capacitance and fanout misses"
   return [expr {[worst_slack -min] >= 0.0 && [worst_slack -max] >= 0.0 && $electrical == 0}]
 }
 
