@@ -504,7 +504,7 @@ corner in both modes, and DRC, LVS and IR drop pass):
 * port skew in ``shift`` of 0.861 ns at slow against 0.6 ns: with ``scan_en``
   free in ``shift`` every flop is on a port path, and 40 of 6,789 stand more
   than 0.6 ns from the mean arrival,
-* the strict antenna deck finds 24 markers on four gates of the top
+* the strict antenna deck finds 24 markers on four gate polygons at two places of the top
   (``make antenna-check``), which the kit's own deck passes.
 
 These figures rest on estimates or stand in for a measurement:

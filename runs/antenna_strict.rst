@@ -39,8 +39,8 @@ Run top-cl6
 
 ``make antenna-check`` on the final GDS of ``top-cl6`` (commit 97de896, antenna
 repair with a 20% margin after global routing and in each repair round) found
-24 markers, ``Ant.b`` on Metal2 to TopMetal2 at the same four gates: two at
+24 markers, ``Ant.b`` on Metal2 to TopMetal2 at the same four gate polygons, in two places: two at
 x 3,061.7 um, y 1,437.0 and 1,438.5 um, and two at x 3,071.9 um, y 613.0 and
 614.5 um, just west of the image SRAMs. The kit's deck and sign-off's antenna
-check pass on that GDS. The gates have not been identified yet; the item stays
+check pass on that GDS. The gates behind them have not been identified yet; the item stays
 in ``signoff/pending``.

@@ -205,7 +205,7 @@ Flat timing passes at both corners in both modes (top +0.122 / +0.179 ns at
 slow ``func``, +0.036 ns hold at fast), and the accumulate loop of every tile
 instance reads setup +1.196 ns at slow and hold +0.352 ns at fast. Scan shift,
 the TopMetal2 spacing, keep-out and floorplan checks pass on the final
-layouts; the strict antenna deck finds 24 markers on four gates.
+layouts; the strict antenna deck finds 24 markers on four gate polygons at two places.
 
 Slew and capacitance
 --------------------

@@ -24,7 +24,7 @@ both inputs in one channel, with the binner kept out of those channels during gl
 rebuffer cells that repair strung on side paths are removed after the tree and after global routing. In `top-cl6`
 setup and hold now pass at every corner in both modes at sign-off. Open are the shift mode's port skew (scan_en,
 now free in shift, makes every flop a port register), electrical misses on the merge's long nets, the crossings
-list for `shift` (fixed in `signoff/rast_top.toml` after the run and passed alone), and four gates on the strict
+list for `shift` (fixed in `signoff/rast_top.toml` after the run and passed alone), and four gate polygons on the strict
 antenna deck. No clean `make signoff` has run: the figures come from variant runs on the build of this machine.
 `shift` leaves `scan_en` free at both levels (`runs/scan_enable_shift.rst`).
 
@@ -54,7 +54,7 @@ every run.
 | top hold | at least 0 at every corner | `func`: +0.179 ns slow, +0.100 ns typical, +0.036 ns fast; `shift`: +0.192, +0.107, +0.042 ns | `top-cl6-signoff` | 97de896 |
 | top slew, capacitance and fanout | Liberty's and the SDC's limits | slow: 6 pins over the slew limit (worst 3.312 ns against 2.507 ns, one merge net), 21 over the capacitance limit (worst 399.4 fF against 300 fF); typical 0 and 3, fast 0 and 2; fanout met | `top-cl6-signoff` | 97de896 |
 | top clock-pin slew and port skew | at most 150 ps at typical; port registers within 3% of the period (with macros) of the mean | clock-pin slew at most 64.6 ps; port skew met in `func`; in `shift` 0.861 ns at slow and 0.605 ns at typical against 0.6 ns (every flop is a port register once `scan_en` is free) | `top-cl6-signoff` | 97de896 |
-| top DRC, LVS, antennas | none | 0 markers (the kit's decks; density not checked); LVS clean; sign-off's antenna check passes; the strict antenna deck finds 24 markers on four gates (`make antenna-check`) | `top-cl6-signoff` | 97de896 |
+| top DRC, LVS, antennas | none | 0 markers (the kit's decks; density not checked); LVS clean; sign-off's antenna check passes; the strict antenna deck finds 24 markers on four gate polygons at two places (`make antenna-check`) | `top-cl6-signoff` | 97de896 |
 | top static IR drop | at most 1.5% | VDD 0.576% (6.91 mV), VSS 0.414% (4.97 mV), fed at both ends of each TopMetal1 strap | `top-cl6-signoff` | 97de896 |
 | further repair rounds | at least 0 | round 2: setup -0.432 ns, hold +0.026 ns; round 3: setup -0.081 ns, hold +0.028 ns; round 4, with the two smallest buffers barred from `repair_design`: setup -0.043 ns, hold +0.035 ns (each on its own extraction); after round 3, sign-off (`top-lead3-partial`, `top-lead3-signoff`): setup -0.081 ns (4 endpoints), hold met at every corner, slew 37 and capacitance 29 pins over at slow, LVS clean; its routing check failed with 16,896 Min_Area markers, since rounds 2 to 4 wrote their database after extraction, which drops the router's patches (the stage now writes it before) | `runs/top_route.rst` | b4a5ad8, 4f9b770 |
 | flat timing, tiles as gates | at least 0 | slow `func`: tile +0.316 / +0.198 ns, boundary +1.641 / +0.390 ns, top +0.122 / +0.179 ns (setup / hold); fast `func`: tile hold +0.044 ns, boundary +0.138 ns, top +0.036 ns; `shift` met at both corners (top +0.514 / +0.192 ns slow) | `make flat-timing` on `top-cl6-signoff` and `tile-r2-signoff` | 97de896 |
@@ -103,7 +103,7 @@ Open:
   so they need a fix ahead of routing (`runs/top_closure.rst`),
 * the top's port skew in `shift` (0.861 ns against 0.6 ns at slow), which counts every flop since `scan_en` is free
   in `shift`,
-* the strict antenna deck's four gates on the top (24 markers),
+* the strict antenna deck's four gate polygons on the top (24 markers),
 * the hand-off views and the accumulate-loop report from signed-off databases (`make handoff`, `make loop-report`
   build only from a run that signed off), and release 1.0,
 * no clean `make signoff` has run: the figures above come from variant runs on this machine's build, and the top's
