@@ -22,10 +22,10 @@ registers that the tree builder hung on trunk nets get a leaf buffer; antennas a
 merge pair's lit bit is taken from its addends; the piece SRAMs stand in pairs by slot so that each read-data mux has
 both inputs in one channel, with the binner kept out of those channels during global placement; and chains of
 rebuffer cells that repair strung on side paths are removed after the tree and after global routing. In `top-cl6`
-setup and hold now pass at every corner in both modes at sign-off. Open are the shift mode's port skew (scan_en,
-now free in shift, makes every flop a port register), electrical misses on the merge's long nets, the crossings
-list for `shift` (fixed in `signoff/rast_top.toml` after the run and passed alone), and four gate polygons on the strict
-antenna deck. No clean `make signoff` has run: the figures come from variant runs on the build of this machine.
+setup and hold now pass at every corner in both modes at sign-off. Open are the shift mode's port skew (`scan_en`,
+now free in `shift`, makes every flop a port register), electrical misses on the merge's long nets, and four gate
+polygons on the strict antenna deck. The crossings list named only `func`; it now names `shift` too and passes on the
+same layout (`top-cl6-crossings`). No clean `make signoff` has run: the figures come from variant runs on the build of this machine.
 `shift` leaves `scan_en` free at both levels (`runs/scan_enable_shift.rst`).
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
