@@ -41,7 +41,7 @@ top_cts_in := $(addprefix flow/scripts/,post_cts.tcl top_pre_cts.tcl top_post_ct
 tile_route_in := flow/scripts/route_layers.tcl
 tile_eco_script := flow/scripts/eco_hold.tcl
 top_eco_script := flow/scripts/top_eco.tcl
-top_eco_in := flow/scripts/sram_hold.tcl
+top_eco_in := flow/scripts/sram_hold.tcl flow/scripts/eco_close.tcl
 top_route_in := $(addprefix flow/scripts/,route_layers.tcl top_route.tcl top_grt_chains.tcl top_antennas.tcl buffer_chains.tcl)
 
 # One rule set for each level. A stage whose own inputs changed in content is cleaned first, and the
@@ -192,7 +192,9 @@ top-signoff: $(TOP_DONE)
 
 # Every level and every own check runs even when an earlier one fails, and the target fails at the end.
 # Once the tile's views are written, the tile's sign-off runs beside the top's flow, which needs only
-# the views; its output follows when both have ended.
+# the views; the own checks of the final layouts run beside the top's sign-off, and flat timing and
+# the accumulate-loop report, which read sign-off's parasitics, after it. Each output follows when its
+# run has ended.
 signoff:
 	status=0; \
 	$(MAKE) tile-views || status=1; \
@@ -200,13 +202,17 @@ signoff:
 	$(MAKE) $(TOP_DONE) || status=1; \
 	wait $$tile || status=1; \
 	cat $(BUILD)/tile-signoff.log; \
+	$(MAKE) -k layout-checks > $(BUILD)/layout-checks.log 2>&1 & checks=$$!; \
 	$(MAKE) top-signoff || status=1; \
-	$(MAKE) -k own-checks || status=1; \
+	$(MAKE) -k flat-timing loop-report || status=1; \
+	wait $$checks || status=1; \
+	cat $(BUILD)/layout-checks.log; \
 	exit $$status
 
 # OWN CHECKS ON THE FINAL LAYOUTS
-.PHONY: own-checks scan-shift flat-timing tm2-check antenna-check final-floorplan
-own-checks: scan-shift flat-timing tm2-check antenna-check final-floorplan xcheck formal
+.PHONY: own-checks layout-checks scan-shift flat-timing tm2-check antenna-check final-floorplan
+own-checks: layout-checks flat-timing
+layout-checks: scan-shift tm2-check antenna-check final-floorplan xcheck formal
 
 tile_logs := $(FLOW_WORK)/logs/$(PLATFORM)/rast_tile/$(FLOW_VARIANT)
 top_logs := $(FLOW_WORK)/logs/$(PLATFORM)/rast_top/$(FLOW_VARIANT)

@@ -12,6 +12,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 set rounds [expr {[info exists ::env(RAST_ECO_ROUNDS)] ? $::env(RAST_ECO_ROUNDS) : 2}]
 source $::env(RAST_FLOW)/scripts/sram_hold.tcl
+source $::env(RAST_FLOW)/scripts/eco_close.tcl
 
 # PARASITICS
 # One extraction with the kit's rules, read at the slow corner with 1.12 times its capacitance and at
@@ -43,7 +44,12 @@ proc judge {label} {
   set fanout [regexp -all {\(VIOLATED\)} $fanout_report]
   set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + $fanout}]
   puts "ECO $label: $electrical slew, capacitance and fanout misses"
-  return [expr {[worst_slack -min] >= 0.0 && [worst_slack -max] >= 0.0 && $electrical == 0}]
+  # Sign-off's limit is 0.6 ns at the slow corner in shift (3% of 20 ns) and read 0.05 ns less than
+  # this measure in run top-cl6 (0.861 against 0.911 ns), so the stage holds 0.5 ns.
+  lassign [clock_spread] mean spread latest count
+  puts [format "ECO %s: clock arrival of %d registers, mean %.3f ns, latest %s at +%.3f ns" \
+    $label $count $mean $latest $spread]
+  return [expr {[worst_slack -min] >= 0.0 && [worst_slack -max] >= 0.0 && $electrical == 0 && $spread <= 0.5}]
 }
 
 extract_corners $spef
@@ -65,6 +71,13 @@ for {set round 1} {$round <= $rounds} {incr round} {
   # REPAIR
   remove_fillers
   global_route -start_incremental
+
+  # Drivers over a slew or capacitance limit with 1.15 times the slow corner's capacitance get a
+  # stronger twin or a buffer, and leaves whose registers stand over 0.4 ns after the mean clock
+  # arrival are moved up their chains (flow/scripts/eco_close.tcl). Both go ahead of the repairs
+  # below, which then see the new loads and clock arrivals.
+  size_electrical $spef 1.12 1.15
+  lift_late_leaves 0.40 0.15
 
   # Slew and capacitance misses are buffered first: after global routing the top still had weak gates
   # driving up to 0.3 pF across the piece column (slew 2.8 ns). Setup is then repaired on the
@@ -111,13 +124,11 @@ for {set round 1} {$round <= $rounds} {incr round} {
   }
   puts "ECO round $round: wires of $removed signal nets removed"
   detailed_route {*}$route_args
-  # Antenna repair with the 20% margin of flow/scripts/top_antennas.tcl, then as the flow's own route
-  # stage does it, at most three rounds
-  if {[repair_antennas -ratio_margin 20]} {
-    detailed_route {*}$route_args
-  }
-  for {set antenna 0} {$antenna < 3 && [check_antennas]} {incr antenna} {
-    repair_antennas -ratio_margin 20
+  # Antenna repair with the 20% margin of flow/scripts/top_antennas.tcl, at most three rounds. The
+  # test of each round is the repair with its margin: a test without it (check_antennas) let the last
+  # route of run top-cl6 stand with a Metal2 run at 198.7 times its gate's area, which the kit's deck,
+  # counting the gate's Metal1 too, read as 200.2 against 200 (runs/antenna_strict.rst).
+  for {set antenna 0} {$antenna < 3 && [repair_antennas -ratio_margin 20]} {incr antenna} {
     detailed_route {*}$route_args
   }
   check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log

@@ -1,0 +1,303 @@
+# CLOCK ARRIVAL SPREAD AND ELECTRICAL MARGINS ON THE ROUTED TOP
+# Procedures of the repair stage (flow/scripts/top_eco.tcl), run on extracted parasitics.
+#
+# Sign-off holds every register on a port path to the mean clock arrival plus 3% of the period, and
+# in the shift mode, where scan_en is free, every register is on a port path: 0.6 ns at 20 ns. In run
+# top-cl6 the latest 40 of 6,789 registers stood 0.86 ns after the mean at the slow corner. They hang
+# on leaf buffers behind one or two wire buffers that the tree's repair put on long clock nets after
+# the tree had been balanced (clkbuf_7_122_0 -> wire28163 -> clkbuf_leaf_258 added 0.65 ns). Their own
+# setup slack was 1.45 ns or more. lift_late_leaves moves such a leaf's input up its own chain of
+# clock buffers, to the nearest net from which its latest register lands near the mean.
+#
+# Sign-off's electrical check reads the extraction; the resizer, after routing, judges new nets by
+# wire loads, and the stage's reroute moves loads, so run top-cl6 ended with 27 pins over a slew or
+# capacitance limit, each a small or weak driver on a long net (sg13g2_buf_1, sdfrbpq_1, xnor2_1).
+# size_electrical reads the slow corner's extraction with a further capacitance margin and gives
+# each driver over a limit there the next drive strength of its cell, or a buffer where its cell has
+# no stronger twin.
+
+# Clock pins of the standard-cell registers of clock clk.
+proc clk_register_pins {} {
+  set pins {}
+  foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
+    set master [[sta::sta_to_db_inst [$pin instance]] getMaster]
+    if {![$master isBlock]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+proc pin_arrival {pin} {
+  set arrival [get_property $pin arrival_max_rise]
+  if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} {
+    error "no clock arrival at [get_full_name $pin]"
+  }
+  return $arrival
+}
+
+# Mean arrival and the latest register's distance from it, at the latest corner loaded.
+proc clock_spread {} {
+  set sum 0.0
+  set pins [clk_register_pins]
+  if {[llength $pins] == 0} {
+    error "no register of clock clk found"
+  }
+  set latest ""
+  set latest_arrival -1e9
+  foreach pin $pins {
+    set arrival [pin_arrival $pin]
+    set sum [expr {$sum + $arrival}]
+    if {$arrival > $latest_arrival} {
+      set latest_arrival $arrival
+      set latest [get_full_name $pin]
+    }
+  }
+  set mean [expr {$sum / [llength $pins]}]
+  return [list $mean [expr {$latest_arrival - $mean}] $latest [llength $pins]]
+}
+
+proc driver_pin {net} {
+  foreach pin [get_pins -quiet -of_objects $net] {
+    if {[get_property $pin direction] eq "output"} {
+      return $pin
+    }
+  }
+  return ""
+}
+
+proc is_clock_buffer {inst} {
+  set master [[sta::sta_to_db_inst $inst] getMaster]
+  return [regexp {^sg13g2_buf_[0-9]+$} [$master getName]]
+}
+
+# Latest arrival among the loads of a net (its wire delay included).
+proc latest_load_arrival {net} {
+  set latest -1e9
+  foreach pin [get_pins -quiet -of_objects $net] {
+    if {[get_property $pin direction] eq "input"} {
+      set latest [expr {max($latest, [pin_arrival $pin])}]
+    }
+  }
+  return $latest
+}
+
+# Leaves whose latest register stands more than 'limit' after the mean get their input moved up
+# their chain of buffers, to the first net from which that register is estimated at most 'target'
+# after the mean. A buffer left without a load is removed. Returns the number of leaves moved.
+proc lift_late_leaves {limit target} {
+  lassign [clock_spread] mean spread latest count
+  puts [format "Clock spread: mean %.3f ns, latest %s at +%.3f ns (%d registers)" $mean $latest $spread $count]
+  set late {}
+  foreach pin [clk_register_pins] {
+    set arrival [pin_arrival $pin]
+    if {$arrival - $mean <= $limit} continue
+    set leaf_pin [driver_pin [get_nets -of_objects $pin]]
+    if {$leaf_pin eq ""} continue
+    set leaf [get_full_name [$leaf_pin instance]]
+    if {![dict exists $late $leaf] || [dict get $late $leaf] < $arrival} {
+      dict set late $leaf $arrival
+    }
+  }
+  set block [ord::get_db_block]
+  set moved 0
+  foreach leaf [dict keys $late] {
+    set cell [get_cells $leaf]
+    if {![is_clock_buffer $cell]} {
+      puts "Clock spread: $leaf is no buffer, left as it is"
+      continue
+    }
+    set input [get_pins $leaf/A]
+    set input_arrival [pin_arrival $input]
+    set need [expr {[dict get $late $leaf] - $mean - $target}]
+    set chosen ""
+    set net [get_nets -of_objects $input]
+    while {1} {
+      set driver [driver_pin $net]
+      if {$driver eq "" || ![is_clock_buffer [$driver instance]]} break
+      set upper [get_nets -of_objects [get_pins [get_full_name [$driver instance]]/A]]
+      set gain [expr {$input_arrival - [latest_load_arrival $upper] - 0.03}]
+      set net $upper
+      # Liberty's fanout limit of 8 binds clock nets too.
+      if {[load_count [sta::sta_to_db_net $upper]] >= 8} continue
+      set chosen $upper
+      set chosen_gain $gain
+      if {$gain >= $need} break
+    }
+    if {$chosen eq ""} {
+      puts "Clock spread: $leaf has no buffer above it, left as it is"
+      continue
+    }
+    set iterm [[sta::sta_to_db_inst $cell] findITerm A]
+    if {$iterm eq "NULL"} {
+      error "no input A of $leaf in the database"
+    }
+    set old_db_net [$iterm getNet]
+    set new_db_net [sta::sta_to_db_net $chosen]
+    $iterm disconnect
+    $iterm connect $new_db_net
+    puts [format "Clock spread: %s from %s to %s, latest register +%.3f ns, estimated %.3f ns earlier" \
+      $leaf [$old_db_net getName] [$new_db_net getName] [expr {[dict get $late $leaf] - $mean}] $chosen_gain]
+    incr moved
+    remove_unloaded_buffers $old_db_net
+  }
+  return $moved
+}
+
+proc load_count {db_net} {
+  set loads 0
+  foreach iterm [$db_net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      incr loads
+    }
+  }
+  return $loads
+}
+
+# A clock buffer that drives nothing any more is removed, and so upward.
+proc remove_unloaded_buffers {db_net} {
+  while {$db_net ne "NULL"} {
+    set loads 0
+    set driver "NULL"
+    foreach iterm [$db_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } else {
+        incr loads
+      }
+    }
+    if {$loads > 0 || [llength [$db_net getBTerms]] > 0 || $driver eq "NULL"} return
+    set inst [$driver getInst]
+    if {![regexp {^sg13g2_buf_[0-9]+$} [[$inst getMaster] getName]]} return
+    set upper [[$inst findITerm A] getNet]
+    puts "Clock spread: [$inst getName] drives nothing, removed"
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $db_net
+    set db_net $upper
+  }
+}
+
+# The next stronger twin of a cell (sg13g2_NAME_N with a larger N, not barred), or "".
+proc stronger_twin {master_name} {
+  if {![regexp {^(sg13g2_.+)_([0-9]+)$} $master_name -> base drive]} {
+    return ""
+  }
+  set best ""
+  set best_drive 1000
+  foreach lib_cell [get_lib_cells -quiet ${base}_*] {
+    set name [get_name $lib_cell]
+    if {![regexp "^[string map {. \\.} $base]_(\[0-9\]+)\$" $name -> other]} continue
+    if {$other <= $drive || $other >= $best_drive} continue
+    set barred 0
+    foreach pattern $::env(DONT_USE_CELLS) {
+      if {[string match $pattern $name]} { set barred 1 }
+    }
+    if {$barred} continue
+    set best $name
+    set best_drive $other
+  }
+  return $best
+}
+
+# An sg13g2_buf_4 at the driver that takes over all loads of its net. Written in odb, since
+# insert_buffer stopped with signal 11 in odb::dbBlock::makeNewInstName on this database.
+proc buffer_after_driver {db_net db_driver} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster sg13g2_buf_4]
+  set index 0
+  while {[$block findInst eco_buf_$index] ne "NULL" || [$block findNet eco_net_$index] ne "NULL"} {
+    incr index
+  }
+  if {[llength [$db_net getBTerms]] > 0} {
+    error "net [$db_net getName] drives a port; no buffer put after its driver"
+  }
+  set buffer [odb::dbInst_create $block $master eco_buf_$index]
+  set new_net [odb::dbNet_create $block eco_net_$index]
+  foreach iterm [$db_net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    $iterm disconnect
+    $iterm connect $new_net
+  }
+  [$buffer findITerm A] connect $db_net
+  [$buffer findITerm X] connect $new_net
+  lassign [$db_driver getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+
+# Drivers over a slew or capacitance limit, read from report_check_types.
+proc electrical_drivers {} {
+  with_output_to_variable report {
+    report_check_types -max_slew -max_capacitance -violators
+  }
+  set drivers {}
+  foreach line [split $report \n] {
+    if {![regexp {^(\S+)\s+[-0-9.e]+\s+[-0-9.e]+\s+[-0-9.e]+ \(VIOLATED\)} $line -> name]} continue
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      error "violating pin $name not found"
+    }
+    if {[get_property $pin direction] ne "output"} {
+      set pin [driver_pin [get_nets -of_objects $pin]]
+      if {$pin eq ""} continue
+    }
+    set driver [get_full_name $pin]
+    if {[lsearch -exact $drivers $driver] < 0} {
+      lappend drivers $driver
+    }
+  }
+  return $drivers
+}
+
+# Reads the slow corner's SPEF again with its capacitance scaled by 'margin', gives each driver over
+# a limit there a stronger twin or a buffer, and reads the plain slow SPEF back.
+proc size_electrical {spef slow_scale margin} {
+  set scale [format %.4f [expr {$slow_scale * $margin}]]
+  exec sed "0,/^\\*C_UNIT .*/s//*C_UNIT $scale PF/" $spef > $spef.margin
+  if {[exec grep -m1 {^\*C_UNIT} $spef.margin] ne "*C_UNIT $scale PF"} {
+    error "no capacitance unit rewritten in $spef.margin"
+  }
+  read_spef -corner slow $spef.margin
+  set changed 0
+  set settled {}
+  set buffered {}
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    set drivers {}
+    foreach driver [electrical_drivers] {
+      if {[lsearch -exact $settled $driver] < 0} {
+        lappend drivers $driver
+      }
+    }
+    puts "Electrical margin, pass $pass: [llength $drivers] drivers over a limit with [format %.2f $margin] times the capacitance"
+    if {[llength $drivers] == 0} break
+    foreach driver $drivers {
+      set inst [[get_pins $driver] instance]
+      set db_inst [sta::sta_to_db_inst $inst]
+      set master [[$db_inst getMaster] getName]
+      if {[$db_inst isFixed] || [[$db_inst getMaster] isBlock]} {
+        puts "Electrical margin: $driver ($master) is fixed, left as it is"
+        lappend settled $driver
+        continue
+      }
+      set twin [stronger_twin $master]
+      if {$twin ne ""} {
+        replace_cell $inst $twin
+        puts "Electrical margin: [get_full_name $inst] $master -> $twin"
+        incr changed
+      } else {
+        lappend settled $driver
+        lappend buffered $driver
+      }
+    }
+  }
+  # Buffers change the nets, so they go in once the plain extraction is read again.
+  read_spef -corner slow $spef.slow
+  foreach driver $buffered {
+    set pin [get_pins $driver]
+    set db_inst [sta::sta_to_db_inst [$pin instance]]
+    buffer_after_driver [sta::sta_to_db_net [get_nets -of_objects $pin]] $db_inst
+    puts "Electrical margin: sg13g2_buf_4 after $driver ([[$db_inst getMaster] getName], no stronger twin)"
+    incr changed
+  }
+  return $changed
+}
