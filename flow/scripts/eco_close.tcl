@@ -7,7 +7,9 @@
 # on leaf buffers behind one or two wire buffers that the tree's repair put on long clock nets after
 # the tree had been balanced (clkbuf_7_122_0 -> wire28163 -> clkbuf_leaf_258 added 0.65 ns). Their own
 # setup slack was 1.45 ns or more. lift_late_leaves moves such a leaf's input up its own chain of
-# clock buffers, to the nearest net from which its latest register lands near the mean.
+# clock buffers, to the net from which its latest register lands nearest a target after the mean.
+# A buffer left without loads stays where it is: a round that removed such buffers (run top-cl8,
+# round 2) stopped with signal 11 right after its detailed placement; the cause was not found.
 #
 # Sign-off's electrical check reads the extraction; the resizer, after routing, judges new nets by
 # wire loads, and the stage's reroute moves loads, so run top-cl6 ended with 27 pins over a slew or
@@ -83,8 +85,9 @@ proc latest_load_arrival {net} {
 }
 
 # Leaves whose latest register stands more than 'limit' after the mean get their input moved up
-# their chain of buffers, to the first net from which that register is estimated at most 'target'
-# after the mean. A buffer left without a load is removed. Returns the number of leaves moved.
+# their chain of buffers, to the net from which that register is estimated nearest 'target' after
+# the mean, and not earlier than 0.25 ns before it. Nets that already drive 8 loads are passed over.
+# Returns the number of leaves moved.
 proc lift_late_leaves {limit target} {
   lassign [clock_spread] mean spread latest count
   puts [format "Clock spread: mean %.3f ns, latest %s at +%.3f ns (%d registers)" $mean $latest $spread $count]
@@ -99,7 +102,6 @@ proc lift_late_leaves {limit target} {
       dict set late $leaf $arrival
     }
   }
-  set block [ord::get_db_block]
   set moved 0
   foreach leaf [dict keys $late] {
     set cell [get_cells $leaf]
@@ -109,37 +111,36 @@ proc lift_late_leaves {limit target} {
     }
     set input [get_pins $leaf/A]
     set input_arrival [pin_arrival $input]
-    set need [expr {[dict get $late $leaf] - $mean - $target}]
+    set lateness [expr {[dict get $late $leaf] - $mean}]
     set chosen ""
+    set chosen_landing 0.0
     set net [get_nets -of_objects $input]
     while {1} {
       set driver [driver_pin $net]
       if {$driver eq "" || ![is_clock_buffer [$driver instance]]} break
       set upper [get_nets -of_objects [get_pins [get_full_name [$driver instance]]/A]]
-      set gain [expr {$input_arrival - [latest_load_arrival $upper] - 0.03}]
       set net $upper
       # Liberty's fanout limit of 8 binds clock nets too.
       if {[load_count [sta::sta_to_db_net $upper]] >= 8} continue
-      set chosen $upper
-      set chosen_gain $gain
-      if {$gain >= $need} break
+      set landing [expr {$lateness - ($input_arrival - [latest_load_arrival $upper] - 0.03)}]
+      if {$landing < -0.25} break
+      if {$chosen eq "" || abs($landing - $target) < abs($chosen_landing - $target)} {
+        set chosen $upper
+        set chosen_landing $landing
+      }
     }
-    if {$chosen eq ""} {
-      puts "Clock spread: $leaf has no buffer above it, left as it is"
+    if {$chosen eq "" || $chosen_landing >= $lateness} {
+      puts [format "Clock spread: %s (latest register +%.3f ns) has no net above it to take, left as it is" $leaf $lateness]
       continue
     }
     set iterm [[sta::sta_to_db_inst $cell] findITerm A]
-    if {$iterm eq "NULL"} {
-      error "no input A of $leaf in the database"
-    }
     set old_db_net [$iterm getNet]
     set new_db_net [sta::sta_to_db_net $chosen]
     $iterm disconnect
     $iterm connect $new_db_net
-    puts [format "Clock spread: %s from %s to %s, latest register +%.3f ns, estimated %.3f ns earlier" \
-      $leaf [$old_db_net getName] [$new_db_net getName] [expr {[dict get $late $leaf] - $mean}] $chosen_gain]
+    puts [format "Clock spread: %s from %s to %s, latest register +%.3f ns, estimated +%.3f ns" \
+      $leaf [$old_db_net getName] [$new_db_net getName] $lateness $chosen_landing]
     incr moved
-    remove_unloaded_buffers $old_db_net
   }
   return $moved
 }
@@ -152,29 +153,6 @@ proc load_count {db_net} {
     }
   }
   return $loads
-}
-
-# A clock buffer that drives nothing any more is removed, and so upward.
-proc remove_unloaded_buffers {db_net} {
-  while {$db_net ne "NULL"} {
-    set loads 0
-    set driver "NULL"
-    foreach iterm [$db_net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-      } else {
-        incr loads
-      }
-    }
-    if {$loads > 0 || [llength [$db_net getBTerms]] > 0 || $driver eq "NULL"} return
-    set inst [$driver getInst]
-    if {![regexp {^sg13g2_buf_[0-9]+$} [[$inst getMaster] getName]]} return
-    set upper [[$inst findITerm A] getNet]
-    puts "Clock spread: [$inst getName] drives nothing, removed"
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $db_net
-    set db_net $upper
-  }
 }
 
 # The next stronger twin of a cell (sg13g2_NAME_N with a larger N, not barred), or "".
