@@ -279,3 +279,36 @@ proc size_electrical {spef slow_scale margin} {
   }
   return $changed
 }
+
+# Weak drivers on failing setup paths. The timing repair of the stage sizes cells and swaps pins only,
+# so a gate without a stronger twin that drives a long net stays as it is: in the clean run at
+# c0fb34c the worst setup paths (-0.58 ns, walker credits) held an sg13g2_o21ai_1 and an
+# sg13g2_nand4_1, each driving about 0.07 pF with slews of 1.1 and 1.27 ns (0.9 and 1.06 ns of
+# delay). Every driver on a path that misses setup, whose output slew exceeds 'slew' ns and whose cell
+# has no stronger twin, gets an sg13g2_buf_4 beside it that takes over its loads. Returns the count.
+proc buffer_weak_drivers {slew {paths 2000}} {
+  set done {}
+  foreach path [find_timing_paths -path_delay max -group_path_count $paths -endpoint_path_count 1 -slack_max 0.0] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output"} continue
+      set inst [$pin instance]
+      if {$inst eq "NULL" || $inst eq ""} continue
+      set name [get_full_name $pin]
+      if {[lsearch -exact $done $name] >= 0} continue
+      set db_inst [sta::sta_to_db_inst $inst]
+      set master [$db_inst getMaster]
+      if {[$master isBlock] || [$db_inst isFixed]} continue
+      if {[stronger_twin [$master getName]] ne ""} continue
+      if {[regexp {^sg13g2_(buf|dlygate)} [$master getName]]} continue
+      if {[get_property $pin slew_max] <= $slew} continue
+      lappend done $name
+    }
+  }
+  foreach name $done {
+    set pin [get_pins $name]
+    buffer_after_driver [sta::sta_to_db_net [get_nets -of_objects $pin]] [sta::sta_to_db_inst [$pin instance]]
+    puts "Weak driver: sg13g2_buf_4 after $name"
+  }
+  return [llength $done]
+}

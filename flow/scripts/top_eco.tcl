@@ -80,6 +80,9 @@ for {set round 1} {$round <= $rounds} {incr round} {
   # its reroute, and a second that moved them again put some 1 ns earlier and needed 169 more delay
   # cells at SRAM inputs (run top-cl8), so the leaves move once.
   size_electrical $spef 1.12 1.15
+  # Gates without a stronger twin that drive long nets on failing setup paths get a buffer, which the
+  # timing repair below, limited to sizing and pin swaps, cannot give them.
+  buffer_weak_drivers 0.6
   if {$round == 1} {
     lift_late_leaves 0.35 0.10
   }
