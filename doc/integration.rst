@@ -20,11 +20,11 @@ sign-off yet (see Open items). Each one names its run:
 * ``handoff-lead``, ``make handoff FLOW_VARIANT=lead`` on those two runs, with
   the loop report ``loop-lead``.
 
-A later top, ``top-cl6`` (sign-off run ``top-cl6-signoff``, commit 97de896),
-has its own floorplan of the piece SRAMs and passes setup and hold at every
-corner; its open items are listed below. The views and figures of the
-sections between were not taken again from it, since the hand-off is built
-only from a run that signs off.
+Later tops, ``top-cl6`` (sign-off run ``top-cl6-signoff``, commit 97de896)
+and the clean run ``clean-c0fb34c`` (commit c0fb34c), have their own
+floorplan of the piece SRAMs; the open items of the latest are listed below.
+The views and figures of the sections between were not taken again from
+them, since the hand-off is to come from a run that signs off.
 
 The outline, the keep-out, the grid's layers and pitches, the budgets and the
 reset lengths are fixed. Every measured figure (slacks, drops, insertion
@@ -494,18 +494,19 @@ Metal1 to Metal5 unless the chip's owner of the process monitor allows it.
 Open items
 ----------
 
-The latest top, ``top-cl6``, fails sign-off. These misses are open, with
-their figures from ``top-cl6-signoff`` (its setup and hold pass at every
-corner in both modes, and DRC, LVS and IR drop pass):
+The latest top, from the clean ``make signoff`` at commit c0fb34c (run
+``clean-c0fb34c``), fails sign-off. Its hold passes at every corner in both
+modes, the clock checks pass (port skew in ``shift`` 0.531 ns at slow against
+0.6 ns), and DRC, LVS and IR drop pass. These misses are open:
 
-* 6 pins over the slew limit (worst 3.312 ns against 2.507 ns, one merge net)
-  and 21 over the capacitance limit (worst 399.4 fF against 300 fF) at slow;
-  3 and 2 capacitance misses at typical and fast,
-* port skew in ``shift`` of 0.861 ns at slow against 0.6 ns: with ``scan_en``
-  free in ``shift`` every flop is on a port path, and 40 of 6,789 stand more
-  than 0.6 ns from the mean arrival,
-* the strict antenna deck finds 24 markers on four gate polygons at two places of the top
-  (``make antenna-check``), which the kit's own deck passes.
+* setup in ``func`` at the slow corner, -0.581 ns at 74 of 14,975 endpoints
+  (the walkers' credit and queue registers and the piece SRAMs' addresses);
+  ``top-cl6`` (commit 97de896) had met it at +0.122 ns,
+* one pin over the capacitance limit at slow (``u_merge/bank_addr[4]``,
+  307.4 fF against 300 fF),
+* the strict antenna deck finds 20 markers on two gates of the top (ratios
+  200.25 and 200.49 against 200, ``make antenna-check``), which sign-off's
+  antenna check passes.
 
 These figures rest on estimates or stand in for a measurement:
 

@@ -44,3 +44,42 @@ x 3,061.7 um, y 1,437.0 and 1,438.5 um, and two at x 3,071.9 um, y 613.0 and
 614.5 um, just west of the image SRAMs. The kit's deck and sign-off's antenna
 check pass on that GDS. The gates behind them have not been identified yet; the item stays
 in ``signoff/pending``.
+
+Cause of the top-cl6 markers
+----------------------------
+
+The report gives each marker's ratios. Both gates stand at a cumulative ratio
+of 200.2 and 200.3 against 200 (``Ant.b``), almost all of it on Metal2
+(198.7 and 199.7) and the rest on Metal1: ``u_merge/_17141_/D`` (an
+``sg13g2_nor4_1``, net ``u_merge/g_pair[0].coverage[33]``) and
+``u_regs/place23263/A`` (net ``_00_``, which has a diode 10 um away). From
+Metal3 up the report gives both gates a ratio of 0, so a diffusion (driver or
+diode) joins them there; at the Metal2 step none does. ``check_antennas -verbose`` on the same layout read the Metal2 ratio
+of ``_17141_/D`` as 198.68 (without the Metal1 part) and passed it. The repair
+stage's last antenna rounds tested the layout with ``check_antennas``, without
+the 20% margin that the repair itself uses, so a net between 160 and 200 that
+the last detailed route made stood. The rounds now test with the repair and
+its margin (``repair_antennas -ratio_margin 20``, at most three rounds, in
+``flow/scripts/top_eco.tcl``, commit 5153862). The deck has not yet run on a
+layout made with that change.
+
+Clean run at c0fb34c
+--------------------
+
+``make antenna-check`` on the top's final GDS of run ``clean-c0fb34c`` (repair
+stage with the antenna rounds tested by the repair and its 20% margin; its last
+test found no net) found 20 markers, ``Ant.b`` on Metal3 to TopMetal2, on two
+gates (two gate polygons each):
+
+===============================  ==========  ======  ======  ======
+gate polygons at (um)            cumulative  Metal1  Metal2  Metal3
+===============================  ==========  ======  ======  ======
+x 3,319.3, y 1,437 to 1,439      200.25      0.72    50.53   149.01
+x 840.6, y 352 to 355            200.49      0.52    1.99    197.98
+===============================  ==========  ======  ======  ======
+
+Both are within 0.5 of the limit. The repair's own test with its margin
+found no violation on their nets; why its reading and the deck's differ (a
+diffusion credited to the gate, the gate area from the LEF's
+``ANTENNAGATEAREA`` against the drawn gate, or which shapes count) has not
+been looked into. The item stays in ``signoff/pending``.

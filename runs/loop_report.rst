@@ -125,3 +125,28 @@ Not checked
   The views of ``handoff-lead`` are those of the SDC that sign-off read.
 * The hand-off of the final databases has not been built yet. The top's
   sign-off run must pass first.
+
+Clean run at c0fb34c
+--------------------
+
+``make signoff`` in a fresh clone of commit c0fb34c (run ``clean-c0fb34c``)
+ran ``make loop-report`` after the top's sign-off, which failed (setup at
+slow). The rule found every file as both sign-off runs had read it, and the
+report names the top's verdict::
+
+   run          loop-base
+   commit       c0fb34cb6c44e959e3059243d5ba503e9324d7e1 (tree not clean (1 paths changed or untracked))
+   top          sign-off run rast_top-base (FAIL), build/flow/results/ihp-sg13g2/rast_top/base/6_final.odb sha256 991ccb5c242c065d
+   tile         sign-off run rast_tile-base (PASS), build/flow/results/ihp-sg13g2/rast_tile/base/6_final.odb sha256 ef461d0193d47399
+
+   instance          clk pin slow   clk pin fast   flops slow     flops fast     setup   endpoints  hold    endpoints
+   g_tile[0].u_tile  2.409 / 2.690  1.130 / 1.270  3.758 / 4.525  1.717 / 2.040  +1.196  1024       +0.352  1024
+   g_tile[1].u_tile  2.552 / 2.848  1.196 / 1.344  3.905 / 4.687  1.785 / 2.114  +1.196  1024       +0.352  1024
+   g_tile[2].u_tile  2.416 / 2.698  1.143 / 1.284  3.770 / 4.538  1.732 / 2.056  +1.196  1024       +0.352  1024
+   g_tile[3].u_tile  2.713 / 3.026  1.277 / 1.432  4.071 / 4.871  1.868 / 2.207  +1.196  1024       +0.352  1024
+
+   result       met in every instance
+
+The changed path in that clone was ``runs/signoff.csv``, which the run's own
+``--record`` had rewritten. The figures are not hand-off figures while the
+top's sign-off fails.

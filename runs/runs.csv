@@ -59,3 +59,12 @@ top-cl6-eco1,rast_top,repair round 1 with delay cells taken as fanout buffers by
 top-cl6-eco,rast_top,repair stage restarted with delay cells barred: round 1 setup +0.026 / hold +0.012 / 31 slew+cap misses; round 2 (own extraction) as given,0.122,0,0.036,0,0,9215523,97de896
 top-cl7-eco,rast_top,one more round on a copy of top-cl6 with placement estimates for repair_design (taken out again): own extraction,-0.210,-0.633,0.015,0,0,9215523,97de896
 top-cl6-signoff,rast_top,signoff run --record on the repair stage's result: SIGNOFF FAIL with 26 checks passed; crossings (shift entries missing; fixed and passed alone as top-cl6-crossings) and slack (pending row without a miss) failed; clocks (shift port skew 0.861 ns) and electrical (6 slew and 21 capacitance pins at slow) open; DRC 0 and LVS clean; IR 0.576%; 172.6 mW,0.122,0,0.036,0,0,9215523,97de896
+top-cl8-eco,rast_top,two repair rounds with electrical margins and late clock leaves moved in both rounds on a copy of top-cl6's final database: own extraction after round 1 (spread +0.532 ns and 8 misses); round 2 stopped with signal 11 after its detailed placement,-0.262,,-0.043,0,,9215523,5153862
+top-cl8-eco2,rast_top,the same with leaves moved in the first round only (62 leaves; 84 drivers resized and 8 buffered): own extraction after round 2 (after round 1: -0.410 / -0.160 ns; spread +0.637 ns; 5 misses),-0.353,-0.562,0.021,0,0,9215523,c0fb34c
+top-cl9-grt,rast_top,global route of top-cl6's tree with clock nets on Metal4 to TopMetal1: clock spread +0.406 ns (mean 3.804 ns) against +0.681 ns (mean 4.378 ns) on Metal4 and Metal5 (both on global-route estimates before repair),-0.753,,-0.185,0,,9215523,c0fb34c
+top-cl9-route,rast_top,the same routed through the flow's global-route repair (setup +0.003 ns and hold +0.05 ns on global routes): detailed route stopped by hand at iteration 17 (332 violations at iteration 15; 240 against supply nets on Metal4 and Metal5 at SRAM pins; 50 on TopMetal1),0.003,,0.050,0,332,9215523,c0fb34c
+clean-c0fb34c-tile,rast_tile,make signoff from a fresh clone with build/ empty (NUM_CORES=8): SIGNOFF PASS with 28 checks and every recorded figure as in tile-r2-signoff,0.272,0,0.044,0,0,593483,c0fb34c
+clean-c0fb34c-route,rast_top,the same run's routed top before the repair stage (own extraction): 65 slew/capacitance/fanout misses (fanout with antenna diodes counted); clock spread +0.549 ns; global route 0 overflow; detailed route 0 violations,-1.257,-57.038,-0.052,0,0,9215523,c0fb34c
+clean-c0fb34c-eco,rast_top,repair stage round 1 (104 drivers for the electrical margin; 43 clock leaves moved): -0.520 / -15.625 / -0.019 and spread +0.486 ns; round 2 as given (own extraction; spread +0.485 ns),-0.581,-18.136,0.021,0,0,9215523,c0fb34c
+clean-c0fb34c-signoff,rast_top,signoff run --record in make signoff: SIGNOFF FAIL with 27 checks passed; slack failed (setup func slow); clocks failed only on a stale pending row (every clock item passes: shift port skew 0.531 ns at slow against 0.6 ns); electrical open (one capacitance pin at 307.4 fF); DRC 0; LVS clean; IR 0.49%; 172.1 mW; strict antenna deck 20 markers on two gates; wall time of the whole make signoff 3 h 42 min,-0.581,-18.136,0.021,0,0,9215523,c0fb34c
+top-cl10-eco,rast_top,one more repair round on a copy of clean-c0fb34c's final database with weak drivers on failing paths buffered (7 gates); the copy's round moved clock leaves again (spread +0.706 ns): own extraction,-0.524,-3.688,-0.128,0,0,9215523,51467a8

@@ -23,16 +23,16 @@ rast_top,bench_slow_bin_rate_pct,99
 rast_top,bench_stride_bin_rate_pct,99
 rast_top,bench_window_end_ns,153190
 rast_top,bench_window_start_ns,5323
-rast_top,cell_area_um2,994543
+rast_top,cell_area_um2,998276
 rast_top,core_area_um2,8.93846e+06
 rast_top,die_area_um2,9.21552e+06
 rast_top,excepted_endpoints,14382
 rast_top,exceptions,7
-rast_top,hold_slack_ns,0.03617
+rast_top,hold_slack_ns,0.020667
 rast_top,max_delays_ns,28.7
 rast_top,period_ns,8.7
-rast_top,power_mw,172.567
-rast_top,setup_slack_ns,0.122412
+rast_top,power_mw,172.135
+rast_top,setup_slack_ns,-0.580718
 rast_top,synth_cells,39439
 rast_top,timed_endpoints,36115
-rast_top,wire_length_um,5.10415e+06
+rast_top,wire_length_um,5.053e+06

@@ -264,3 +264,169 @@ under the limit: on the routed ``lead`` top, 740 gates read between 100 and
 after global routing, and the repair in each ECO round, now run with a 20%
 margin (``flow/scripts/top_antennas.tcl``). In ``top-cl1`` it placed 354
 diodes and 12 jumpers.
+
+The strict deck's markers on ``top-cl6`` were two gates at a cumulative ratio
+of 200.2 and 200.3, almost all of it a Metal2 run that the repair stage's last
+detailed route had made; its last antenna rounds tested the layout without the
+margin. They now test it with the repair and its margin (runs/antenna_strict.rst).
+
+Clock arrival spread in the shift mode
+--------------------------------------
+
+With ``scan_en`` free in ``shift``, every register is on a port path, and
+sign-off holds each one to the mean clock arrival plus 3% of the 20 ns shift
+period (0.6 ns) at every corner. ``top-cl6-signoff`` read 0.861 ns at the slow
+corner (40 of 6,789 registers over, the latest ``u_merge/bank_addr[21]``) and
+0.605 ns at the typical one.
+
+The same spread, measured by the repair stage's own procedure (the clock
+arrival at every register of ``clk`` against their mean, slow corner), at
+three points of the flow of ``top-cl6``:
+
+=============================================  ============  ===========
+parasitics                                     mean arrival  latest
+=============================================  ============  ===========
+placement estimate after the tree (4_cts)      3.805 ns      +0.313 ns
+global routes (5_1_grt, clock on Metal4-5)     4.378 ns      +0.681 ns
+extraction of the final layout                 4.116 ns      +0.904 ns
+=============================================  ============  ===========
+
+The latest registers were already the latest after the tree; routing added
+0.6 ns more to them than to the median register (0.30 ns). They are the
+sweep and address registers and capture flops of the image banks, whose leaf
+buffers sit in the column of image SRAMs, and the tree nets that reach them
+cross an SRAM: the SRAMs block Metal1 to Metal4, clock nets are routed on
+Metal4 and Metal5, and Metal5 runs east-west, so a north-south clock net must
+go round the SRAM. ``net28163`` (``wire28163`` to ``clkbuf_leaf_258``, 231 um
+apart) was extracted at 117 fF, the load of about 780 um of wire. The post-tree
+repair had also put wire buffers (``sg13g2_buf_8``) on these long nets after
+the tree was balanced, 0.3 ns each.
+
+First attempt, in the repair stage (``flow/scripts/eco_close.tcl``): a leaf
+whose latest register stood more than 0.35 ns after the mean had its input
+moved up its own chain of clock buffers, to the net from which that register
+was estimated to land about 0.1 ns after the mean. On a copy of ``top-cl6``'s
+final database (run ``top-cl8``, commit c0fb34c) the first round moved 62
+leaves; after its reroute the latest register stood at +0.637 ns, and at
++0.648 ns after the second round. The estimate counted no wire to the new
+driver: ``clkbuf_leaf_394``, moved to ``clkbuf_6_27_0`` 457 um away, came
+0.36 ns after it, and that driver slowed by 0.2 ns. With the wire counted at
+0.9 ps/um and drivers taken only within 250 um, 19 leaves were left with a
+net to move to, and the latest would have stayed above +0.5 ns; that form was
+not run. The repair also cost setup (see below).
+
+Second attempt, at global routing (run ``top-cl9``, a copy of ``top-cl6`` from
+the tree): clock nets routed on Metal4 to TopMetal1, which runs north-south
+over the SRAMs between the supply straps. On the global routes of the same
+tree the latest register stood at +0.406 ns (mean 3.804 ns) against +0.681 ns
+(mean 4.378 ns) on Metal4 and Metal5, and the worst setup slack before repair
+read -0.753 ns against -1.996 ns. TopMetal1 was 5.1% used and no layer
+overflowed; the flow's repair at global routing then reached setup +0.003 ns
+and hold +0.05 ns. The settings of that run were given on the command line
+and are not in the flow: the signal layers kept at Metal2 to Metal5, the clock
+layers Metal4 to TopMetal1 with TopMetal1 derated by half, and the block's
+top routing layer raised to TopMetal1 ahead of detailed routing, which
+otherwise stops on the clock guides (``DRT-0155``). Detailed routing did not
+converge: 24,528 violations after the first pass, 332 after the fifteenth
+(179 on Metal4, 102 on Metal5, 50 on TopMetal1; 240 of them shorts or spacing
+against the supply nets at SRAM pins) and 710 after the seventeenth, where it
+was stopped. Its own first passes on Metal4 and Metal5 (``top-cl6``: 2
+violations after the fourth pass) did not show this, so raising the block's
+top layer changed more than the clock routes; that is not yet understood.
+
+Electrical margins in the repair stage
+--------------------------------------
+
+``top-cl6-signoff`` left 6 slew and 21 capacitance pins over their limits at
+the slow corner (3 and 2 capacitance pins at typical and fast), each a weak
+driver on a long net: ``sg13g2_buf_1`` placement buffers, ``sdfrbpq_1``
+capture flops of the merge and the image store, an ``xnor2_1`` driving
+``u_merge/g_pair[3].decayed[32]`` at 3.31 ns, and a hold cell
+(``dlygate4sd3_1``) driving 399 fF. The limits are Liberty's: 0.3 pF for the
+cells of drive 1 and 0.6 pF for drive 2. ``repair_design`` had judged those
+nets on wire-load models after routing (``EST-0027``).
+
+The repair stage now reads the slow corner's extraction once more with 1.15
+times its capacitance at the start of each round, gives every driver over a
+limit there the next drive strength of its own cell (``sg13g2_buf_1`` to
+``buf_2``, ``sdfrbpq_1`` to ``sdfrbpq_2``, ``mux2_1`` to ``mux2_2``), and puts
+an ``sg13g2_buf_4`` after a driver that has no stronger twin
+(``size_electrical`` in ``flow/scripts/eco_close.tcl``). On ``top-cl8``
+(``top-cl6``'s final database, commit c0fb34c) the first round changed 84
+drivers and buffered 8; the stage's own count (slew, capacitance, and fanout
+with antenna diodes taken as loads) was then 5 after each of the two rounds,
+against 33 before.
+
+Setup after the closing repairs
+-------------------------------
+
+On ``top-cl8`` the own extraction read setup -0.410 ns (TNS -2.042 ns) and
+hold -0.160 ns after the first round, and -0.353 ns (TNS -0.562 ns) and
++0.021 ns after the second, where ``top-cl6`` had ended at +0.122 ns. The
+worst path after the first round is the synchronous core reset: from
+``core_rst_n`` through eleven buffers of its fanout tree (``place26960`` to
+``place26935``, 8.1 ns with the register's 1.18 ns, slews up to 0.55 ns at an
+``sg13g2_buf_1`` and an ``sg13g2_buf_2`` that drive 8 and 2 loads) to
+``u_image_store/g_bank[3].sweep_addr[8]``, captured 0.41 ns earlier than
+``core_rst_n`` is launched. The second round's timing repair is limited to
+sizing and pin swaps and resized two cells. The second round also added 175
+delay cells at SRAM inputs and 103 hold buffers, where the first had added 90
+and 43: the leaves moved in the first round launch the SRAM-side registers
+earlier.
+
+A clean make signoff at c0fb34c
+-------------------------------
+
+``make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record`` ran in a fresh clone of
+commit c0fb34c with an empty ``build/`` (run ``clean-c0fb34c``). It started
+at 21:26 UTC; the tile's sign-off, the top's flow, the top's sign-off and the
+own checks followed as the Makefile orders them.
+
+* ``rast_tile``: rebuilt from RTL to GDS, SIGNOFF PASS with 28 checks and the
+  same figures as ``tile-r2-signoff`` to the last digit written
+  (``runs/signoff.csv`` unchanged by its ``--record``): setup +0.272 ns, hold
+  +0.044 ns, 15.0 mW, 17,167 timed endpoints.
+* ``rast_top``, routed before the repair stage (own extraction): setup
+  -1.257 ns (TNS -57.0 ns), hold -0.052 ns, 65 slew, capacitance and fanout
+  misses, clock spread +0.549 ns. ``top-cl6`` at that point, built from the
+  same RTL and nearly the same flow on this machine's build, had read -0.135 ns,
+  -0.124 ns, 70 misses and +0.958 ns: the top's flow did not repeat itself
+  between those builds, and why was not looked into.
+* Repair stage: round 1 changed 104 drivers for the electrical margin and moved
+  43 clock leaves; after it setup -0.520 ns (TNS -15.6 ns), hold -0.019 ns,
+  21 misses, spread +0.486 ns; after round 2 -0.581 ns (TNS -18.1 ns), hold
+  +0.021 ns, 9 misses, spread +0.485 ns.
+* Sign-off of the top: setup fails in ``func`` at slow (below); the clock
+  checks pass, port skew in ``shift`` included, and failed only because the
+  pending row that named the old miss no longer named a failing item (row
+  removed): port skew in ``shift`` 0.531 ns at slow (an early register,
+  ``u_merge/g_pair[3].decay_pair[1]``, 0.53 ns before the mean), 0.356 ns at
+  typical, 0.276 ns at fast, against 0.6 ns; clock-pin slew at most 78.3 ps.
+  Electrical holds one capacitance pin at slow (``u_merge/bank_addr[4]``,
+  307.4 fF against 300 fF); slew and fanout pass. The repair stage's own
+  count of fanout misses (from ``report_check_types``) counts antenna diodes
+  as loads, which sign-off does not, so its judgement saw 9 misses where
+  sign-off saw one.
+* Own checks: scan shift of all 13 top chains and both tile chains passes;
+  TopMetal2 spacing, keep-out and both floorplan checks pass; the four-state
+  check (``make xcheck``) and the SBY proofs pass; the strict antenna deck
+  finds 20 markers on two gates (runs/antenna_strict.rst).
+
+The worst setup paths run from ``u_piece_store/active_delay_2`` into the
+walkers' credit and queue registers and into the piece SRAMs' addresses::
+
+   fail setup/func/slow_1p08V_125C: -0.58072 ns (at least 0),
+   u_piece_store/active_delay_2$_DFF_P_/Q to
+   u_replay/g_walker[2].u_walker/credits[3]$_SDFF_PN1_/D; 74 of 14975 endpoints miss
+
+Two gates on it drive long nets with the smallest cells that have no stronger
+twin: ``u_piece_store/_0968_`` (``sg13g2_o21ai_1``, 72 fF, 1.10 ns slew,
+0.89 ns) and ``u_replay/g_walker[2].u_walker/_447_`` (``sg13g2_nand4_1``,
+70 fF, 1.27 ns, 1.06 ns). The repair stage's timing repair sizes cells and
+swaps pins only. A further round on a copy of the result (run ``top-cl10``)
+put a buffer after each such gate on a failing path whose slew exceeded 0.6 ns
+(seven gates; ``buffer_weak_drivers`` in flow/scripts/eco_close.tcl): its own
+extraction read setup -0.524 ns with TNS -3.69 ns (from -18.14 ns), hold
+-0.128 ns, 11 misses, and a spread of +0.706 ns, since that copy's round moved
+clock leaves a second time, which a run of the stage from the routed top does
+not do.

@@ -6,27 +6,31 @@ per 8 x 8 tile, and lets four hardened coverage tiles (`rast_tile`) accumulate e
 the 256 x 128 persistence image and adds the new coverage, and the display controller reads the image between merges.
 The block is `rast_top` on IHP SG13G2 at 115 MHz, with fourteen SRAMs and `NUM_ENGINES` = 4 copies of the tile.
 
-![Routed rast_top, run top-cl6](runs/rast_top_cl6_routed.png)
+![Routed rast_top, run clean-c0fb34c](runs/rast_top_clean_routed.png)
 
-The picture is the routed top of run `top-cl6` after its repair stage: head and piece SRAMs on the west, the four
-tiles in the middle column, the image banks on the east.
+The picture is the routed top of the clean run `clean-c0fb34c` after its repair stage: head and piece SRAMs on the
+west, the four tiles in the middle column, the image banks on the east.
 
-`rast_tile` is signed off. `rast_top` has been routed to GDS and through the whole sign-off again (`top-cl6-signoff`,
-commit 97de896, repair stage as below), which it does not pass; its misses stand in `signoff/pending` with their
-figures. **The design is not signed off.**
+`rast_tile` is signed off. The first `make signoff` from a clean checkout (run `clean-c0fb34c`, commit c0fb34c,
+empty `build/`) rebuilt both levels and signed them off in turn: `rast_tile` passed with the same figures as before,
+and `rast_top` did not: setup in `func` at the slow corner misses by 0.581 ns (74 endpoints), one pin is over its
+capacitance limit by 7.4 fF, and the strict antenna deck finds two gates just over its limit. The clock checks, the shift mode's port skew included, hold at every corner, DRC, LVS, IR drop and every
+other check pass there. **The design is not signed off.** The misses stand in `signoff/pending` with their figures.
 
 Since the earlier sign-off (`top-lead-signoff2`), the causes of its misses were taken one class at a time
 (`runs/top_closure.rst`): every SRAM has its own copy of the registers that drive its inputs, held at its pins during
 placement (an RTL change after freeze, `runs/rtl_freeze.rst`); SRAM inputs that need hold delay get it at the pin;
 registers that the tree builder hung on trunk nets get a leaf buffer; antennas are repaired with a 20% margin; each
 merge pair's lit bit is taken from its addends; the piece SRAMs stand in pairs by slot so that each read-data mux has
-both inputs in one channel, with the binner kept out of those channels during global placement; and chains of
-rebuffer cells that repair strung on side paths are removed after the tree and after global routing. In `top-cl6`
-setup and hold now pass at every corner in both modes at sign-off. Open are the shift mode's port skew (`scan_en`,
-now free in `shift`, makes every flop a port register), electrical misses on the merge's long nets, and four gate
-polygons on the strict antenna deck. The crossings list named only `func`; it now names `shift` too and passes on the
-same layout (`top-cl6-crossings`). No clean `make signoff` has run: the figures come from variant runs on the build of this machine.
-`shift` leaves `scan_en` free at both levels (`runs/scan_enable_shift.rst`).
+both inputs in one channel, with the binner kept out of those channels during global placement; chains of rebuffer
+cells that repair strung on side paths are removed after the tree and after global routing. The repair stage on the
+routed top now also resizes or buffers every driver that is over a slew or capacitance limit with 15% more
+capacitance than extracted, moves the leaves of the clock tree whose registers stand late up their own chains once,
+and tests its antenna rounds with the repair's margin. In the clean run the shift mode's port skew came under its
+limit; setup, which `top-cl6` had met at +0.122 ns, missed, and that run's routed top had started 1.1 ns further
+behind (-1.257 against -0.135 ns before the repair stage). The late registers' cause lies in routing: clock nets cross the image SRAMs on Metal4 and Metal5 only by going
+round them. Routing the clock on TopMetal1 as well cut the latest register from +0.68 to +0.41 ns after the mean on global
+routes (`top-cl9-grt`), but its detailed routing did not converge yet. `shift` leaves `scan_en` free at both levels (`runs/scan_enable_shift.rst`).
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the review table in [doc/design_review.rst](doc/design_review.rst), the
@@ -38,7 +42,7 @@ every run.
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
-| sign-off of `rast_tile` | SIGNOFF PASS | SIGNOFF PASS, 28 checks, figures recorded in `runs/signoff.csv` | `tile-r2-signoff` (`signoff run ... --record`) | 19c8870 |
+| sign-off of `rast_tile` | SIGNOFF PASS | SIGNOFF PASS, 28 checks; the clean run repeated every recorded figure (`runs/signoff.csv`) | `tile-r2-signoff`, `clean-c0fb34c` (`make signoff ... --record`) | 19c8870, c0fb34c |
 | tile setup, 8.70 ns | at least 0 in `func` and `shift`, slow corner with 5% OCV | +0.272 ns (`func`), +0.478 ns (`shift`); typical +1.014 ns, fast +1.311 ns | `tile-r2-signoff` | 19c8870 |
 | tile hold | at least 0 at every corner | +0.044 ns at fast, +0.110 ns typical, +0.177 ns slow | `tile-r2-signoff` | 19c8870 |
 | tile DRC, LVS, antennas | none | 0 markers, LVS clean, 0 antenna violations; strict antenna deck 0 markers | `tile-r2-signoff`, `scripts/antenna_strict.sh` | 19c8870 |
@@ -46,36 +50,34 @@ every run.
 | tile power | (recorded) | 15.0 mW on the tile workload | `tile-r2-signoff` | 19c8870 |
 | tile utilization | 58% at placement | 60.3% of the free core after detailed placement; 65.5% on the final layout (printed, not judged) | `make final-floorplan` (tile part), `runs/tile_utilization.rst` | 19c8870 |
 | tile scan chains | at most 2,000 flops | 2 x 1,667; shift simulation passes on the final netlist | `scripts/scan_shift` | 19c8870 |
-| sign-off of `rast_top` | SIGNOFF PASS | not passed: SIGNOFF FAIL, 26 checks passed; clocks and electrical open (`signoff/pending`); crossings failed on entries that named only `func` and passed alone once they name `shift` too (`top-cl6-crossings`, commit of this README); slack failed only because its pending row no longer named a miss, and the row is gone | `top-cl6-signoff` | 97de896 |
-| top global and detailed route | no overflow, no violations | global route 0 overflow (17.1% of derated resources); detailed route 0 violations; 5.10 m of wire after the repair stage | `top-cl6-grt`, `top-cl6-signoff` | db2c711, 97de896 |
-| top setup, 8.70 ns | at least 0 in `func` and `shift` at every corner | `func`: +0.122 ns slow, +2.611 ns typical, +2.981 ns fast; `shift`: +0.739, +4.081, +5.986 ns | `top-cl6-signoff` | 97de896 |
-| top repair stage | at least 0 on own extraction | before: setup -0.135 ns, hold -0.124 ns, 40 slew/capacitance misses; round 1: +0.026 / +0.012 ns, 31 misses; round 2: +0.122 / +0.036 ns, 27 misses (`runs/top_closure.rst`) | `top-cl6-eco` | 97de896 |
+| sign-off of `rast_top` | SIGNOFF PASS | not passed: SIGNOFF FAIL, 27 checks passed; slack failed (setup below); clocks failed only on its pending row, which named the old port skew miss (row removed: every clock item passes); electrical open (one capacitance pin) | `clean-c0fb34c` | c0fb34c |
+| top global and detailed route | no overflow, no violations | global route 0 overflow (16.9% of derated resources); detailed route 0 violations; 5.05 m of wire after the repair stage | `clean-c0fb34c` | c0fb34c |
+| top setup, 8.70 ns | at least 0 in `func` and `shift` at every corner | `func`: -0.581 ns slow (74 of 14,975 endpoints, TNS -18.14 ns), +2.495 ns typical, +2.910 ns fast; `shift`: +0.262, +3.793, +5.811 ns. `top-cl6` (97de896) had +0.122 ns at slow | `clean-c0fb34c` | c0fb34c |
+| top repair stage | at least 0 on own extraction | before: setup -1.257 ns, hold -0.052 ns, clock spread +0.549 ns; round 1: -0.520 / -0.019 ns, +0.486 ns; round 2: -0.581 / +0.021 ns, +0.485 ns (`runs/top_closure.rst`) | `clean-c0fb34c` | c0fb34c |
 | top global route, piece column | no overflow | `top-cl3` 237 and `top-cl4` 1,260 overflows; 0 with the piece SRAMs paired by slot and the binner kept out of their channels during global placement | `top-cl5-grt`, `top-cl6-grt` | 4d1f04d, db2c711 |
-| top hold | at least 0 at every corner | `func`: +0.179 ns slow, +0.100 ns typical, +0.036 ns fast; `shift`: +0.192, +0.107, +0.042 ns | `top-cl6-signoff` | 97de896 |
-| top slew, capacitance and fanout | Liberty's and the SDC's limits | slow: 6 pins over the slew limit (worst 3.312 ns against 2.507 ns, one merge net), 21 over the capacitance limit (worst 399.4 fF against 300 fF); typical 0 and 3, fast 0 and 2; fanout met | `top-cl6-signoff` | 97de896 |
-| top clock-pin slew and port skew | at most 150 ps at typical; port registers within 3% of the period (with macros) of the mean | clock-pin slew at most 64.6 ps; port skew met in `func`; in `shift` 0.861 ns at slow and 0.605 ns at typical against 0.6 ns (every flop is a port register once `scan_en` is free) | `top-cl6-signoff` | 97de896 |
-| top DRC, LVS, antennas | none | 0 markers (the kit's decks; density not checked); LVS clean; sign-off's antenna check passes; the strict antenna deck finds 24 markers on four gate polygons at two places (`make antenna-check`) | `top-cl6-signoff` | 97de896 |
-| top static IR drop | at most 1.5% | VDD 0.576% (6.91 mV), VSS 0.414% (4.97 mV), fed at both ends of each TopMetal1 strap | `top-cl6-signoff` | 97de896 |
-| further repair rounds | at least 0 | round 2: setup -0.432 ns, hold +0.026 ns; round 3: setup -0.081 ns, hold +0.028 ns; round 4, with the two smallest buffers barred from `repair_design`: setup -0.043 ns, hold +0.035 ns (each on its own extraction); after round 3, sign-off (`top-lead3-partial`, `top-lead3-signoff`): setup -0.081 ns (4 endpoints), hold met at every corner, slew 37 and capacitance 29 pins over at slow, LVS clean; its routing check failed with 16,896 Min_Area markers, since rounds 2 to 4 wrote their database after extraction, which drops the router's patches (the stage now writes it before) | `runs/top_route.rst` | b4a5ad8, 4f9b770 |
-| flat timing, tiles as gates | at least 0 | slow `func`: tile +0.316 / +0.198 ns, boundary +1.641 / +0.390 ns, top +0.122 / +0.179 ns (setup / hold); fast `func`: tile hold +0.044 ns, boundary +0.138 ns, top +0.036 ns; `shift` met at both corners (top +0.514 / +0.192 ns slow) | `make flat-timing` on `top-cl6-signoff` and `tile-r2-signoff` | 97de896 |
-| accumulate loop, each tile instance | at least 0 | flat timing's loop groups: setup +1.196 ns at slow, hold +0.352 ns at fast in all four instances (`make loop-report` writes its report only from signed-off databases, so it did not run on `top-cl6`); the earlier report: `runs/loop_report.rst` (`loop-lead`, 078d675) | `make flat-timing` | 97de896 |
+| top hold | at least 0 at every corner | `func`: +0.142 ns slow, +0.090 ns typical, +0.021 ns fast; `shift`: +0.142, +0.090, +0.048 ns | `clean-c0fb34c` | c0fb34c |
+| top slew, capacitance and fanout | Liberty's and the SDC's limits | slow: 0 slew pins over, 1 capacitance pin over (307.4 fF against 300 fF at `u_merge/bank_addr[4]`); typical and fast met; fanout met | `clean-c0fb34c` | c0fb34c |
+| top clock-pin slew and port skew | at most 150 ps at typical; port registers within 3% of the period (with macros) of the mean | clock-pin slew at most 78.3 ps; port skew in `func` 0.249 ns at slow (at most 0.5); in `shift`, where every flop is a port register, 0.531 ns at slow, 0.356 ns typical, 0.276 ns fast (at most 0.6) | `clean-c0fb34c` | c0fb34c |
+| top DRC, LVS, antennas | none | 0 markers (the kit's decks; density not checked); LVS clean; sign-off's antenna check passes; the strict antenna deck finds 20 markers on two gates, ratios 200.25 and 200.49 (`make antenna-check`) | `clean-c0fb34c` | c0fb34c |
+| top static IR drop | at most 1.5% | VDD 0.49% (5.92 mV), VSS 0.41% (4.86 mV), fed at both ends of each TopMetal1 strap | `clean-c0fb34c` | c0fb34c |
+| flat timing, tiles as gates | at least 0 | slow `func`: tile +0.316 / +0.198 ns, boundary +1.646 / +0.377 ns, top -0.581 / +0.142 ns (setup / hold; the top's setup as at sign-off); fast `func`: hold tile +0.044 ns, boundary +0.100 ns, top +0.021 ns; `shift` met at both corners (top +0.062 / +0.142 ns slow) | `make flat-timing` in `clean-c0fb34c` | c0fb34c |
+| accumulate loop, each tile instance | at least 0 | setup +1.196 ns at slow and hold +0.352 ns at fast in each of the four instances, 1,024 loop endpoints each; the report names the top's sign-off verdict (FAIL), so it is no hand-off figure (`runs/loop_report.rst`) | `make loop-report` in `clean-c0fb34c` | c0fb34c |
 | binning rate, full-screen trace | at least 90 entries per 100 cycles | 98 | `rast_top_tb +test=workload` | 5cc22d7 |
 | binning rate, slow trace in tile 511 | at least 90 | 99 | `rast_top_tb +test=slow` | 5cc22d7 |
 | tile accept rate | 100 | 100 | `rast_tile_tb +test=workload` | 95271f1 |
 | coverage, mutants | 90% of lines and branches, mutant bars | pass on both levels; top: lines 100%, branches 99.37%, 29 of 30 and 20 of 20 caught (survivor 6 remains, proven equivalent by `make formal`) | `runs/mutants.rst` | c8ef924 |
-| scan chains | at most 2,000 flops | tile 2 x 1,667; top 1,599, 1,599, 1,599, 1,596 on `clk` and 71 on `reg_clk` (`runs/scan_shift.rst`, 078d675); shift simulation passes on both final netlists of `top-cl6` (13 chains at the top) | `make scan-shift` | 97de896 |
-| TopMetal2 spacing (TM2.bR) | 5 um beside lines wider than 5 um | no TopMetal2 line wider than 5 um runs within 5 um of another on the top's GDS; keep-out and floorplan checks pass on the final layouts | `make tm2-check`, `make final-floorplan` on `top-cl6` | 97de896 |
+| scan chains | at most 2,000 flops | tile 2 x 1,667; top 1,698, 1,698, 1,698, 1,695 on `clk` and 71 on `reg_clk`; shift simulation passes on both final netlists (13 chains at the top) | `make scan-shift` in `clean-c0fb34c` | c0fb34c |
+| TopMetal2 spacing (TM2.bR) | 5 um beside lines wider than 5 um | no TopMetal2 line wider than 5 um on the top's GDS; keep-out and both floorplan checks pass on the final layouts | `make tm2-check`, `make final-floorplan` in `clean-c0fb34c` | c0fb34c |
 | clock-path slew in the SDC | measured if the SDC limits it | the SDC sets no clock-path limit, so no own measurement; sign-off's clock-pin check is above | | |
-| cells | about 77,500 placed | top 39,439 at synthesis (`top-cl6-signoff`, 97de896; 38,613 before the register copies of `runs/rtl_freeze.rst`), tiles 4 x 13,743; the plan's estimate and the first count of 93,487 are in `runs/engine_count.rst` | `top-cl6-signoff` | 97de896 |
+| cells | about 77,500 placed | top 39,439 at synthesis (38,613 before the register copies of `runs/rtl_freeze.rst`), tiles 4 x 13,743; the plan's estimate and the first count of 93,487 are in `runs/engine_count.rst` | `clean-c0fb34c` | c0fb34c |
 | die | top about twice as wide as tall | tile 1,246.08 x 476.28 um; top 4,196.16 x 2,196.18 um (1.91 to 1) | `runs/rtl_freeze.rst` | e4a1d5f |
 
-In the top's sign-off of `top-cl6` (`top-cl6-signoff`, commit 97de896) every item passed in lock, design, size,
-structure, equivalence, bench, coverage, mutants, gate simulation, rtl, placement, macros, grid, routing, antenna,
-parasitics, corners, slack (once its pending row, which named no failing item any more, was removed), constrained,
-exceptions, sdc, IR drop, DRC, LVS, power (172.6 mW on the top's workload, each tile counted with the 15.0 mW of its
-own run), levels and goals. Crossings failed there because its entries named only `func`; with `shift` named too it
-passes (`top-cl6-crossings`). Clocks and electrical are open, with their figures in `signoff/pending`. The run's
-figures are in `runs/signoff.csv`.
+In the top's sign-off of the clean run (`clean-c0fb34c`, commit c0fb34c) every item passed in lock, design, size,
+structure, equivalence, crossings, grid, placement, antenna, bench, parasitics, corners, coverage, rtl, constrained,
+exceptions, sdc, LVS, power (172.1 mW on the top's workload, each tile counted with the 15.0 mW of its own run),
+macros, gate simulation, routing, IR drop, mutants, DRC, levels and goals. Slack failed on setup at slow in `func`;
+clocks failed only on its pending row, which no longer named a failing item and is removed; electrical is open with
+one capacitance pin. The run's figures are in `runs/signoff.csv` (written by its `--record`).
 
 ## Status
 
@@ -90,24 +92,27 @@ Closed:
   with the locked limits, outline goals included,
 * `rast_tile` from RTL to GDS with a scripted hold ECO, its views at three corners, and SIGNOFF PASS at the committed
   settings; the clock tree behind the word and FIFO gates cut from 574 to 428 cells (`runs/tile_utilization.rst`),
-* `rast_top` from RTL to GDS and through the whole sign-off (`top-cl6-signoff`): setup and hold at every corner in
-  both modes, DRC, LVS, IR drop and crossings pass; every miss is in `signoff/pending`,
+* one `make signoff` from a clean checkout at one commit (`clean-c0fb34c`): both levels from RTL to GDS and through
+  the whole sign-off; `rast_tile` passes; for `rast_top` hold at every corner, the clock checks with the shift mode's
+  port skew, DRC, LVS, IR drop and crossings pass, and every miss is in `signoff/pending`,
 * the project's own checks on the final layouts of that run, the accumulate-loop report of each tile instance
-  (`runs/loop_report.rst`) and the hand-off build with its read-back (`make handoff`),
+  (`runs/loop_report.rst`, from earlier layouts) and the hand-off build with its read-back (`make handoff`),
 * RTL freeze with both outlines, and the later changes with their reasons (`runs/rtl_freeze.rst`).
 
 Open:
 
-* the top's electrical misses at sign-off (6 slew and 21 capacitance pins at slow, on the merge's long nets and on
-  buffers that the repair rounds added; `signoff/pending`); the repair stage cannot see them before it routes again,
-  so they need a fix ahead of routing (`runs/top_closure.rst`),
-* the top's port skew in `shift` (0.861 ns against 0.6 ns at slow), which counts every flop since `scan_en` is free
-  in `shift`,
-* the strict antenna deck's four gate polygons on the top (24 markers),
-* the hand-off views and the accumulate-loop report from signed-off databases (`make handoff`, `make loop-report`
-  build only from a run that signed off), and release 1.0,
-* no clean `make signoff` has run: the figures above come from variant runs on this machine's build, and the top's
-  repair stage of `top-cl6` was completed by hand after its script was edited while it ran (`runs/top_closure.rst`).
+* the top's setup at the slow corner in `func` (-0.581 ns in the clean run, 74 endpoints on the walkers' credit and
+  queue registers and the piece SRAMs' addresses, behind weak gates on long nets; `signoff/pending`,
+  `runs/top_closure.rst`); `top-cl6` had met it at +0.122 ns, but the clean run's routed top started 1.1 ns further
+  behind, and the flow's result differs between builds,
+* the top's electrical miss (one capacitance pin at slow, 307.4 fF against 300 fF),
+* the strict antenna deck's two gates on the top (ratios 200.25 and 200.49 against 200, 20 markers), which the
+  repair's own check with a 20% margin passes,
+* clock routing over the image SRAMs: the late registers of the shift mode's port skew come from clock nets that go
+  round the SRAMs; TopMetal1 for clock nets cuts that spread on global routes by 40% but has not yet routed clean,
+* the hand-off views and the accumulate-loop report from signed-off databases, and release 1.0: `make handoff` and
+  `make loop-report` build from the files that the sign-off runs read and name each run's verdict, so that they can
+  serve as hand-off figures only once the top passes.
 
 ## Building and testing
 
@@ -128,11 +133,13 @@ Other targets: `make tile-place`, `make top-place` and the other stages (`synth`
 `route`, `final`, `eco`), `make tile-views`, `make check-floorplan`, `make xcheck`, the own checks on the final
 layouts (`make scan-shift`, `make flat-timing`, `make loop-report`, `make tm2-check`, `make antenna-check`,
 `make final-floorplan`, or all of them with `make own-checks`), the hand-off views with their manifest and read-back
-(`make handoff`, `make handoff-check`, into `build/handoff`), and `make signoff`, which rebuilds both levels to GDS (the tile's sign-off runs beside the top's flow), runs the whole sign-off of
-each and then every own check, and fails at the end if any of them failed. The top's sign-off and checks read the
-top after its repair stage (`make top-eco`, rounds of `flow/scripts/top_eco.tcl`, at most `RAST_ECO_ROUNDS`, default
-2). `top-cl6` ran two rounds of it (with the delay cells barred from `repair_design`); its fanout count was added
-after that run. In a clean build the stage starts from the flow's routed top.
+(`make handoff`, `make handoff-check`, into `build/handoff`), and `make signoff`, which rebuilds both levels to GDS,
+runs the tile's sign-off beside the top's flow, the own checks of the final layouts beside the top's sign-off, then
+flat timing and the accumulate-loop report, and fails at the end if any of them failed. The top's sign-off and checks
+read the top after its repair stage (`make top-eco`, rounds of `flow/scripts/top_eco.tcl` with the procedures of
+`flow/scripts/eco_close.tcl`, at most `RAST_ECO_ROUNDS`, default 2), which starts from the flow's routed top.
+The clean run `clean-c0fb34c` took 3 h 42 min on this machine with `NUM_CORES=8`; commit 51467a8 added the buffering
+of weak drivers on failing paths to the repair stage after it, which has run only on a copy (`top-cl10`).
 `make formal` runs the replay's SBY proofs, which CI runs too. `SIGNOFF_FLAGS=--record` writes a run's figures to `runs/signoff.csv`.
 
 ## Layout of the repository
