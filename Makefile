@@ -35,14 +35,14 @@ top_synth_in := $(wildcard rtl/*.sv) flow/sdc/rast_top.sdc flow/rast_top/config.
 top_floorplan_in := $(addprefix flow/scripts/,top_floorplan.tcl scan_replace.tcl make_tracks.tcl \
                     fastroute.tcl top_macros.tcl top_pins.tcl top_pdn.tcl)
 tile_place_in := $(addprefix flow/scripts/,scan_stitch.tcl check_global_place.tcl)
-top_place_in := $(tile_place_in) $(addprefix flow/scripts/,top_place_guides.tcl top_global_place.tcl piece_channels.tcl top_rc.tcl)
+top_place_in := $(tile_place_in) $(addprefix flow/scripts/,top_place_guides.tcl top_global_place.tcl piece_channels.tcl top_rc.tcl data_slew.tcl)
 tile_cts_in := flow/scripts/post_cts.tcl
 top_cts_in := $(addprefix flow/scripts/,post_cts.tcl top_pre_cts.tcl top_post_cts.tcl sram_hold.tcl buffer_chains.tcl)
 tile_route_in := flow/scripts/route_layers.tcl
 tile_eco_script := flow/scripts/eco_hold.tcl
 top_eco_script := flow/scripts/top_eco.tcl
 top_eco_in := flow/scripts/sram_hold.tcl flow/scripts/eco_close.tcl
-top_route_in := $(addprefix flow/scripts/,route_layers.tcl top_route.tcl top_grt_chains.tcl top_antennas.tcl buffer_chains.tcl)
+top_route_in := $(addprefix flow/scripts/,route_layers.tcl top_route.tcl top_grt_chains.tcl top_antennas.tcl buffer_chains.tcl data_slew.tcl)
 
 # One rule set for each level. A stage whose own inputs changed in content is cleaned first, and the
 # flow's make then rebuilds it and every stage after it.

@@ -26,10 +26,13 @@ module rast_piece_store
   output logic [15:0]                  sr_data
 );
 
-  // Buffer of the read issued two cycles ago, to steer the capture flops
-  logic active_buf;
-  logic active_delay_1;
-  logic active_delay_2;
+  // Buffer of the read issued two cycles ago, to steer the capture flops. The last stage has one
+  // equal copy for each group of read muxes (0: head read, 1: stream read, 2 and 3: piece read
+  // ports), so that each copy stands beside its own muxes; the keep attribute stops synthesis from
+  // merging them.
+  logic       active_buf;
+  logic       active_delay_1;
+  logic [3:0] active_delay_2;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -41,7 +44,13 @@ module rast_piece_store
 
   always_ff @(posedge clk) begin
     active_delay_1 <= active_buf;
-    active_delay_2 <= active_delay_1;
+  end
+
+  for (genvar g = 0; g < 4; g++) begin : g_select
+    (* keep *)
+    always_ff @(posedge clk) begin
+      active_delay_2[g] <= active_delay_1;
+    end
   end
 
   logic [ENTRY_W-1:0] piece_capture [2][2];
@@ -147,11 +156,11 @@ module rast_piece_store
   end
 
   // READ DATA
-  assign hr_data = active_delay_2 ? head_capture[1] : head_capture[0];
-  assign sr_data = active_delay_2 ? head_capture[0] : head_capture[1];
+  assign hr_data = active_delay_2[0] ? head_capture[1] : head_capture[0];
+  assign sr_data = active_delay_2[1] ? head_capture[0] : head_capture[1];
 
   for (genvar j = 0; j < 2; j++) begin : g_read
-    assign pr_data[j] = active_delay_2 ? piece_capture[0][j] : piece_capture[1][j];
+    assign pr_data[j] = active_delay_2[2 + j] ? piece_capture[0][j] : piece_capture[1][j];
   end
 
 endmodule

@@ -105,3 +105,20 @@ zero exactly when both addends are, so each pair's lit bit is now taken from
 the decayed word and the coverage word directly. The function is unchanged.
 The top's bench, coverage and mutant draw pass on the changed RTL (bench 16 of
 16 items, coverage 3 of 3, mutants 2 of 2).
+
+Copies of the read-mux select
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``rtl/rast_piece_store.sv``. Reason, from the top's sign-off of run
+``clean-c0fb34c`` (check ``slack``): setup -0.581 ns at the slow corner in
+``func``, and every endpoint within 0.2 ns of failing started at
+``u_piece_store/active_delay_2``, the select of the head, stream and piece
+read muxes (160 mux bits). The register stood at y = 1,028 um between the
+piece SRAMs, while the head-read muxes stand in front of the head SRAMs at
+y = 1,925 um; the select took 0.8 ns through a buffer tree before it reached
+the mux on the worst path. The last stage of the select now has four equal
+copies with the keep attribute, one for each group of read muxes (head read,
+stream read, and the two piece read ports), so that the placer can put each
+beside its own muxes. The function is unchanged and no access moves by a
+cycle; the specification and the testbench are as they were. Sign-off's
+``bench`` group passed on the changed RTL before the next flow run.

@@ -73,6 +73,9 @@ export RAST_SCAN_SIDE = south
 export RAST_SCAN_NOT_LAST = *_sync*stage*0*
 export RAST_SCAN_MAX_LENGTH = 2000
 export POST_GLOBAL_PLACE_TCL = $(RAST_FLOW)/scripts/top_global_place.tcl
+# The repair after global placement holds data nets to 0.6 ns of slew (flow/scripts/data_slew.tcl).
+export RAST_DATA_SLEW = 0.6
+export PRE_RESIZE_TCL = $(RAST_FLOW)/scripts/data_slew.tcl
 
 # CLOCK TREE
 export CTS_CLUSTER_SIZE = 8

@@ -90,8 +90,19 @@ foreach chain $::env(RAST_SCAN_CHAINS) {
 }
 
 set stitched 0
+# The flops are taken in the order of their names. Sorted as handles, whose text holds a memory
+# address, flops that share a coordinate came in an order that differed from run to run, and so did
+# the chains and every stage after them (runs top-cl6 and clean-c0fb34c of one netlist).
+proc by_name {insts} {
+  set named [dict create]
+  foreach inst $insts {
+    dict set named [$inst getName] $inst
+  }
+  return [lmap name [lsort [dict keys $named]] {dict get $named $name}]
+}
+
 dict for {clock bits} $domains {
-  set flops [lsort -unique [clock_sinks [[$block findBTerm $clock] getNet]]]
+  set flops [by_name [clock_sinks [[$block findBTerm $clock] getNet]]]
   set chains [order_chains $flops [llength $bits] $::env(RAST_SCAN_SIDE)]
   foreach bit $bits chain $chains {
     if {[llength $chain] > $::env(RAST_SCAN_MAX_LENGTH)} {

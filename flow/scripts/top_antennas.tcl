@@ -1,4 +1,7 @@
 # AFTER GLOBAL ROUTING (POST_GLOBAL_ROUTE_TCL)
+# The flow's data slew limit (flow/scripts/data_slew.tcl) served the repair after global routing; it
+# is lifted here, above every cell's own limit, since SDC has no command that removes it.
+set_max_transition 100 [current_design]
 # Buffer chains from the flow's repair go first, then the antennas.
 source $::env(RAST_FLOW)/scripts/top_grt_chains.tcl
 

@@ -136,7 +136,13 @@ foreach sram [$block getInsts] {
       continue
     }
     set pin_x [[$iterm getBBox] xCenter]
-    foreach flop [lsort -unique [input_sources $driver 2]] {
+    # In the order of their names: sorted as handles (text with a memory address), they came in
+    # an order that differed from run to run.
+    set named [dict create]
+    foreach flop [input_sources $driver 2] {
+      dict set named [$flop getName] $flop
+    }
+    foreach flop [lmap name [lsort [dict keys $named]] {dict get $named $name}] {
       set name [$flop getName]
       if {[$flop getPlacementStatus] eq "FIRM"} {
         continue
@@ -153,7 +159,7 @@ foreach sram [$block getInsts] {
     continue
   }
   set flops {}
-  foreach name [array names reached] {
+  foreach name [lsort [array names reached]] {
     if {[dict size $reached($name)] == 1 && [lindex [dict keys $reached($name)] 0] eq [$sram getName]} {
       set xs $reached_x($name)
       lappend flops [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [$block findInst $name]]

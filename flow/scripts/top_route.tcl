@@ -1,4 +1,6 @@
 source $::env(RAST_FLOW)/scripts/route_layers.tcl
+# The repair after global routing holds data nets to the flow's own slew limit.
+source $::env(RAST_FLOW)/scripts/data_slew.tcl
 
 # The image and piece SRAM channels carry about 280 bank wires each across 60 um, more than Metal3
 # offers at the tile's derating. The first top run overflowed there by about 7,000 and did not
