@@ -68,3 +68,5 @@ clean-c0fb34c-route,rast_top,the same run's routed top before the repair stage (
 clean-c0fb34c-eco,rast_top,repair stage round 1 (104 drivers for the electrical margin; 43 clock leaves moved): -0.520 / -15.625 / -0.019 and spread +0.486 ns; round 2 as given (own extraction; spread +0.485 ns),-0.581,-18.136,0.021,0,0,9215523,c0fb34c
 clean-c0fb34c-signoff,rast_top,signoff run --record in make signoff: SIGNOFF FAIL with 27 checks passed; slack failed (setup func slow); clocks failed only on a stale pending row (every clock item passes: shift port skew 0.531 ns at slow against 0.6 ns); electrical open (one capacitance pin at 307.4 fF); DRC 0; LVS clean; IR 0.49%; 172.1 mW; strict antenna deck 20 markers on two gates; wall time of the whole make signoff 3 h 42 min,-0.581,-18.136,0.021,0,0,9215523,c0fb34c
 top-cl10-eco,rast_top,one more repair round on a copy of clean-c0fb34c's final database with weak drivers on failing paths buffered (7 gates); the copy's round moved clock leaves again (spread +0.706 ns): own extraction,-0.524,-3.688,-0.128,0,0,9215523,51467a8
+clean-cd3afb8-tile,rast_tile,make signoff from a fresh clone (NUM_CORES=8): SIGNOFF PASS with 28 checks; the tile's flow logs equal those of run clean-c0fb34c line for line (scan chains ordered by name gave the same chains),0.272,0,0.044,0,0,593483,cd3afb8
+clean-cd3afb8-grt,rast_top,the same run's global route stopped with 1159 overflows (GRT-0116) after 30 congestion iterations: wire buffers of the repair after global placement (data slew 0.6 ns) stood in the 20 um gaps between SRAMs back to back (99 to 121 cells a gap against 61 to 80 before); the run ended there,,,,1159,,,cd3afb8

@@ -430,3 +430,22 @@ extraction read setup -0.524 ns with TNS -3.69 ns (from -18.14 ns), hold
 -0.128 ns, 11 misses, and a spread of +0.706 ns, since that copy's round moved
 clock leaves a second time, which a run of the stage from the routed top does
 not do.
+
+A flow that repeats
+-------------------
+
+Run ``top-cl6`` (commit db2c711) and run ``clean-c0fb34c`` built the top from
+the same netlist (equal but for the source paths in its attributes), the same
+tile views and the same flow scripts before the repair stage, yet their
+routed tops read -0.135 and -1.257 ns. The two runs' logs part at the first
+iteration of the second global placement. The database before it, written
+after the scan chains were stitched, differed in 622 lines of its DEF: the
+chains took flops that stand at the same coordinate in another order
+(``bank_rdata[27]`` where the other run had ``bank_rdata[28]``). The
+stitching script sorted the flops of each clock domain with ``lsort
+-unique`` on their database handles, whose text holds a memory address, and
+the placement guides did the same with the input registers of each SRAM.
+Both now take the flops in the order of their names (commit cd3afb8). Two
+builds of that commit, one in a fresh clone, gave logs equal line for line
+(times and paths aside) through every stage of the tile and through the
+top's global placement.

@@ -218,6 +218,39 @@ foreach box $boxes {
     {*}[lmap value $box {ord::dbu_to_microns $value}]]
 }
 
+# BACK-TO-BACK GAPS
+# Two SRAMs of one column that turn their backs to each other (MX above R0) stand about 20 um apart,
+# with rows between them. A cell there can reach the rest only along the gap or across an SRAM, whose
+# Metal5 carries its straps. In the build of commit cd3afb8 the flow's repair after global placement
+# left 99 to 121 cells in each such gap of the image column (61 to 80 before), and global routing
+# stopped with 1,159 overflows, most of them in and beside the gap between image banks 3 and 4. These
+# gaps are blocked for every stage.
+set back_gaps 0
+foreach upper [$block getInsts] {
+  if {![string match RM_IHPSG13_* [[$upper getMaster] getName]] || [$upper getOrient] ne "MX"} {
+    continue
+  }
+  set upper_box [$upper getBBox]
+  foreach lower [$block getInsts] {
+    if {![string match RM_IHPSG13_* [[$lower getMaster] getName]] || [$lower getOrient] ne "R0"} {
+      continue
+    }
+    set lower_box [$lower getBBox]
+    set gap [expr {[$upper_box yMin] - [$lower_box yMax]}]
+    if {[$lower_box xMin] != [$upper_box xMin] || $gap <= 0 || $gap > [ord::microns_to_dbu 40.0]} {
+      continue
+    }
+    set box [list [$upper_box xMin] [$lower_box yMax] [$upper_box xMax] [$upper_box yMin]]
+    odb::dbBlockage_create $block {*}$box
+    incr back_gaps
+    puts [format "Blocked the gap between %s and %s from (%.2f, %.2f) to (%.2f, %.2f) um" \
+      [$upper getName] [$lower getName] {*}[lmap value $box {ord::dbu_to_microns $value}]]
+  }
+}
+if {$back_gaps != 4} {
+  error "found $back_gaps gaps between SRAMs back to back, the floorplan has 4 (three image, one piece)"
+}
+
 # READOUT FENCE
 # The readout selects one of 512 bank outputs, so its logic gathers wires from all four pin channels.
 # Left to itself the placer put it in the middle channels, where the wires from the outer channels
