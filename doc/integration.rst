@@ -508,6 +508,16 @@ modes, the clock checks pass (port skew in ``shift`` 0.531 ns at slow against
   200.25 and 200.49 against 200, ``make antenna-check``), which sign-off's
   antenna check passes.
 
+A later flow (commit 2178064: copies of the read-mux select, a 0.6 ns data
+slew limit in the flow's repairs, the gaps between SRAMs blocked) met setup
+on the routed top before its repair stage, but its clock's latest registers
+stand 0.707 ns after the mean, over the shift mode's port skew limit of
+0.6 ns; after the repair stage its own extraction read setup -0.114 ns and
+hold +0.042 ns (run ``top-cl11``). The sign-off of its clean build
+(``clean-2178064``) read setup -0.114 ns at one endpoint and a port skew of
+0.708 ns in ``shift``; hold, slew, capacitance and fanout passed; its verdict
+had not been reached when these notes were written.
+
 These figures rest on estimates or stand in for a measurement:
 
 * the drop and the power use the activity of the top's bench workload, and the

@@ -83,3 +83,26 @@ found no violation on their nets; why its reading and the deck's differ (a
 diffusion credited to the gate, the gate area from the LEF's
 ``ANTENNAGATEAREA`` against the drawn gate, or which shapes count) has not
 been looked into. The item stays in ``signoff/pending``.
+
+Why the repair passed the clean run's two gates
+-----------------------------------------------
+
+``check_antennas -net ... -verbose`` on the final database of
+``clean-c0fb34c`` gives both gates a plain limit of 200 at Metal3 (no
+diffusion on their side of the net up to that layer) and cumulative ratios
+of 199.97 (``u_binner/_14885_/B``, net ``occ_map_0[20]``) and 199.53
+(``u_image_store/_1442_/B_N``, net ``merge_wdata[149]``). The deck read
+200.49 and 200.25: its sums hold the gate's Metal1 (0.52 and 0.72), which
+OpenROAD's cumulative ratio leaves out. ``repair_antennas -ratio_margin 20``
+did not take either net, although both stood within 20% of the limit. Over
+the whole layout 54 gate pins stood above 90% of a plain limit of 200 on
+some layer; the two markers were the two highest.
+
+A step for the repair stage that reads that report and puts a diode beside
+every such gate above 90% of the plain limit (only the diodes legalised, the
+diodes' nets routed again) was tried in one repair round on a copy of
+``top-cl11``'s routed top (run ``top-cl11e``). It placed 68 diodes, and the
+detailed route after it ended with five shorts to ``VDD`` on Metal5 over image
+bank 5, all on one net (``u_readout/net31788``), after 64 iterations, and with
+one antenna violation left; the strict deck was not run on that layout. The
+step is not part of the committed flow.

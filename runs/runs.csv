@@ -70,3 +70,9 @@ clean-c0fb34c-signoff,rast_top,signoff run --record in make signoff: SIGNOFF FAI
 top-cl10-eco,rast_top,one more repair round on a copy of clean-c0fb34c's final database with weak drivers on failing paths buffered (7 gates); the copy's round moved clock leaves again (spread +0.706 ns): own extraction,-0.524,-3.688,-0.128,0,0,9215523,51467a8
 clean-cd3afb8-tile,rast_tile,make signoff from a fresh clone (NUM_CORES=8): SIGNOFF PASS with 28 checks; the tile's flow logs equal those of run clean-c0fb34c line for line (scan chains ordered by name gave the same chains),0.272,0,0.044,0,0,593483,cd3afb8
 clean-cd3afb8-grt,rast_top,the same run's global route stopped with 1159 overflows (GRT-0116) after 30 congestion iterations: wire buffers of the repair after global placement (data slew 0.6 ns) stood in the 20 um gaps between SRAMs back to back (99 to 121 cells a gap against 61 to 80 before); the run ended there,,,,1159,,,cd3afb8
+top-cl11-grt,rast_top,"global route of commit 2178064 (select copies, data slew 0.6 ns in the flow's repairs, gaps between SRAMs blocked; NUM_CORES=8): 0 overflow; the flow's repair on global-route parasitics ended -0.206 ns (clean-c0fb34c: -1.738 ns); clock spread +0.578 ns",-0.206,-0.433,-0.044,0,,9215523,2178064
+top-cl11-route,rast_top,the same routed (detailed route 0 violations): repair stage's own extraction before repair; clock spread +0.707 ns,0.002,,-0.129,0,0,9215523,2178064
+top-cl11-eco,rast_top,repair stage on the same: round 1 moved 70 clock leaves (-0.193 / -0.111 ns and spread +0.745 ns); round 2 as given (own extraction; spread +0.744 ns; one fanout miss counted with diodes),-0.114,,0.042,0,0,9215523,2178064
+top-cts1-grt,rast_top,"top-cl11's placement with the tree's repeaters at 800 um instead of 400 um: spread +0.229 ns after the tree, +0.685 ns at global routing (global-route estimate after the flow's repair)",-0.239,,-0.019,0,,9215523,2178064
+top-cl11e-eco,rast_top,one repair round on a copy of top-cl11's routed top with at most one moved leaf a net and 68 diodes at gates over 90% of a plain antenna limit: spread +1.348 ns; its last detailed route ended with 5 shorts to VDD on one net; stopped in round 2,-0.896,,-0.173,0,5,9215523,2178064
+clean-2178064-signoff,rast_top,"make signoff from a fresh clone of 2178064 (NUM_CORES=8, started 03:56 UTC): rast_tile SIGNOFF PASS (28 checks); the top's flow and repair stage repeated top-cl11; the top's sign-off read while running: slack open (1 of 14981 endpoints), clocks failed (shift port skew 0.708 ns), electrical failed only on its old pending row; verdict not reached when recorded",-0.114,,0.042,0,,9215523,2178064

@@ -448,4 +448,100 @@ the placement guides did the same with the input registers of each SRAM.
 Both now take the flops in the order of their names (commit cd3afb8). Two
 builds of that commit, one in a fresh clone, gave logs equal line for line
 (times and paths aside) through every stage of the tile and through the
-top's global placement.
+top's global placement; two builds of commit 2178064 (``top-cl11`` and the
+clean build) did so through the top's detailed routing and both rounds of
+its repair stage.
+
+Read-mux select, data slew and the gaps between SRAMs (run ``top-cl11``)
+-----------------------------------------------------------------------
+
+Every setup path within 0.2 ns of failing in ``clean-c0fb34c`` started at
+``u_piece_store/active_delay_2``. On the global-route database of that run the
+worst path went from the select through a buffer tree (0.8 ns) to a head-read
+mux 900 um away, whose ``sg13g2_o21ai_1`` drove 0.091 pF to the walkers
+(1.38 ns of slew, 1.10 ns), then through the walker's ``sg13g2_nand4_1`` on
+0.094 pF (1.69 ns of slew, 1.40 ns); the flow's repair on global-route
+parasitics stayed at -1.738 ns for 350 iterations. Three changes:
+
+* The select has one copy per group of read muxes (runs/rtl_freeze.rst).
+* The flow's ``repair_design`` after global placement and after global
+  routing holds every net to 0.6 ns of slew as well as the cells' own limits
+  (``flow/scripts/data_slew.tcl``; the limit is lifted again before the
+  database is written). On the old global-route database this limit found
+  2,724 nets and took that database from -1.743 to -1.391 ns by itself.
+* The first build with the limit (clean build of commit cd3afb8) stopped in
+  global routing with 1,159 overflows, most of them in and beside the 20 um
+  gap between image banks 3 and 4: the repair had put 99 to 121 cells in each
+  gap between two SRAMs back to back (61 to 80 before), from which wires can
+  leave only along the gap or across an SRAM's strapped Metal5. Those four
+  gaps are now blocked for every stage (``flow/scripts/top_place_guides.tcl``).
+
+Run ``top-cl11`` (commit 2178064, ``NUM_CORES=8``; its flow logs equal those
+of the clean build of the same commit through global routing):
+
+=============================================  ===========  ===========  ===========
+stage (own estimate or extraction)             setup (ns)   hold (ns)    spread (ns)
+=============================================  ===========  ===========  ===========
+after the tree (placement estimate)            +0.115       met          +0.407
+global route, after the flow's repair          -0.206       -0.044       +0.578
+routed top, own extraction                     +0.002       -0.129       +0.707
+repair stage, round 1 (70 leaves moved)        -0.193       -0.111       +0.745
+repair stage, round 2                          -0.114       +0.042       +0.744
+=============================================  ===========  ===========  ===========
+
+The routed top met setup before the repair stage for the first time
+(``clean-c0fb34c`` read -1.257 ns there). What is left is the clock: the
+latest registers stand 0.7 ns after the mean, beyond the 0.5 ns that the
+repair stage holds for the shift mode's port skew (0.6 ns at sign-off), and
+the worst setup path now starts at the head-read select copy
+``active_delay_2[1]``, whose leaf ``clkbuf_leaf_228_clk_west_regs`` stands
+at +0.77 ns: its branch runs 850 um from ``clkbuf_7_61_0_clk_west_regs``
+(y = 1,000 um) to the head SRAMs (y = 1,930 um) through three repeaters that
+the tree stage's ``repair_clock_nets -max_wire_length 400`` put there after
+the tree builder had balanced the tree (0.86 ns where a level takes 0.12 ns).
+
+The repair stage's leaf moves made it worse: seven leaves moved onto the net
+of one such repeater (``wire30944``, an ``sg13g2_buf_8``, then driving
+0.318 pF), which came 0.6 ns later than estimated, and the registers behind
+it missed hold by 0.111 ns at the fast corner.
+
+A trial from the same placement with the repeaters' length limit at 800 um
+(run ``top-cts1``) read a spread of +0.229 ns after the tree, but +0.685 ns
+at global routing (+0.578 ns with 400 um), now at the image bank 0 registers:
+the clock nets that serve registers in the channels between SRAMs detour
+round the SRAMs in routing, which neither the tree builder nor its
+repeaters see. A second trial with the tree's buffer distance at 60 um
+(``top-cts2``) read +0.403 ns after the tree and stopped in the legalisation
+after global routing (one wire buffer could not be placed).
+
+A repair round on a copy of the same routed top (run ``top-cl11e``) let each
+net above a late leaf take at most one moved leaf, and counted fanout without
+the antenna diodes (1 miss where the stage's count read 11). The leaves then
+moved further up their chains, onto nets whose drivers stood far from them,
+and the round ended with setup -0.896 ns, hold -0.173 ns and the latest
+register 1.348 ns after the mean; the run was stopped in its second round.
+In both trials moving leaves after routing made the spread worse, so the
+spread has to be met where the tree is built and routed.
+
+The clean build of commit 2178064 (``clean-2178064``, ``make signoff
+NUM_CORES=8 SIGNOFF_FLAGS=--record`` in a fresh clone, started 03:56 UTC)
+repeated ``top-cl11`` through the repair stage. Its sign-off, read while it
+was still running::
+
+   OPEN  slack        29 of 30 items passed
+         fail setup/func/slow_1p08V_125C: -0.11417 ns (at least 0),
+         u_merge/g_pair[0].second$_SDFF_PN0_/Q to u_merge/g_pair[0].decayed[31]$_DFF_P_/D;
+         1 of 14981 endpoints miss
+   FAIL  clocks       15 of 16 items passed
+         fail port_skew/shift/slow_1p08V_125C/clk: 0.70842 ns (at most 0.6),
+         u_binner/pw_link[5]$_DFF_P_/CLK at 4.584, mean 3.875; 30 of 6792 port registers over
+   FAIL  electrical   19 of 20 items passed
+         fail pending/*: nothing fails under the pending row rast_top:electrical: remove the row
+
+The one failing endpoint runs from a bank pair's select through its fanout
+tree (an ``sg13g2_buf_8`` on 374 fF) and an ``sg13g2_nand2_2`` and an
+``sg13g2_a21oi_2`` on 84 and 104 fF (0.86 and 0.61 ns) into the pair's decay
+adder. Hold passed at every corner in both modes (+0.042 ns at fast in
+``func``), and no pin is over a slew, capacitance or fanout limit. The
+electrical row is removed and a clocks row added in ``signoff/pending``.
+

@@ -11,26 +11,31 @@ The block is `rast_top` on IHP SG13G2 at 115 MHz, with fourteen SRAMs and `NUM_E
 The picture is the routed top of the clean run `clean-c0fb34c` after its repair stage: head and piece SRAMs on the
 west, the four tiles in the middle column, the image banks on the east.
 
-`rast_tile` is signed off. The first `make signoff` from a clean checkout (run `clean-c0fb34c`, commit c0fb34c,
-empty `build/`) rebuilt both levels and signed them off in turn: `rast_tile` passed with the same figures as before,
-and `rast_top` did not: setup in `func` at the slow corner misses by 0.581 ns (74 endpoints), one pin is over its
-capacitance limit by 7.4 fF, and the strict antenna deck finds two gates just over its limit. The clock checks, the shift mode's port skew included, hold at every corner, DRC, LVS, IR drop and every
-other check pass there. **The design is not signed off.** The misses stand in `signoff/pending` with their figures.
+`rast_tile` is signed off. **The design is not signed off.** The latest `make signoff` from a clean checkout (run
+`clean-2178064`, commit 2178064, empty `build/`, started 03:56 UTC) signed `rast_tile` off again (SIGNOFF PASS,
+28 checks, every recorded figure but a simulation time as before) and had not reached the top's verdict when these records were written; of the
+top's checks that had finished, slack is open on one endpoint (setup -0.114 ns at the slow corner in `func`), clocks
+failed on the shift mode's port skew (0.708 ns against 0.6 ns), electrical failed only on an old pending row that no
+longer named a miss, and every other finished check passed. The clean run before it (`clean-c0fb34c`, commit c0fb34c)
+ended SIGNOFF FAIL with 27 checks passed: setup -0.581 ns at 74 endpoints, one capacitance pin over, and the strict
+antenna deck's two gates just over its limit; its DRC, LVS, IR drop and hold passed. The misses stand in
+`signoff/pending` with their figures.
 
-Since the earlier sign-off (`top-lead-signoff2`), the causes of its misses were taken one class at a time
-(`runs/top_closure.rst`): every SRAM has its own copy of the registers that drive its inputs, held at its pins during
-placement (an RTL change after freeze, `runs/rtl_freeze.rst`); SRAM inputs that need hold delay get it at the pin;
-registers that the tree builder hung on trunk nets get a leaf buffer; antennas are repaired with a 20% margin; each
-merge pair's lit bit is taken from its addends; the piece SRAMs stand in pairs by slot so that each read-data mux has
-both inputs in one channel, with the binner kept out of those channels during global placement; chains of rebuffer
-cells that repair strung on side paths are removed after the tree and after global routing. The repair stage on the
-routed top now also resizes or buffers every driver that is over a slew or capacitance limit with 15% more
-capacitance than extracted, moves the leaves of the clock tree whose registers stand late up their own chains once,
-and tests its antenna rounds with the repair's margin. In the clean run the shift mode's port skew came under its
-limit; setup, which `top-cl6` had met at +0.122 ns, missed, and that run's routed top had started 1.1 ns further
-behind (-1.257 against -0.135 ns before the repair stage). The late registers' cause lies in routing: clock nets cross the image SRAMs on Metal4 and Metal5 only by going
-round them. Routing the clock on TopMetal1 as well cut the latest register from +0.68 to +0.41 ns after the mean on global
-routes (`top-cl9-grt`), but its detailed routing did not converge yet. `shift` leaves `scan_en` free at both levels (`runs/scan_enable_shift.rst`).
+Since then (`runs/top_closure.rst`, section "Read-mux select, data slew and the gaps between SRAMs"): every setup
+path near failing in the clean run started at one register, the select of the head, stream and piece read muxes; it
+now has one copy per group of muxes (an RTL change after freeze, `runs/rtl_freeze.rst`). The flow's repairs after
+global placement and after global routing hold data nets to 0.6 ns of slew, so that weak gates on long nets get a
+stronger twin or a buffer, and the 20 um gaps between SRAMs that stand back to back are blocked, since cells there
+overflowed global routing. The flow now repeats: the scan chains and the held SRAM input registers were ordered by
+database handle, whose text holds a memory address, so two builds of one netlist placed differently (`top-cl6` and
+`clean-c0fb34c`); ordered by name, two builds of one commit gave equal logs through the tile's whole flow and
+through the top's flow and both rounds of its repair stage.
+At commit 2178064 the routed top met setup before its repair stage (+0.002 ns on its own extraction, run `top-cl11`,
+where `clean-c0fb34c` had -1.257 ns). What now stands in the way is the clock: the latest registers of the routed top
+stand 0.707 ns after the mean (the shift mode allows 0.6 ns at sign-off), on branches that the tree stage's repeaters
+lengthened after the tree was balanced and that routing detours round the SRAMs; the repair stage's leaf moves made
+it +0.744 ns, and its result read setup -0.114 ns and hold +0.042 ns. The clean build of
+2178064 repeated `top-cl11` through the repair stage, and its sign-off read the same setup (-0.114 ns). `shift` leaves `scan_en` free at both levels (`runs/scan_enable_shift.rst`).
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the review table in [doc/design_review.rst](doc/design_review.rst), the
@@ -50,14 +55,14 @@ every run.
 | tile power | (recorded) | 15.0 mW on the tile workload | `tile-r2-signoff` | 19c8870 |
 | tile utilization | 58% at placement | 60.3% of the free core after detailed placement; 65.5% on the final layout (printed, not judged) | `make final-floorplan` (tile part), `runs/tile_utilization.rst` | 19c8870 |
 | tile scan chains | at most 2,000 flops | 2 x 1,667; shift simulation passes on the final netlist | `scripts/scan_shift` | 19c8870 |
-| sign-off of `rast_top` | SIGNOFF PASS | not passed: SIGNOFF FAIL, 27 checks passed; slack failed (setup below); clocks failed only on its pending row, which named the old port skew miss (row removed: every clock item passes); electrical open (one capacitance pin) | `clean-c0fb34c` | c0fb34c |
+| sign-off of `rast_top` | SIGNOFF PASS | not passed. `clean-2178064` (verdict not reached when these records were written): slack open on one endpoint (setup below), clocks failed on the shift mode's port skew, electrical failed only on its old pending row (every electrical item passes; row removed); of the checks finished, every other one passed. `clean-c0fb34c`: SIGNOFF FAIL, 27 checks passed | `clean-2178064`, `clean-c0fb34c` | 2178064, c0fb34c |
 | top global and detailed route | no overflow, no violations | global route 0 overflow (16.9% of derated resources); detailed route 0 violations; 5.05 m of wire after the repair stage | `clean-c0fb34c` | c0fb34c |
-| top setup, 8.70 ns | at least 0 in `func` and `shift` at every corner | `func`: -0.581 ns slow (74 of 14,975 endpoints, TNS -18.14 ns), +2.495 ns typical, +2.910 ns fast; `shift`: +0.262, +3.793, +5.811 ns. `top-cl6` (97de896) had +0.122 ns at slow | `clean-c0fb34c` | c0fb34c |
-| top repair stage | at least 0 on own extraction | before: setup -1.257 ns, hold -0.052 ns, clock spread +0.549 ns; round 1: -0.520 / -0.019 ns, +0.486 ns; round 2: -0.581 / +0.021 ns, +0.485 ns (`runs/top_closure.rst`) | `clean-c0fb34c` | c0fb34c |
+| top setup, 8.70 ns | at least 0 in `func` and `shift` at every corner | `func`: -0.114 ns slow (1 of 14,981 endpoints, `u_merge/g_pair[0].second` to `decayed[31]`), +2.402 ns typical, +2.856 ns fast; `shift`: +0.278, +3.784, +5.813 ns. `clean-c0fb34c` had -0.581 ns at slow (74 endpoints) | `clean-2178064` (sign-off's timing reports) | 2178064 |
+| top repair stage | at least 0 on own extraction | before: setup +0.002 ns, hold -0.129 ns, clock spread +0.707 ns; round 1 (70 leaves moved): -0.193 / -0.111 ns, +0.745 ns; round 2: -0.114 / +0.042 ns, +0.744 ns (`runs/top_closure.rst`; `clean-c0fb34c` started at -1.257 ns) | `top-cl11`, equal in `clean-2178064` | 2178064 |
 | top global route, piece column | no overflow | `top-cl3` 237 and `top-cl4` 1,260 overflows; 0 with the piece SRAMs paired by slot and the binner kept out of their channels during global placement | `top-cl5-grt`, `top-cl6-grt` | 4d1f04d, db2c711 |
-| top hold | at least 0 at every corner | `func`: +0.142 ns slow, +0.090 ns typical, +0.021 ns fast; `shift`: +0.142, +0.090, +0.048 ns | `clean-c0fb34c` | c0fb34c |
-| top slew, capacitance and fanout | Liberty's and the SDC's limits | slow: 0 slew pins over, 1 capacitance pin over (307.4 fF against 300 fF at `u_merge/bank_addr[4]`); typical and fast met; fanout met | `clean-c0fb34c` | c0fb34c |
-| top clock-pin slew and port skew | at most 150 ps at typical; port registers within 3% of the period (with macros) of the mean | clock-pin slew at most 78.3 ps; port skew in `func` 0.249 ns at slow (at most 0.5); in `shift`, where every flop is a port register, 0.531 ns at slow, 0.356 ns typical, 0.276 ns fast (at most 0.6) | `clean-c0fb34c` | c0fb34c |
+| top hold | at least 0 at every corner | `func`: +0.120 ns slow, +0.079 ns typical, +0.042 ns fast; `shift`: +0.161, +0.098, +0.047 ns | `clean-2178064` (sign-off's timing reports) | 2178064 |
+| top slew, capacitance and fanout | Liberty's and the SDC's limits | every item met at every corner (19 of 20 items; the 20th was the old pending row); `clean-c0fb34c` had one capacitance pin over at slow | `clean-2178064` | 2178064 |
+| top clock-pin slew and port skew | at most 150 ps at typical; port registers within 3% of the period (with macros) of the mean | not met: port skew in `shift` 0.708 ns at slow (at most 0.6; 30 of 6,792 port registers over, latest `u_binner/pw_link[5]`); the other 15 clock items pass. `clean-c0fb34c` met it at 0.531 ns | `clean-2178064` | 2178064 |
 | top DRC, LVS, antennas | none | 0 markers (the kit's decks; density not checked); LVS clean; sign-off's antenna check passes; the strict antenna deck finds 20 markers on two gates, ratios 200.25 and 200.49 (`make antenna-check`) | `clean-c0fb34c` | c0fb34c |
 | top static IR drop | at most 1.5% | VDD 0.49% (5.92 mV), VSS 0.41% (4.86 mV), fed at both ends of each TopMetal1 strap | `clean-c0fb34c` | c0fb34c |
 | flat timing, tiles as gates | at least 0 | slow `func`: tile +0.316 / +0.198 ns, boundary +1.646 / +0.377 ns, top -0.581 / +0.142 ns (setup / hold; the top's setup as at sign-off); fast `func`: hold tile +0.044 ns, boundary +0.100 ns, top +0.021 ns; `shift` met at both corners (top +0.062 / +0.142 ns slow) | `make flat-timing` in `clean-c0fb34c` | c0fb34c |
@@ -97,19 +102,25 @@ Closed:
   port skew, DRC, LVS, IR drop and crossings pass, and every miss is in `signoff/pending`,
 * the project's own checks on the final layouts of that run, the accumulate-loop report of each tile instance
   (`runs/loop_report.rst`, from earlier layouts) and the hand-off build with its read-back (`make handoff`),
-* RTL freeze with both outlines, and the later changes with their reasons (`runs/rtl_freeze.rst`).
+* RTL freeze with both outlines, and the later changes with their reasons (`runs/rtl_freeze.rst`),
+* the top's slew, capacitance and fanout limits at every corner (`clean-2178064`),
+* a flow that repeats from a clean checkout: two builds of one commit give equal logs through the tile's flow and the
+  top's flow and repair stage (`runs/top_closure.rst`, section "A flow that repeats").
 
 Open:
 
-* the top's setup at the slow corner in `func` (-0.581 ns in the clean run, 74 endpoints on the walkers' credit and
-  queue registers and the piece SRAMs' addresses, behind weak gates on long nets; `signoff/pending`,
-  `runs/top_closure.rst`); `top-cl6` had met it at +0.122 ns, but the clean run's routed top started 1.1 ns further
-  behind, and the flow's result differs between builds,
-* the top's electrical miss (one capacitance pin at slow, 307.4 fF against 300 fF),
-* the strict antenna deck's two gates on the top (ratios 200.25 and 200.49 against 200, 20 markers), which the
-  repair's own check with a 20% margin passes,
-* clock routing over the image SRAMs: the late registers of the shift mode's port skew come from clock nets that go
-  round the SRAMs; TopMetal1 for clock nets cuts that spread on global routes by 40% but has not yet routed clean,
+* the top's setup at the slow corner in `func`: -0.114 ns at one endpoint at the sign-off of `clean-2178064` (a bank
+  pair's select into its decay adder, through weak gates on long nets), where `clean-c0fb34c` had -0.581 ns at 74;
+  the routed top of 2178064 met it before the repair stage (+0.002 ns), and the repair stage, whose first round
+  moved 70 clock leaves, ended at -0.114 ns,
+* the clock spread: the shift mode's port skew is 0.708 ns against 0.6 ns at the sign-off of `clean-2178064`, and the
+  latest registers stood 0.707 ns after the mean already on its routed top; the tree stage's repeaters on long branches (`repair_clock_nets
+  -max_wire_length 400`) come after balancing, routing detours round the SRAMs add more, and the repair stage's leaf
+  moves made it worse (seven leaves on one repeater's net); with 800 um the tree read +0.229 ns but global routing
+  +0.685 ns (`top-cts1`); TopMetal1 for clock nets cut the spread on global routes by 40% but has not routed clean,
+* the strict antenna deck's two gates on the top of `clean-c0fb34c` (ratios 200.25 and 200.49 against 200): OpenROAD
+  read them at 199.97 and 199.53 without the gate's Metal1, and its repair with a 20% margin did not take them
+  (`runs/antenna_strict.rst`),
 * the hand-off views and the accumulate-loop report from signed-off databases, and release 1.0: `make handoff` and
   `make loop-report` build from the files that the sign-off runs read and name each run's verdict, so that they can
   serve as hand-off figures only once the top passes.
@@ -138,8 +149,8 @@ runs the tile's sign-off beside the top's flow, the own checks of the final layo
 flat timing and the accumulate-loop report, and fails at the end if any of them failed. The top's sign-off and checks
 read the top after its repair stage (`make top-eco`, rounds of `flow/scripts/top_eco.tcl` with the procedures of
 `flow/scripts/eco_close.tcl`, at most `RAST_ECO_ROUNDS`, default 2), which starts from the flow's routed top.
-The clean run `clean-c0fb34c` took 3 h 42 min on this machine with `NUM_CORES=8`; commit 51467a8 added the buffering
-of weak drivers on failing paths to the repair stage after it, which has run only on a copy (`top-cl10`).
+The clean run `clean-c0fb34c` took 3 h 42 min on this machine with `NUM_CORES=8`; in `clean-2178064` the top's
+sign-off started 2 h 47 min after the run (03:56 to 06:43 UTC).
 `make formal` runs the replay's SBY proofs, which CI runs too. `SIGNOFF_FLAGS=--record` writes a run's figures to `runs/signoff.csv`.
 
 ## Layout of the repository
