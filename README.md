@@ -6,10 +6,12 @@ per 8 x 8 tile, and lets four hardened coverage tiles (`rast_tile`) accumulate e
 the 256 x 128 persistence image and adds the new coverage, and the display controller reads the image between merges.
 The block is `rast_top` on IHP SG13G2 at 115 MHz, with fourteen SRAMs and `NUM_ENGINES` = 4 copies of the tile.
 
-![Routed rast_top, run clean-c0fb34c](runs/rast_top_clean_routed.png)
+![Routed rast_top, run clean-2178064](runs/rast_top_2178064_routed.png)
 
-The picture is the routed top of the clean run `clean-c0fb34c` after its repair stage: head and piece SRAMs on the
-west, the four tiles in the middle column, the image banks on the east.
+The picture is the routed top of the clean build `clean-2178064` after its repair stage (written with
+`scripts/layout_picture.tcl`): head and piece SRAMs on the west, the four tiles in the middle column, the image banks on
+the east; the thin dark bands between SRAMs back to back are the placement blockages of their gaps. The top of the
+run before it is `runs/rast_top_clean_routed.png`.
 
 `rast_tile` is signed off. **The design is not signed off.** The latest `make signoff` from a clean checkout (run
 `clean-2178064`, commit 2178064, empty `build/`, started 03:56 UTC) signed `rast_tile` off again (SIGNOFF PASS,
