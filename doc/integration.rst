@@ -516,7 +516,8 @@ stand 0.707 ns after the mean, over the shift mode's port skew limit of
 hold +0.042 ns (run ``top-cl11``). The sign-off of its clean build
 (``clean-2178064``) read setup -0.114 ns at one endpoint and a port skew of
 0.708 ns in ``shift``; hold, slew, capacitance and fanout passed; its verdict
-had not been reached when these notes were written.
+had not been reached when these notes were written. The strict antenna deck
+found no marker on its GDS.
 
 These figures rest on estimates or stand in for a measurement:
 

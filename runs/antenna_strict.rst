@@ -106,3 +106,18 @@ detailed route after it ended with five shorts to ``VDD`` on Metal5 over image
 bank 5, all on one net (``u_readout/net31788``), after 64 iterations, and with
 one antenna violation left; the strict deck was not run on that layout. The
 step is not part of the committed flow.
+
+Clean run at 2178064
+--------------------
+
+``make antenna-check`` on the top's final GDS of ``clean-2178064`` (the
+committed flow, without the step above) found no marker::
+
+   ANTENNA CHECK PASSED: no markers
+
+The item is closed for that layout and its row is gone from
+``signoff/pending``. The two gates of ``clean-c0fb34c`` stood within 0.5 of
+the limit, and a later layout can bring such a gate back; the step tried in
+``top-cl11e`` (not in the repository's flow) is one answer for that case, once
+its route is clean.
+

@@ -65,7 +65,7 @@ every run.
 | top hold | at least 0 at every corner | `func`: +0.120 ns slow, +0.079 ns typical, +0.042 ns fast; `shift`: +0.161, +0.098, +0.047 ns | `clean-2178064` (sign-off's timing reports) | 2178064 |
 | top slew, capacitance and fanout | Liberty's and the SDC's limits | every item met at every corner (19 of 20 items; the 20th was the old pending row); `clean-c0fb34c` had one capacitance pin over at slow | `clean-2178064` | 2178064 |
 | top clock-pin slew and port skew | at most 150 ps at typical; port registers within 3% of the period (with macros) of the mean | not met: port skew in `shift` 0.708 ns at slow (at most 0.6; 30 of 6,792 port registers over, latest `u_binner/pw_link[5]`); the other 15 clock items pass. `clean-c0fb34c` met it at 0.531 ns | `clean-2178064` | 2178064 |
-| top DRC, LVS, antennas | none | 0 markers (the kit's decks; density not checked); LVS clean; sign-off's antenna check passes; the strict antenna deck finds 20 markers on two gates, ratios 200.25 and 200.49 (`make antenna-check`) | `clean-c0fb34c` | c0fb34c |
+| top DRC, LVS, antennas | none | `clean-2178064`: LVS clean and sign-off's antenna check passes; the strict antenna deck finds no marker (`make antenna-check`); DRC had not finished when recorded. `clean-c0fb34c`: DRC 0 markers (the kit's decks; density not checked), LVS clean, strict deck 20 markers on two gates (ratios 200.25 and 200.49) | `clean-2178064`, `clean-c0fb34c` | 2178064, c0fb34c |
 | top static IR drop | at most 1.5% | VDD 0.49% (5.92 mV), VSS 0.41% (4.86 mV), fed at both ends of each TopMetal1 strap | `clean-c0fb34c` | c0fb34c |
 | flat timing, tiles as gates | at least 0 | slow `func`: tile +0.316 / +0.198 ns, boundary +1.646 / +0.377 ns, top -0.581 / +0.142 ns (setup / hold; the top's setup as at sign-off); fast `func`: hold tile +0.044 ns, boundary +0.100 ns, top +0.021 ns; `shift` met at both corners (top +0.062 / +0.142 ns slow) | `make flat-timing` in `clean-c0fb34c` | c0fb34c |
 | accumulate loop, each tile instance | at least 0 | setup +1.196 ns at slow and hold +0.352 ns at fast in each of the four instances, 1,024 loop endpoints each; the report names the top's sign-off verdict (FAIL), so it is no hand-off figure (`runs/loop_report.rst`) | `make loop-report` in `clean-c0fb34c` | c0fb34c |
@@ -73,7 +73,7 @@ every run.
 | binning rate, slow trace in tile 511 | at least 90 | 99 | `rast_top_tb +test=slow` | 5cc22d7 |
 | tile accept rate | 100 | 100 | `rast_tile_tb +test=workload` | 95271f1 |
 | coverage, mutants | 90% of lines and branches, mutant bars | pass on both levels; top: lines 100%, branches 99.37%, 29 of 30 and 20 of 20 caught (survivor 6 remains, proven equivalent by `make formal`) | `runs/mutants.rst` | c8ef924 |
-| scan chains | at most 2,000 flops | tile 2 x 1,667; top 1,698, 1,698, 1,698, 1,695 on `clk` and 71 on `reg_clk`; shift simulation passes on both final netlists (13 chains at the top) | `make scan-shift` in `clean-c0fb34c` | c0fb34c |
+| scan chains | at most 2,000 flops | tile 2 x 1,667; top 4 x 1,698 on `clk` and 71 on `reg_clk`; shift simulation passes on both final netlists (13 chains at the top) | `make scan-shift` in `clean-2178064` | 2178064 |
 | TopMetal2 spacing (TM2.bR) | 5 um beside lines wider than 5 um | no TopMetal2 line wider than 5 um on the top's GDS; keep-out and both floorplan checks pass on the final layouts | `make tm2-check`, `make final-floorplan` in `clean-c0fb34c` | c0fb34c |
 | clock-path slew in the SDC | measured if the SDC limits it | the SDC sets no clock-path limit, so no own measurement; sign-off's clock-pin check is above | | |
 | cells | about 77,500 placed | top 39,439 at synthesis (38,613 before the register copies of `runs/rtl_freeze.rst`), tiles 4 x 13,743; the plan's estimate and the first count of 93,487 are in `runs/engine_count.rst` | `clean-c0fb34c` | c0fb34c |
@@ -105,7 +105,8 @@ Closed:
 * the project's own checks on the final layouts of that run, the accumulate-loop report of each tile instance
   (`runs/loop_report.rst`, from earlier layouts) and the hand-off build with its read-back (`make handoff`),
 * RTL freeze with both outlines, and the later changes with their reasons (`runs/rtl_freeze.rst`),
-* the top's slew, capacitance and fanout limits at every corner (`clean-2178064`),
+* the top's slew, capacitance and fanout limits at every corner, and the strict antenna deck with no marker on the
+  top's GDS (`clean-2178064`; `clean-c0fb34c` had two gates just over, whose cause is in `runs/antenna_strict.rst`),
 * a flow that repeats from a clean checkout: two builds of one commit give equal logs through the tile's flow and the
   top's flow and repair stage (`runs/top_closure.rst`, section "A flow that repeats").
 
@@ -120,9 +121,6 @@ Open:
   -max_wire_length 400`) come after balancing, routing detours round the SRAMs add more, and the repair stage's leaf
   moves made it worse (seven leaves on one repeater's net); with 800 um the tree read +0.229 ns but global routing
   +0.685 ns (`top-cts1`); TopMetal1 for clock nets cut the spread on global routes by 40% but has not routed clean,
-* the strict antenna deck's two gates on the top of `clean-c0fb34c` (ratios 200.25 and 200.49 against 200): OpenROAD
-  read them at 199.97 and 199.53 without the gate's Metal1, and its repair with a 20% margin did not take them
-  (`runs/antenna_strict.rst`),
 * the hand-off views and the accumulate-loop report from signed-off databases, and release 1.0: `make handoff` and
   `make loop-report` build from the files that the sign-off runs read and name each run's verdict, so that they can
   serve as hand-off figures only once the top passes.
