@@ -18,7 +18,8 @@ run before it is `runs/rast_top_clean_routed.png`.
 28 checks, every recorded figure but a simulation time as before) and had not reached the top's verdict when these records were written; of the
 top's checks that had finished, slack is open on one endpoint (setup -0.114 ns at the slow corner in `func`), clocks
 failed on the shift mode's port skew (0.708 ns against 0.6 ns), electrical failed only on an old pending row that no
-longer named a miss, and every other finished check passed. The clean run before it (`clean-c0fb34c`, commit c0fb34c)
+longer named a miss, and every other finished check passed (among them LVS, IR drop, routing and the mutant draw;
+DRC was still running). The clean run before it (`clean-c0fb34c`, commit c0fb34c)
 ended SIGNOFF FAIL with 27 checks passed: setup -0.581 ns at 74 endpoints, one capacitance pin over, and the strict
 antenna deck's two gates just over its limit; its DRC, LVS, IR drop and hold passed. The misses stand in
 `signoff/pending` with their figures.
@@ -66,7 +67,7 @@ every run.
 | top slew, capacitance and fanout | Liberty's and the SDC's limits | every item met at every corner (19 of 20 items; the 20th was the old pending row); `clean-c0fb34c` had one capacitance pin over at slow | `clean-2178064` | 2178064 |
 | top clock-pin slew and port skew | at most 150 ps at typical; port registers within 3% of the period (with macros) of the mean | not met: port skew in `shift` 0.708 ns at slow (at most 0.6; 30 of 6,792 port registers over, latest `u_binner/pw_link[5]`); the other 15 clock items pass. `clean-c0fb34c` met it at 0.531 ns | `clean-2178064` | 2178064 |
 | top DRC, LVS, antennas | none | `clean-2178064`: LVS clean and sign-off's antenna check passes; the strict antenna deck finds no marker (`make antenna-check`); DRC had not finished when recorded. `clean-c0fb34c`: DRC 0 markers (the kit's decks; density not checked), LVS clean, strict deck 20 markers on two gates (ratios 200.25 and 200.49) | `clean-2178064`, `clean-c0fb34c` | 2178064, c0fb34c |
-| top static IR drop | at most 1.5% | VDD 0.49% (5.92 mV), VSS 0.41% (4.86 mV), fed at both ends of each TopMetal1 strap | `clean-c0fb34c` | c0fb34c |
+| top static IR drop | at most 1.5% | VDD 0.61% (7.32 mV), VSS 0.44% (5.30 mV), fed at both ends of each TopMetal1 strap; `clean-c0fb34c` had 0.49% and 0.41% | `clean-2178064` | 2178064 |
 | flat timing, tiles as gates | at least 0 | slow `func`: tile +0.316 / +0.198 ns, boundary +1.646 / +0.377 ns, top -0.581 / +0.142 ns (setup / hold; the top's setup as at sign-off); fast `func`: hold tile +0.044 ns, boundary +0.100 ns, top +0.021 ns; `shift` met at both corners (top +0.062 / +0.142 ns slow) | `make flat-timing` in `clean-c0fb34c` | c0fb34c |
 | accumulate loop, each tile instance | at least 0 | setup +1.196 ns at slow and hold +0.352 ns at fast in each of the four instances, 1,024 loop endpoints each; the report names the top's sign-off verdict (FAIL), so it is no hand-off figure (`runs/loop_report.rst`) | `make loop-report` in `clean-c0fb34c` | c0fb34c |
 | binning rate, full-screen trace | at least 90 entries per 100 cycles | 98 | `rast_top_tb +test=workload` | 5cc22d7 |
