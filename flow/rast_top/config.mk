@@ -80,6 +80,8 @@ export PRE_RESIZE_TCL = $(RAST_FLOW)/scripts/data_slew.tcl
 # CLOCK TREE
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
+# One tree for each channel between SRAM rows at least this high, in um (flow/scripts/top_pre_cts.tcl)
+export RAST_CLOCK_CHANNEL = 60
 export HOLD_SLACK_MARGIN = 0.05
 # Setup is repaired to 0.15 ns after the tree and after global routing, since sign-off's extraction
 # still adds coupling and detours that neither estimate sees.

@@ -2,15 +2,14 @@
 # Procedures of the repair stage (flow/scripts/top_eco.tcl), run on extracted parasitics.
 #
 # Sign-off holds every register on a port path to the mean clock arrival plus 3% of the period, and
-# in the shift mode, where scan_en is free, every register is on a port path: 0.6 ns at 20 ns. In run
-# top-cl6 the latest 40 of 6,789 registers stood 0.86 ns after the mean at the slow corner. They hang
-# on leaf buffers behind one or two wire buffers that the tree's repair put on long clock nets after
-# the tree had been balanced (clkbuf_7_122_0 -> wire28163 -> clkbuf_leaf_258 added 0.65 ns). Their own
-# setup slack was 1.45 ns or more. lift_late_leaves moves such a leaf's input up its own chain of
-# clock buffers, to the net from which its latest register lands nearest a target after the mean.
-# A buffer left without loads stays where it is: a round that removed such buffers (run top-cl8,
-# round 2) stopped with signal 11 right after its detailed placement; the cause was not found.
-#
+# in the shift mode, where scan_en is free, every register is on a port path: 0.6 ns at 20 ns. The
+# stage measures that spread (clock_spread) and judges a round by it; it no longer moves clock leaves.
+# A first round that moved the leaves of late registers up their chains of buffers (lift_late_leaves,
+# runs top-cl6 to top-cl11) loaded the nets that it moved them to: in clean-2178064 seven leaves on one
+# sg13g2_buf_8 (0.34 pF) put 30 registers 0.71 ns after the mean at sign-off, where the routed top had
+# had its latest at +0.71 ns before the round. The spread is now met where the tree is built
+# (flow/scripts/top_pre_cts.tcl, clock regions between SRAM rows).
+
 # Sign-off's electrical check reads the extraction; the resizer, after routing, judges new nets by
 # wire loads, and the stage's reroute moves loads, so run top-cl6 ended with 27 pins over a slew or
 # capacitance limit, each a small or weak driver on a long net (sg13g2_buf_1, sdfrbpq_1, xnor2_1).
@@ -66,93 +65,6 @@ proc driver_pin {net} {
     }
   }
   return ""
-}
-
-proc is_clock_buffer {inst} {
-  set master [[sta::sta_to_db_inst $inst] getMaster]
-  return [regexp {^sg13g2_buf_[0-9]+$} [$master getName]]
-}
-
-# Latest arrival among the loads of a net (its wire delay included).
-proc latest_load_arrival {net} {
-  set latest -1e9
-  foreach pin [get_pins -quiet -of_objects $net] {
-    if {[get_property $pin direction] eq "input"} {
-      set latest [expr {max($latest, [pin_arrival $pin])}]
-    }
-  }
-  return $latest
-}
-
-# Leaves whose latest register stands more than 'limit' after the mean get their input moved up
-# their chain of buffers, to the net from which that register is estimated nearest 'target' after
-# the mean, and not earlier than 0.25 ns before it. Nets that already drive 8 loads are passed over.
-# Returns the number of leaves moved.
-proc lift_late_leaves {limit target} {
-  lassign [clock_spread] mean spread latest count
-  puts [format "Clock spread: mean %.3f ns, latest %s at +%.3f ns (%d registers)" $mean $latest $spread $count]
-  set late {}
-  foreach pin [clk_register_pins] {
-    set arrival [pin_arrival $pin]
-    if {$arrival - $mean <= $limit} continue
-    set leaf_pin [driver_pin [get_nets -of_objects $pin]]
-    if {$leaf_pin eq ""} continue
-    set leaf [get_full_name [$leaf_pin instance]]
-    if {![dict exists $late $leaf] || [dict get $late $leaf] < $arrival} {
-      dict set late $leaf $arrival
-    }
-  }
-  set moved 0
-  foreach leaf [dict keys $late] {
-    set cell [get_cells $leaf]
-    if {![is_clock_buffer $cell]} {
-      puts "Clock spread: $leaf is no buffer, left as it is"
-      continue
-    }
-    set input [get_pins $leaf/A]
-    set input_arrival [pin_arrival $input]
-    set lateness [expr {[dict get $late $leaf] - $mean}]
-    set chosen ""
-    set chosen_landing 0.0
-    set net [get_nets -of_objects $input]
-    while {1} {
-      set driver [driver_pin $net]
-      if {$driver eq "" || ![is_clock_buffer [$driver instance]]} break
-      set upper [get_nets -of_objects [get_pins [get_full_name [$driver instance]]/A]]
-      set net $upper
-      # Liberty's fanout limit of 8 binds clock nets too.
-      if {[load_count [sta::sta_to_db_net $upper]] >= 8} continue
-      set landing [expr {$lateness - ($input_arrival - [latest_load_arrival $upper] - 0.03)}]
-      if {$landing < -0.25} break
-      if {$chosen eq "" || abs($landing - $target) < abs($chosen_landing - $target)} {
-        set chosen $upper
-        set chosen_landing $landing
-      }
-    }
-    if {$chosen eq "" || $chosen_landing >= $lateness} {
-      puts [format "Clock spread: %s (latest register +%.3f ns) has no net above it to take, left as it is" $leaf $lateness]
-      continue
-    }
-    set iterm [[sta::sta_to_db_inst $cell] findITerm A]
-    set old_db_net [$iterm getNet]
-    set new_db_net [sta::sta_to_db_net $chosen]
-    $iterm disconnect
-    $iterm connect $new_db_net
-    puts [format "Clock spread: %s from %s to %s, latest register +%.3f ns, estimated +%.3f ns" \
-      $leaf [$old_db_net getName] [$new_db_net getName] $lateness $chosen_landing]
-    incr moved
-  }
-  return $moved
-}
-
-proc load_count {db_net} {
-  set loads 0
-  foreach iterm [$db_net getITerms] {
-    if {![$iterm isOutputSignal]} {
-      incr loads
-    }
-  }
-  return $loads
 }
 
 # The next stronger twin of a cell (sg13g2_NAME_N with a larger N, not barred), or "".

@@ -73,19 +73,12 @@ for {set round 1} {$round <= $rounds} {incr round} {
   global_route -start_incremental
 
   # Drivers over a slew or capacitance limit with 1.15 times the slow corner's capacitance get a
-  # stronger twin or a buffer (flow/scripts/eco_close.tcl). In the first round, leaves whose
-  # registers stand over 0.35 ns after the mean clock arrival are moved up their chains, to land
-  # about 0.1 ns after it. Both go ahead of the repairs below, which then see the new loads and arrivals.
-  # On top-cl6's final database a first round that moved leaves over 0.4 ns reached +0.532 ns after
-  # its reroute, and a second that moved them again put some 1 ns earlier and needed 169 more delay
-  # cells at SRAM inputs (run top-cl8), so the leaves move once.
+  # stronger twin or a buffer (flow/scripts/eco_close.tcl), ahead of the repairs below, which then see
+  # the new loads.
   size_electrical $spef 1.12 1.15
   # Gates without a stronger twin that drive long nets on failing setup paths get a buffer, which the
   # timing repair below, limited to sizing and pin swaps, cannot give them.
   buffer_weak_drivers 0.6
-  if {$round == 1} {
-    lift_late_leaves 0.35 0.10
-  }
 
   # Slew and capacitance misses are buffered first: after global routing the top still had weak gates
   # driving up to 0.3 pF across the piece column (slew 2.8 ns). Setup is then repaired on the

@@ -21,6 +21,24 @@ set_routing_layers -clock Metal4-Metal5
 # ungated flops made its incremental route overflow (GRT-0116); the tree now has no such skew
 # (flow/scripts/top_pre_cts.tcl).
 
+# LEGALISATION RANGE
+# The flow's repair after global routing puts wire buffers along long nets, some of them over an
+# SRAM, and the legaliser's default range (500 sites, 100 rows) then found no free site for one of
+# them where the channels beside the SRAMs are full of the SRAMs' input hold cells: with clock
+# regions between SRAM rows, run top-bd1 stopped there (DPL-0036 on u_image_store/wire31660), as
+# top-cts2 had. The flow calls detailed_placement without arguments, so within this stage it is given
+# a range of 1,000 um across and 500 um up and down, which reaches a channel from any point of an
+# SRAM pair. A cell that is already legal does not move further for it.
+if {[info commands ::rast_detailed_placement] eq ""} {
+  rename ::detailed_placement ::rast_detailed_placement
+  proc ::detailed_placement {args} {
+    if {"-max_displacement" ni $args} {
+      lappend args -max_displacement {1000 500}
+    }
+    uplevel 1 [list ::rast_detailed_placement {*}$args]
+  }
+}
+
 # TILE ANTENNAS
 # The tile's abstract carries no antenna values, so check_antennas cannot see the gates behind its
 # input pins or count the tile's drivers on its outputs. A diode goes beside every tile input pin and
