@@ -614,8 +614,9 @@ tile's own insertion delay as the tile's timing views give it. SRAM clock pins
 must not arrive later than the flops that capture their outputs, because any
 lateness comes out of the margin left in the read budget. They may arrive earlier, which also
 eases hold at the SRAM inputs (address hold up to 1.38 ns at the slow corner).
-The tree is built in two regions, west and east of the tile column, under a
-root tree that balances them, and its nets are routed on Metal4 and Metal5.
+The tree is built in regions, one for each channel between SRAM rows on
+either side of the tile column (nine in all), under a root tree that
+balances them, and its nets are routed on Metal4 and Metal5.
 ``reg_clk`` has a small tree of its own in the south band beside the register
 block.
 

@@ -39,6 +39,51 @@ if {[info commands ::rast_detailed_placement] eq ""} {
   }
 }
 
+# SRAM TOP EDGES
+# Over an SRAM, Metal5 is free between the straps of its grid, and a wire there can leave only sideways,
+# since Metal4 below is the SRAM's. On the single-port SRAMs the top strap straddles the top edge, so
+# the global route's cell that holds that edge offers Metal5 tracks on both sides of the strap and
+# treats them as joined: in run top-bd1 the detailed router ran a net of the readout on the tracks
+# below the strap of image bank 5 and then had to cross the strap to reach its load in the channel
+# above, and left three shorts to VDD through every iteration. The Metal5 tracks within one global
+# route cell (7.2 um) below such a strap are blocked for routing, for every later stage.
+set block [ord::get_db_block]
+set m5 [[ord::get_db_tech] findLayer Metal5]
+set cell_height [ord::microns_to_dbu 7.2]
+set straps {}
+foreach supply {VDD VSS} {
+  foreach swire [[$block findNet $supply] getSWires] {
+    foreach wire [$swire getWires] {
+      if {![$wire isVia] && [$wire getTechLayer] eq $m5} {
+        lappend straps [list [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]]
+      }
+    }
+  }
+}
+set blocked 0
+foreach inst [$block getInsts] {
+  if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set strap_low ""
+  foreach strap $straps {
+    lassign $strap x0 y0 x1 y1
+    if {$x1 > [$box xMin] && $x0 < [$box xMax] && $y0 < [$box yMax] && $y1 >= [$box yMax]} {
+      set strap_low $y0
+    }
+  }
+  if {$strap_low eq ""} {
+    continue
+  }
+  odb::dbObstruction_create $block $m5 [$box xMin] [expr {$strap_low - $cell_height}] [$box xMax] $strap_low
+  incr blocked
+}
+if {$blocked == 0} {
+  error "no SRAM with a Metal5 strap across its top edge found"
+}
+puts "Blocked Metal5 below the top strap of $blocked SRAMs"
+
 # TILE ANTENNAS
 # The tile's abstract carries no antenna values, so check_antennas cannot see the gates behind its
 # input pins or count the tile's drivers on its outputs. A diode goes beside every tile input pin and
