@@ -76,3 +76,7 @@ top-cl11-eco,rast_top,repair stage on the same: round 1 moved 70 clock leaves (-
 top-cts1-grt,rast_top,"top-cl11's placement with the tree's repeaters at 800 um instead of 400 um: spread +0.229 ns after the tree, +0.685 ns at global routing (global-route estimate after the flow's repair)",-0.239,,-0.019,0,,9215523,2178064
 top-cl11e-eco,rast_top,one repair round on a copy of top-cl11's routed top with at most one moved leaf a net and 68 diodes at gates over 90% of a plain antenna limit: spread +1.348 ns; its last detailed route ended with 5 shorts to VDD on one net; stopped in round 2,-0.896,,-0.173,0,5,9215523,2178064
 clean-2178064-signoff,rast_top,"make signoff from a fresh clone of 2178064 (NUM_CORES=8, started 03:56 UTC): rast_tile SIGNOFF PASS (28 checks); the top's flow and repair stage repeated top-cl11; the top's sign-off read while running: slack open (1 of 14981 endpoints), clocks failed (shift port skew 0.708 ns), electrical failed only on its old pending row; verdict not reached when recorded",-0.114,,0.042,0,,9215523,2178064
+top-bd1-cts,rast_top,"top-cl11's placement with one clock tree for each channel between SRAM rows (9 regions; commit cbbad4c): after the tree (placement estimate) latest register +0.365 ns and earliest -0.370 ns from the mean (top-cl11: +0.407 ns)",0.277,,0.050,,,9215523,cbbad4c
+top-bd1-grt,rast_top,"the same at global route after the flow's repair: 0 overflow; spread +0.372 / -0.340 ns (top-cl11: +0.578 / -0.388); the first try stopped in the legalisation after the flow's repair (DPL-0036 on one wire buffer over an SRAM), this one ran with the legaliser's range widened",0.154,,0.050,0,,9215523,cbbad4c
+top-bd1-route,rast_top,"the same routed: repair stage's own extraction before repair; spread +0.471 ns (top-cl11: +0.707); 11 slew, capacitance or fanout misses counted with diodes; detailed route left 2 to 3 Metal5 shorts to VDD (net26016 below the top strap of image bank 5) through 64 iterations; stopped in the repair stage",0.083,,0.004,0,3,9215523,cbbad4c
+top-bd2-grt,rast_top,"top-bd1's tree with Metal5 blocked within 7.2 um below the top strap of each single-port SRAM (commit aff15d7): global route after the flow's repair, 0 overflow; spread +0.388 ns",0.154,,0.051,0,,9215523,aff15d7

@@ -545,3 +545,73 @@ adder. Hold passed at every corner in both modes (+0.042 ns at fast in
 ``func``), and no pin is over a slew, capacitance or fanout limit. The
 electrical row is removed and a clocks row added in ``signoff/pending``.
 
+
+Clock regions between SRAM rows (runs ``top-bd1``, ``top-bd2``)
+-----------------------------------------------------------------
+
+The late branch of ``top-cl11`` was read on its routed top with the repair
+stage's own extraction (slow corner, 1.12 times the capacitance). The path to
+``u_piece_store/head_capture[0][20]`` (+0.707 ns after the mean) ran down the
+west tree through 19 buffers of about 0.12 ns each to
+``clkbuf_7_61_0_clk_west_regs`` at (561, 1085) um, in the channel between two
+piece SRAMs, and from there through ``wire30970`` (``sg13g2_buf_8``, 0.281 pF),
+``wire30969`` (0.171 pF, 0.374 ns with its wire) and ``wire30968`` to
+``clkbuf_leaf_228_clk_west_regs`` at (796, 1932) um, in the channel below
+the head SRAMs: 0.95 ns from the level-7 buffer to the leaf where a level
+takes 0.12 ns. The level-5 to level-7 buffers of that part of the tree all
+stood at y = 1,085 to 1,107 um while their leaves stood at y = 1,850 to
+1,930 um, three SRAMs away. The tree builder places a branch point at the
+centre of its sinks; the west column's sinks lie in channels between SRAM
+rows, so the centres of its upper levels fall on SRAMs, the buffers are
+legalised into another channel, and the repeaters that the tree stage adds on
+the long nets afterwards (``repair_clock_nets``) are not balanced.
+
+The clock net is now cut into one region for each channel between SRAM rows
+on either side of the tile column (``flow/scripts/top_pre_cts.tcl``,
+``RAST_CLOCK_CHANNEL`` = 60 um): a sink beside an SRAM row joins the nearest
+channel, and each region's root buffer stands at the sink nearest its sinks'
+centre. The run gave four regions on the west side (1,274, 486, 471 and 153
+sinks) and five on the east (107, 626, 858, 734 and 293); the tree builder
+built one tree in each and balanced them with 129 delay buffers (CTS-0036;
+82 with two regions). The repair stage no longer moves clock leaves.
+
+Run ``top-bd1`` (commit cbbad4c, from ``top-cl11``'s placement,
+``NUM_CORES`` 4 to 6; spread is the latest register's arrival after the mean,
+and the earliest register's before it):
+
+=============================================  ===========  ===========  ================
+stage (own estimate or extraction)             setup (ns)   hold (ns)    spread (ns)
+=============================================  ===========  ===========  ================
+after the tree (placement estimate)            +0.277       +0.050       +0.365 / -0.370
+global route, after the flow's repair          +0.154       +0.050       +0.372 / -0.340
+routed top, own extraction                     +0.083       +0.004       +0.471
+=============================================  ===========  ===========  ================
+
+against +0.115 / met / +0.407, -0.206 / -0.044 / +0.578 / -0.388 and +0.002 /
+-0.129 / +0.707 ns in ``top-cl11``. The latest registers are now the 64
+``u_readout/rd_rsp_data`` flops behind their clock gate, and the earliest the
+gated ``u_former`` piece registers.
+
+Two routing faults came with the new tree. First, the legaliser after the
+flow's repair on global-route parasitics stopped on one wire buffer
+(DPL-0036 on ``u_image_store/wire31660``), as ``top-cts2`` had: the repair
+puts wire buffers along long nets, some over an SRAM, and the legaliser's
+default range (500 sites, 100 rows) found no free site where the channels
+beside the SRAMs are full of their input hold cells. Within the global-route
+stage ``detailed_placement`` now reaches 1,000 um across and 500 um up and
+down (``flow/scripts/top_route.tcl``); in ``top-bd1`` the largest move was
+246 um. Second, detailed routing left two to three shorts to VDD on Metal5
+through all 64 iterations of each of its passes, on one readout net
+(``net26016``) at the top edge of image bank 5. Over an SRAM, Metal5 is free
+between the straps of its grid, and a wire there can leave only sideways,
+since Metal4 below is the SRAM's. On every single-port SRAM the top strap
+straddles the SRAM's top edge (for bank 5 it spans 814.96 to 817.16 um, the
+edge is at 816.72 um), so the global route's cell that holds the edge offers
+Metal5 tracks on both sides of the strap as one; the router took a track
+below the strap and then had to cross it to reach the load in the channel
+above. Metal5 is now blocked within one global-route cell (7.2 um) below such
+a strap, over the whole SRAM width, for every later stage (12 SRAMs; the
+head SRAMs' top straps stand 8 um inside their edge). Run ``top-bd2``
+(commit aff15d7, ``top-bd1``'s tree) then read at global route: 0 overflow,
+setup +0.154 ns, hold +0.051 ns, spread +0.388 ns; that net's Metal5 guide
+now lies above the strap.
