@@ -615,3 +615,36 @@ head SRAMs' top straps stand 8 um inside their edge). Run ``top-bd2``
 (commit aff15d7, ``top-bd1``'s tree) then read at global route: 0 overflow,
 setup +0.154 ns, hold +0.051 ns, spread +0.388 ns; that net's Metal5 guide
 now lies above the strap.
+
+``top-bd2`` was routed with no violation in each pass of the flow's detailed
+router, and its repair stage (no leaf moves now) read on its own extraction:
+
+=============================================  ===========  ===========  ===========
+stage (own extraction)                         setup (ns)   hold (ns)    spread (ns)
+=============================================  ===========  ===========  ===========
+routed top, before the repair stage            +0.368       +0.004       +0.512
+repair stage, round 1                          +0.228       +0.015       +0.511
+repair stage, round 2                          +0.238       +0.045       +0.506
+=============================================  ===========  ===========  ===========
+
+The stage counted 11, 2 and 1 slew, capacitance or fanout misses; its fanout
+count includes the antenna diodes, which sign-off's does not. Sign-off's
+timing checks on the final database of ``top-bd2`` (``signoff run
+signoff/rast_top.toml -D variant=bd2 --only slack,clocks,electrical``)::
+
+   PASS  electrical   19 of 19 items passed
+   FAIL  slack        30 of 31 items passed
+         fail pending/*: nothing fails under the pending row rast_top:slack: remove the row
+   FAIL  clocks       16 of 17 items passed
+         fail pending/*: nothing fails under the pending row rast_top:clocks: remove the row
+
+   setup/func/slow_1p08V_125C      0.23757 ns, u_binner/serial_count[1] to u_binner/occ_map_0[416]
+   hold/func/fast_1p32V_m40C       0.044526 ns, u_image_store/g_bank[7].sweep_here to g_bank[7] A_DIN[32]
+   hold/shift/fast_1p32V_m40C      0.046259 ns, u_merge/lit[441] to u_merge/owner_store[91]/SCD
+   port_skew/shift/slow/clk        0.48237 ns (at most 0.6), u_readout/rd_rsp_data[38] at 4.257, mean 3.775
+   port_skew/func/slow/clk         0.48237 ns (at most 0.5), 0 of 126 port registers over
+
+Both pending rows were removed (commit b15f046). In ``func`` the clock's port
+registers are the 126 that face the block's ports, among them the 64
+``rd_rsp_data`` flops behind their clock gate, the latest of the tree; their
+limit is 0.5 ns, so that item passes with 18 ps to spare.

@@ -125,14 +125,26 @@ for {set round 1} {$round <= $rounds} {incr round} {
   }
   puts "ECO round $round: wires of $removed signal nets removed"
   detailed_route {*}$route_args
-  # Antenna repair with the 20% margin of flow/scripts/top_antennas.tcl, at most three rounds. The
-  # test of each round is the repair with its margin: a test without it (check_antennas) let the last
-  # route of run top-cl6 stand with a Metal2 run at 198.7 times its gate's area, which the kit's deck,
-  # counting the gate's Metal1 too, read as 200.2 against 200 (runs/antenna_strict.rst).
-  for {set antenna 0} {$antenna < 3 && [repair_antennas -ratio_margin 20]} {incr antenna} {
+  # Antenna repair with the 20% margin of flow/scripts/top_antennas.tcl: the margin keeps a run at
+  # 198.7 times its gate's area, which the kit's deck, counting the gate's Metal1 too, read as 200.2
+  # against 200 (run top-cl6, runs/antenna_strict.rst), from standing. repair_antennas answered true
+  # also where it had found nothing (run top-bd2, first round), so the three rounds of repair and
+  # routing that it was allowed always ran, and the clean build of commit aff15d7 ended its second round with one
+  # net over (22, 3 and 2 nets repaired; the last detailed route laid a Metal2 run of 314 times the
+  # gate's area on u_replay/net23751), which failed sign-off's antenna check. Repair and routing now
+  # repeat until check_antennas, which counts the nets over a plain limit, finds none, at most six
+  # times, and the round reports what is left.
+  set antenna_rounds 0
+  while {1} {
+    repair_antennas -ratio_margin 20
     detailed_route {*}$route_args
+    incr antenna_rounds
+    set antenna_left [check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log]
+    if {$antenna_left == 0 || $antenna_rounds >= 6} {
+      break
+    }
   }
-  check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log
+  puts "ECO round $round: $antenna_rounds antenna repairs, $antenna_left nets over an antenna limit"
 
   # FILL AND SUPPLIES
   filler_placement $::env(FILL_CELLS)
