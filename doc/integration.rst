@@ -494,30 +494,26 @@ Metal1 to Metal5 unless the chip's owner of the process monitor allows it.
 Open items
 ----------
 
-The latest top, from the clean ``make signoff`` at commit c0fb34c (run
-``clean-c0fb34c``), fails sign-off. Its hold passes at every corner in both
-modes, the clock checks pass (port skew in ``shift`` 0.531 ns at slow against
-0.6 ns), and DRC, LVS and IR drop pass. These misses are open:
+The latest top, from the clean ``make signoff`` at commit aff15d7 (run
+``clean-aff15d7``), fails sign-off on one antenna net; its DRC run was
+stopped by the machine (out of memory) and passed when run again alone on the
+same layout. Its setup and hold pass at every
+corner in both modes (setup +0.238 ns and hold +0.045 ns at their worst), the
+clock checks pass (port skew 0.482 ns at slow against 0.6 ns in ``shift`` and
+0.5 ns in ``func``), slew, capacitance and fanout pass, and LVS, routing and
+IR drop pass (VDD 0.47%, VSS 0.35%). These items are open:
 
-* setup in ``func`` at the slow corner, -0.581 ns at 74 of 14,975 endpoints
-  (the walkers' credit and queue registers and the piece SRAMs' addresses);
-  ``top-cl6`` (commit 97de896) had met it at +0.122 ns,
-* one pin over the capacitance limit at slow (``u_merge/bank_addr[4]``,
-  307.4 fF against 300 fF),
-* the strict antenna deck finds 20 markers on two gates of the top (ratios
-  200.25 and 200.49 against 200, ``make antenna-check``), which sign-off's
-  antenna check passes.
+* one net over an antenna limit, ``u_replay/net23751`` on Metal2 at the gate
+  of ``u_replay/g_walker[3].u_walker/_701_`` (ratio 314 against 200), left by
+  the repair stage's antenna loop; the loop now repeats until no net is over,
+  which has not yet been through a clean run,
+* the strict antenna deck finds 22 markers on that run's GDS, 12 at the same
+  gate and 10 at two gate areas inside the piece SRAM
+  ``u_piece_store/g_buffer[1].g_piece[0]`` near its top edge, whose cause has
+  not been found,
 
-A later flow (commit 2178064: copies of the read-mux select, a 0.6 ns data
-slew limit in the flow's repairs, the gaps between SRAMs blocked) met setup
-on the routed top before its repair stage, but its clock's latest registers
-stand 0.707 ns after the mean, over the shift mode's port skew limit of
-0.6 ns; after the repair stage its own extraction read setup -0.114 ns and
-hold +0.042 ns (run ``top-cl11``). The sign-off of its clean build
-(``clean-2178064``) read setup -0.114 ns at one endpoint and a port skew of
-0.708 ns in ``shift``; hold, slew, capacitance and fanout passed; its verdict
-had not been reached when these notes were written. The strict antenna deck
-found no marker on its GDS.
+The figures in the sections above come from the earlier runs named there;
+they are to be taken again from a run that signs off.
 
 These figures rest on estimates or stand in for a measurement:
 

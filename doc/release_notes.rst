@@ -1,10 +1,10 @@
 Flageolet-RAST 1.0 release notes (draft)
 ========================================
 
-This draft of the 1.0 release notes gives the figures of the current best runs,
-``top-lead-signoff2`` for ``rast_top`` and ``tile-lead-eco`` for
-``rast_tile``, and each of them will be replaced by the figure of the final
-clean run before release.
+This draft of the 1.0 release notes gives the figures of the latest clean
+build, ``clean-aff15d7`` (``make signoff`` from a fresh clone of commit
+aff15d7), whose top does not pass sign-off yet; they will be replaced by those
+of the clean run that signs off both levels.
 
 Flageolet-RAST 1.0 is the tile-binned vector rasterizer ``rast_top`` on IHP
 SG13G2 at 115 MHz, with ``NUM_ENGINES`` = 4 hardened copies of the coverage
@@ -47,13 +47,14 @@ Sign-off
      - commit
      - verdict
    * - ``rast_tile``
-     - ``tile-lead-eco``
-     - b62369f
-     - SIGNOFF PASS, 29 checks
+     - ``clean-aff15d7``
+     - aff15d7
+     - SIGNOFF PASS, 28 checks; with ``--release`` 29 checks
    * - ``rast_top``
-     - ``top-lead-signoff2``
-     - 078d675
-     - SIGNOFF FAIL: slack, clocks and electrical open
+     - ``clean-aff15d7``
+     - aff15d7
+     - SIGNOFF FAIL: one antenna net; DRC run stopped by the machine (out of
+       memory), PASS when run again alone; every other check passed
 
 The release needs SIGNOFF PASS on both levels from one commit, with the
 hand-off built and read back from that commit on a clean checkout.
@@ -72,48 +73,47 @@ Figures
    * - clock
      - 115 MHz (8.70 ns)
      - 8.70 ns
-     - ``top-lead-signoff2``
+     - ``clean-aff15d7``
    * - top setup, slow, ``func``
      - at least 0
-     - -2.216 ns
-     - ``top-lead-signoff2``
+     - +0.238 ns
+     - ``clean-aff15d7``
    * - top hold, fast
      - at least 0
-     - -0.016 ns
-     - ``top-lead-signoff2``
+     - +0.045 ns
+     - ``clean-aff15d7``
    * - tile setup and hold
      - at least 0
-     - +0.385 ns, +0.032 ns
-     - ``tile-lead-eco``
+     - +0.272 ns, +0.044 ns
+     - ``clean-aff15d7``
    * - accumulate loop, each instance
      - at least 0
-     - setup +1.244 ns (slow), hold +0.362 ns (fast)
-     - ``loop-lead``
+     - setup +1.196 ns (slow), hold +0.352 ns (fast)
+     - ``clean-aff15d7``
    * - static drop per rail
      - 3% (1.5% a level)
-     - top 0.58%, tile 0.08%
-     - ``top-lead-signoff2``, ``tile-lead-eco``
+     - top 0.47% (VDD), 0.35% (VSS); tile 0.08%
+     - ``clean-aff15d7``
    * - power, top workload
      - recorded
-     - 181.6 mW
-     - ``top-lead-signoff2``
+     - 162.0 mW
+     - ``clean-aff15d7``
    * - outline
      - about twice as wide as tall
      - 4,196.16 x 2,196.18 um
-     - ``handoff-lead``
+     - ``clean-aff15d7``
    * - scan chains
      - at most 2,000 flops
-     - 1,667 (tiles), at most 1,599 (top)
-     - ``top-lead-eco``
+     - 1,667 (tiles), 1,698 and 71 (top)
+     - ``clean-aff15d7``
 
 Known limits
 ------------
 
-* The top misses setup, hold, slew, capacitance and clock-pin slew in
-  ``top-lead-signoff2`` (integration notes, section Open items). The repair
-  stage as committed has not been run as a whole.
-* The strict antenna deck finds 78 markers on eight gates of the top, which the
-  kit's deck passes.
+* The top fails sign-off on one antenna net in ``clean-aff15d7``
+  (integration notes, section Open items).
+* The strict antenna deck finds 22 markers on the top of ``clean-aff15d7``,
+  at the same gate and inside one piece SRAM.
 * The block carries no metal fill, and its density is left to the chip's fill
   and checks.
 * The tile's Liberty views come from the tile flow's own extraction at every

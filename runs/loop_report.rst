@@ -150,3 +150,44 @@ report names the top's verdict::
 The changed path in that clone was ``runs/signoff.csv``, which the run's own
 ``--record`` had rewritten. The figures are not hand-off figures while the
 top's sign-off fails.
+
+Run ``clean-aff15d7``
+---------------------
+
+``make signoff`` of the clean build ``clean-aff15d7`` ran ``make
+loop-report`` after the top's sign-off. The report's head and table
+(``build/handoff/loop_report.txt``; the commit it names is the checkout's,
+fast-forwarded to b15f046 before the top's sign-off, and "not clean" because
+``--record`` had rewritten ``runs/signoff.csv`` in it)::
+
+   Accumulate loop of each rast_tile instance in rast_top, mode func
+
+   run          loop-base
+   commit       b15f046e096fc02172c08b5956e80dfb01d672b7 (tree not clean (1 paths changed or untracked))
+   top          sign-off run rast_top-base (FAIL), build/flow/results/ihp-sg13g2/rast_top/base/6_final.odb sha256 f7158014e6d4bd95
+   tile         sign-off run rast_tile-base (PASS), build/flow/results/ihp-sg13g2/rast_tile/base/6_final.odb sha256 ef461d0193d47399
+   method       flat timing of both netlists and SPEFs, one corner in each session, propagated clocks
+
+   Clock arrival (ns, early / late) at the gates on each instance's clk pin and at its 1,024 word flops,
+   setup slack at the slow corner and hold slack at the fast corner (ns), and the loop endpoints timed:
+
+   instance          clk pin slow   clk pin fast   flops slow     flops fast     setup   endpoints  hold    endpoints
+   g_tile[0].u_tile  2.165 / 2.420  1.008 / 1.135  3.508 / 4.248  1.592 / 1.901  +1.196  1024       +0.352  1024
+   g_tile[1].u_tile  2.252 / 2.516  1.051 / 1.183  3.588 / 4.337  1.631 / 1.944  +1.196  1024       +0.352  1024
+   g_tile[2].u_tile  2.151 / 2.404  1.006 / 1.133  3.492 / 4.230  1.589 / 1.898  +1.196  1024       +0.352  1024
+   g_tile[3].u_tile  2.615 / 2.918  1.220 / 1.370  3.964 / 4.752  1.808 / 2.139  +1.196  1024       +0.352  1024
+
+   Worst paths (start and end register):
+
+   g_tile[0].u_tile  setup, slow  +1.196  g_bank[2].u_bank/g_word[3].value[2]$_DFF_P_ -> g_bank[2].u_bank/g_word[4].value[13]$_DFF_P_
+   g_tile[0].u_tile  hold, fast   +0.352  g_bank[3].u_bank/g_word[7].value[15]$_DFF_P_ -> g_bank[3].u_bank/g_word[12].value[14]$_DFF_P_
+   g_tile[1].u_tile  setup, slow  +1.196  g_bank[2].u_bank/g_word[3].value[2]$_DFF_P_ -> g_bank[2].u_bank/g_word[4].value[13]$_DFF_P_
+   g_tile[1].u_tile  hold, fast   +0.352  g_bank[3].u_bank/g_word[7].value[15]$_DFF_P_ -> g_bank[3].u_bank/g_word[12].value[14]$_DFF_P_
+   g_tile[2].u_tile  setup, slow  +1.196  g_bank[2].u_bank/g_word[3].value[2]$_DFF_P_ -> g_bank[2].u_bank/g_word[4].value[13]$_DFF_P_
+   g_tile[2].u_tile  hold, fast   +0.352  g_bank[3].u_bank/g_word[7].value[15]$_DFF_P_ -> g_bank[3].u_bank/g_word[12].value[14]$_DFF_P_
+   g_tile[3].u_tile  setup, slow  +1.196  g_bank[2].u_bank/g_word[3].value[2]$_DFF_P_ -> g_bank[2].u_bank/g_word[4].value[13]$_DFF_P_
+
+The top's sign-off of that run failed (antenna, and a DRC run stopped by the
+machine), so these are not hand-off figures. The tiles' clock pins now come
+2.15 to 2.92 ns after the clock port at slow, with the tree built in regions
+between SRAM rows; the loop's slacks equal those of ``clean-c0fb34c``.

@@ -80,3 +80,6 @@ top-bd1-cts,rast_top,"top-cl11's placement with one clock tree for each channel 
 top-bd1-grt,rast_top,"the same at global route after the flow's repair: 0 overflow; spread +0.372 / -0.340 ns (top-cl11: +0.578 / -0.388); the first try stopped in the legalisation after the flow's repair (DPL-0036 on one wire buffer over an SRAM), this one ran with the legaliser's range widened",0.154,,0.050,0,,9215523,cbbad4c
 top-bd1-route,rast_top,"the same routed: repair stage's own extraction before repair; spread +0.471 ns (top-cl11: +0.707); 11 slew, capacitance or fanout misses counted with diodes; detailed route left 2 to 3 Metal5 shorts to VDD (net26016 below the top strap of image bank 5) through 64 iterations; stopped in the repair stage",0.083,,0.004,0,3,9215523,cbbad4c
 top-bd2-grt,rast_top,"top-bd1's tree with Metal5 blocked within 7.2 um below the top strap of each single-port SRAM (commit aff15d7): global route after the flow's repair, 0 overflow; spread +0.388 ns",0.154,,0.051,0,,9215523,aff15d7
+top-bd2-eco,rast_top,"repair stage of top-bd2 (no leaf moves): before setup +0.368 / hold +0.004 ns, spread +0.512 ns; round 1 +0.228 / +0.015 ns, +0.511 ns; round 2 as given, spread +0.506 ns; sign-off's slack, clocks and electrical checks on its final database passed but for the two old pending rows (shift port skew 0.482 ns)",0.238,,0.045,0,0,9215523,aff15d7
+clean-aff15d7-signoff,rast_top,"make signoff from a fresh clone of aff15d7 (NUM_CORES=8, started 09:53 UTC; checkout fast-forwarded to b15f046 before the top's sign-off): rast_tile SIGNOFF PASS (28 checks; --release: PASS, 29); rast_top SIGNOFF FAIL, 28 passed, antenna failed (1 net, ratio 314.03) and drc stopped by the machine's out-of-memory killer (run again alone on the same layout: PASS); figures equal top-bd2's",0.238,,0.045,0,,9215523,aff15d7
+top-bd4-antenna,rast_top,"one more antenna repair and detailed route on a copy of top-bd2's final database: nets over an antenna limit 1 before, 0 after",,,,,,9215523,aff15d7

@@ -648,3 +648,57 @@ Both pending rows were removed (commit b15f046). In ``func`` the clock's port
 registers are the 126 that face the block's ports, among them the 64
 ``rd_rsp_data`` flops behind their clock gate, the latest of the tree; their
 limit is 0.5 ns, so that item passes with 18 ps to spare.
+
+Clean build ``clean-aff15d7``
+-----------------------------
+
+``make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record`` in a fresh clone of commit
+aff15d7 with an empty ``build/``, started 09:53 UTC. Its tile, its top's tree
+(the same nine regions and tile clock branches), global route and repair
+stage gave the figures of ``top-bd1`` and ``top-bd2`` line for line. Before
+the top's sign-off began (12:35 UTC) the checkout was fast-forwarded to commit
+b15f046, which changes only ``signoff/pending`` (the slack and clocks rows
+removed after ``top-bd2``'s timing checks passed) and ``runs/``; no flow input
+changed, so no stage ran again. The tile's sign-off passed (28 checks, every
+figure as before). The top's::
+
+   FAIL  antenna      0 of 1 items passed
+         fail nets: 1 nets break an antenna rule: u_replay/net23751 on Metal2 at
+         u_replay/g_walker[3].u_walker/_701_/A1 (ratio 314.03, at most 200.00)
+   ERROR drc          2 of 3 items passed, 3988 s
+         error run: klayout exited with -9: no output; see build/signoff/rast_top-base/drc/extra0.log
+   SIGNOFF FAIL rast_top (not signed off): 28 passed; failed: antenna, drc
+
+Every other check passed: lock, design, size, structure, equiv, placement,
+crossings, grid, bench, electrical, parasitics, slack, corners, macros,
+exceptions, clocks, constrained, sdc, lvs, routing, coverage, power, rtl,
+gatesim, ir, mutants and goals. Setup in ``func`` +0.238 / +2.495 / +2.978 ns
+(slow, typical, fast), in ``shift`` +0.431 / +3.893 / +5.896 ns; hold in
+``func`` +0.177 / +0.099 / +0.045 ns, in ``shift`` +0.197 / +0.100 /
++0.046 ns; port skew 0.482 ns at slow; IR drop VDD 0.47% (5.59 mV), VSS
+0.35% (4.23 mV); power 162.0 mW on the top's workload.
+
+The DRC error is this machine's, not the layout's: the kernel's out-of-memory
+killer stopped the deck's KLayout process (6.9 GB resident) while two sign-off
+runs of the top (this one and a ``--release`` run beside it) and a repair-stage
+trial ran together. The DRC check was run again alone on the same final
+layout (``signoff run signoff/rast_top.toml -D variant=base -j 8 --only drc``,
+an output folder of its own, 13:45 to 14:37 UTC)::
+
+   PASS  drc          3 of 3 items passed, 3085 s
+         note: black boxes, not checked inside: rast_tile (passed in build/signoff/rast_tile-base/report.json)
+         note: black boxes, not checked inside: RM_IHPSG13_1P_512x64_c2_bm_bist, RM_IHPSG13_2P_512x16_c2_bm_bist (the kit's)
+         note: density was not checked
+
+So of the top's checks only antenna fails on this layout.
+
+The antenna net: the repair stage's second round repaired 22, 3 and 2 nets
+with its 20% margin, one detailed route after each, and the route after the
+third laid a Metal2 run of 314 times the gate's area on ``u_replay/net23751``;
+the stage allowed three repairs, and ``repair_antennas`` had answered true also
+where it found nothing (``top-bd2``, first round), so that cap, not the
+repair, ended the loop. The loop now repeats until ``check_antennas`` finds no
+net over, at most six times (commit d2324f4). One further repair and detailed
+route on a copy of the final database of ``top-bd2`` (run ``top-bd4``; that
+database equals the clean build's) left no net over: ``check_antennas`` read
+1 before and 0 after. A clean run with the new loop has not been made.
