@@ -121,3 +121,41 @@ the limit, and a later layout can bring such a gate back; the step tried in
 ``top-cl11e`` (not in the repository's flow) is one answer for that case, once
 its route is clean.
 
+
+Clean run at aff15d7
+--------------------
+
+``make antenna-check`` on the top's final GDS of ``clean-aff15d7`` found 22
+markers, ``Ant.b`` on the cumulative layers, on two gates (two gate polygons
+each):
+
+==========================================  ==========  ======  ======  ======
+gate polygons at (um)                       cumulative  Metal1  Metal2  Metal3
+==========================================  ==========  ======  ======  ======
+x 1,280.5 to 1,281.5, y 1,081.7 to 1,084.1  316.30      2.28    314.02  0
+x 987.6 to 987.8, y 1,514.4 to 1,517.0      203.92      1.27    63.92   138.72
+==========================================  ==========  ======  ======  ======
+
+The first is the gate of ``u_replay/g_walker[3].u_walker/_701_/A1`` on net
+``u_replay/net23751``, which sign-off's antenna check fails as well (314.03 on
+Metal2); the repair stage's antenna loop stopped with that net over, and the
+loop now repeats until none is (``runs/top_closure.rst``).
+
+The second lies inside the piece SRAM ``u_piece_store/g_buffer[1].g_piece[0]``
+(mirrored, ``MX``, so its pins face north on its top edge at y 1,522.3 um),
+8 um below the pin ``A_DIN[53]`` at x 988.8 um. Its net is
+``sram_hold_net_358``, from the hold delay cell ``sram_hold_358``
+(``sg13g2_dlygate4sd3_1``, 9.5 um north of the pin) to the pin. The top's
+route of that net, read from the final DEF, is 9.55 um of Metal2 and 1.92 um
+of Metal3; at the 0.2 um wire width and the pin's gate area of 0.20085 um2
+(the SRAM LEF's ``ANTENNAGATEAREA``) that is about 9.5 of the Metal2 ratio and
+1.9 of the Metal3 ratio. The remaining 192 or so of the cumulative 203.9 is the
+SRAM's own wiring between its pin and its input gate. The deck credits no
+driver diffusion, and the SRAM's input has no diode of its own, so any top
+route of more than about 8 um of Metal2 and Metal3 on that pin puts it over
+200. Sign-off's antenna check and ``check_antennas`` pass the net: the tech
+LEF's cumulative limit rises from 200 to 3,200 once 0.16 um2 of diffusion (the
+hold cell's output) joins the net, which the route does on Metal2. In
+``clean-2178064`` the same pin had a shorter route and no marker. The remedy
+is a diode beside the SRAM's input pins (``sg13g2_antennanp``), which the flow
+does not place yet; the item stays in ``signoff/pending``.
