@@ -143,19 +143,28 @@ loop now repeats until none is (``runs/top_closure.rst``).
 
 The second lies inside the piece SRAM ``u_piece_store/g_buffer[1].g_piece[0]``
 (mirrored, ``MX``, so its pins face north on its top edge at y 1,522.3 um),
-8 um below the pin ``A_DIN[53]`` at x 988.8 um. Its net is
-``sram_hold_net_358``, from the hold delay cell ``sram_hold_358``
-(``sg13g2_dlygate4sd3_1``, 9.5 um north of the pin) to the pin. The top's
-route of that net, read from the final DEF, is 9.55 um of Metal2 and 1.92 um
-of Metal3; at the 0.2 um wire width and the pin's gate area of 0.20085 um2
-(the SRAM LEF's ``ANTENNAGATEAREA``) that is about 9.5 of the Metal2 ratio and
-1.9 of the Metal3 ratio. The remaining 192 or so of the cumulative 203.9 is the
-SRAM's own wiring between its pin and its input gate. The deck credits no
-driver diffusion, and the SRAM's input has no diode of its own, so any top
-route of more than about 8 um of Metal2 and Metal3 on that pin puts it over
-200. Sign-off's antenna check and ``check_antennas`` pass the net: the tech
-LEF's cumulative limit rises from 200 to 3,200 once 0.16 um2 of diffusion (the
-hold cell's output) joins the net, which the route does on Metal2. In
-``clean-2178064`` the same pin had a shorter route and no marker. The remedy
-is a diode beside the SRAM's input pins (``sg13g2_antennanp``), which the flow
-does not place yet; the item stays in ``signoff/pending``.
+under the pin ``A_BIST_DIN[53]`` at x 987.8 um (the shapes were read from the
+GDS with KLayout's Python module around the marker). Its net is ``net1720``,
+from the tie cell ``u_piece_store/g_buffer[1].g_piece[0].u_sram/u_macro_1720``
+(``sg13g2_tielo``, output ``L_LO``), which stands 138 um east of the pin, at
+x 1,126.6 um, beyond the SRAM's east edge. The final DEF routes it on 55.7 um
+of Metal2 from the pin, 139.6 um of Metal3, 29.8 um of Metal4 and 19.8 um of
+Metal2 at the tie cell. At the 0.2 um width and the pin's gate area of
+0.20085 um2, the first Metal2 part with the SRAM's own 1.79 um2 of Metal2 (its
+LEF's ``ANTENNAPARTIALMETALAREA``) gives the deck's Metal2 ratio of 63.9, and
+the Metal3 its 138.7. The deck
+credits no driver diffusion, so the tie cell's output does not count; the
+tech LEF's cumulative rule raises the limit from 200 to 3,200 once 0.16 um2 of
+diffusion joins the net, so ``check_antennas`` and sign-off's antenna check
+pass it. The SRAM's own wiring adds little: the strict deck with its ratio
+lowered to 100, run on the SRAM's GDS alone, marks one gate (ratio 122.0,
+at x 380.4 um in the SRAM) and not this one.
+
+The tie cell stands so far off because global placement kept the two rows
+along each piece SRAM's pin edge closed (``flow/scripts/piece_channels.tcl``),
+so the tie cells that the floorplan gives each unused SRAM input (BIST ports,
+byte masks) were placed beyond them. On that final database, of the 2,772 tie
+nets into macro pins, 164 span under 10 um, 1,795 from 10 to 30 um, 751 from
+30 to 60 um and 62 more than 60 um, the longest 484.7 um (``A_BM[31]`` of the
+same SRAM); the 20 longest all belong to that SRAM. The remedy is to put each
+such tie cell beside its pin once the rows open, after global placement.
