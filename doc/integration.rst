@@ -10,26 +10,17 @@ scan pins. The chip reads ``NUM_ENGINES`` from the CONFIG register.
 Where the figures come from
 ---------------------------
 
-The figures below were measured on the ``lead`` databases, which do not pass
-sign-off yet (see Open items). Each one names its run:
+Every figure below comes from the clean build ``clean-a98213b``: one
+``make signoff`` from a fresh clone of commit a98213b, which gave SIGNOFF PASS
+for both levels. Each figure names its run:
 
-* ``top-lead-signoff2``, the sign-off run of the top after one repair round
-  (commit 078d675),
-* ``tile-lead-eco``, the sign-off run of the tile (commit b62369f, SIGNOFF
-  PASS),
-* ``handoff-lead``, ``make handoff FLOW_VARIANT=lead`` on those two runs, with
-  the loop report ``loop-lead``.
-
-Later tops, ``top-cl6`` (sign-off run ``top-cl6-signoff``, commit 97de896)
-and the clean run ``clean-c0fb34c`` (commit c0fb34c), have their own
-floorplan of the piece SRAMs; the open items of the latest are listed below.
-The views and figures of the sections between were not taken again from
-them, since the hand-off is to come from a run that signs off.
+* ``clean-a98213b``, the sign-off runs ``rast_top-base`` and ``rast_tile-base``
+  of that build and its own checks of the final layouts,
+* ``handoff-a98213b``, ``make handoff`` on that build's databases and sign-off
+  runs, with its read-back and the loop report ``loop-a98213b``.
 
 The outline, the keep-out, the grid's layers and pitches, the budgets and the
-reset lengths are fixed. Every measured figure (slacks, drops, insertion
-delays, pin positions, densities, chain lengths) will be taken again from the
-final clean run, and this page updated with that run's names.
+reset lengths are fixed by the specification and the floorplan.
 
 Hand-off views
 --------------
@@ -74,11 +65,11 @@ Outline and pins
 ----------------
 
 The outline is 4,196.16 x 2,196.18 um with its origin at the south-west
-corner. The GDS's bounding box equals the LEF's SIZE (``handoff-lead``). Every
+corner. The GDS's bounding box equals the LEF's SIZE (``handoff-a98213b``). Every
 signal pin is a 0.2 x 0.72 um rectangle at the edge, on Metal3 on the west and
 east edges and on Metal2 on the south edge. The north edge has no signal pin.
 Positions are the pin centres along the edge, from the south-west corner
-(``handoff-lead``):
+(``handoff-a98213b``):
 
 .. list-table::
    :header-rows: 1
@@ -97,7 +88,7 @@ Positions are the pin centres along the edge, from the south-west corner
    * - readout
      - east
      - Metal3
-     - y 821.1 to 1,389.8
+     - y 698.5 to 1,370.5
      - ``rd_*`` (79)
    * - core clock
      - south
@@ -107,23 +98,22 @@ Positions are the pin centres along the edge, from the south-west corner
    * - core reset and test
      - south
      - Metal2
-     - x 249.1 to 731.0
+     - x 249.1 to 515.0
      - ``rst_n``, ``scan_en``, ``test_mode``
    * - register port
      - south
      - Metal2
-     - x 241.4 to 3,120.5
-     - ``reg_*`` (75), ``reg_clk`` at x 2,825.8
+     - x 241.4 to 3,055.2
+     - ``reg_*`` (74), ``reg_clk`` at x 2,928.5
    * - scan
      - south
      - Metal2
-     - x 240.5 to 3,312.5
+     - x 240.5 to 3,504.5
      - ``scan_in``, ``scan_out`` (13 each)
 
 The south pins are placed by the flow anywhere between 40 um east of the
 keep-out and 40 um short of the east edge, so their order is not grouped by
-interface and may move in the final run. ``reg_wdata`` spreads over most of that
-band (x 241.4 to 2,937.1).
+interface. ``reg_wdata`` spreads over most of that band (x 241.4 to 3,055.2).
 
 Keep-out
 --------
@@ -131,7 +121,7 @@ Keep-out
 The process monitor's keep-out is the 200 x 200 um square at the south-west
 corner (specification, section Floorplan). The block has no cell, pin or
 Metal1 to Metal5 shape there (``scripts/check_keepout.py`` on the GDS of
-``handoff-lead``), and its LEF obstructs Metal1 to Metal5 only outside it, so the monitor can be placed there and wired on Metal1 to Metal5.
+``clean-a98213b``), and its LEF obstructs Metal1 to Metal5 only outside it, so the monitor can be placed there and wired on Metal1 to Metal5.
 Its wiring leaves the corner to the west or south. The block's TopMetal1 and
 TopMetal2 straps pass over the square without vias to the layers below, and the
 LEF obstructs both TopMetal layers over the whole outline. The monitor's own
@@ -192,8 +182,8 @@ with the supply at the TopMetal1 ends only.
 
 The specification allows 3% static drop per rail and shares it equally between
 the levels, since their drops add. The drop was computed at the power of the
-top's workload (181.6 mW, each tile counted with the 18.21 mW of its own run,
-``top-lead-signoff2``) with the supply ideal at every TopMetal1 strap end. The
+top's workload (162.0 mW, each tile counted with the 15.0 mW of its own run,
+``clean-a98213b``) with the supply ideal at every TopMetal1 strap end. The
 chip's own drop up to those ends lies outside this budget.
 
 .. list-table::
@@ -206,15 +196,15 @@ chip's own drop up to those ends lies outside this budget.
      - run
    * - top, from the strap ends
      - 1.5%
-     - VDD 0.58% (6.96 mV), VSS 0.53%
-     - ``top-lead-signoff2``
+     - VDD 0.47% (5.58 mV), VSS 0.35% (4.23 mV)
+     - ``clean-a98213b``
    * - tile, from its Metal5 pins
      - 1.5%
-     - 0.08% (1.0 mV)
-     - ``tile-lead-eco``
+     - VDD 0.08% (0.91 mV), VSS 0.05% (0.58 mV)
+     - ``clean-a98213b``
    * - sum
      - 3%
-     - 0.66%
+     - VDD 0.55%, VSS 0.40%
      -
 
 Clocks
@@ -224,8 +214,11 @@ Clocks
 ``reg_clk`` (20 ns) beside the register port. In ``shift`` both run at 20 ns.
 The block's trees reach every register, the SRAM clock pins and the tiles' clock
 pins. The insertion delay below is the mean arrival at the top's registers,
-from the clock pin, to which the port budgets are referred
-(``rast_top_clocks.tsv``, equal to the figures of ``top-lead-signoff2``).
+from the clock pin, to which the port budgets are referred. The slow and fast
+figures are those of ``rast_top_clocks.tsv`` (``handoff-a98213b``), which equal
+the means of sign-off's port-skew check; the typical figures come from that
+check alone (``clean-a98213b``). Both modes have the same tree and the same
+figures.
 
 .. list-table::
    :header-rows: 1
@@ -237,29 +230,37 @@ from the clock pin, to which the port budgets are referred
      - fast
      - run
    * - ``clk``
-     - 4.073 ns
-     - 2.668 ns
-     - 1.894 ns
-     - ``top-lead-signoff2``
+     - 3.775 ns
+     - 2.465 ns
+     - 1.740 ns
+     - ``clean-a98213b``
    * - ``reg_clk``
-     - 1.124 ns
-     - 0.720 ns
-     - 0.489 ns
-     - ``top-lead-signoff2``
+     - 0.952 ns
+     - 0.615 ns
+     - 0.418 ns
+     - ``clean-a98213b``
 
-The Liberty views carry the spread over the top's registers as
-``min_clock_tree_path`` and ``max_clock_tree_path`` on each clock pin, for a
-rising ``clk`` 3.543 and 4.550 ns at slow and 1.649 and 2.197 ns at fast
-(``handoff-lead``). The chip's tree should reach the block's ``clk`` pin earlier
-than the chip's own registers that talk to the block, by the mean insertion
-delay, so that both sides are clocked together.
+The latest register on a port path (``u_readout/rd_rsp_data[38]``, behind its
+clock gate) is clocked 0.482 ns after the mean at slow, 0.307 ns at typical
+and 0.199 ns at fast. The chip's tree should reach the block's ``clk`` pin
+earlier than the chip's own registers that talk to the block, by the mean
+insertion delay, so that both sides are clocked together.
+
+The Liberty views carry ``min_clock_tree_path`` and ``max_clock_tree_path``
+arcs on each clock pin as OpenROAD's ``write_timing_model`` wrote them. For a
+rising ``clk`` they read 3.300 and 2.649 ns at slow and 1.547 and 1.251 ns at
+fast (``handoff-a98213b``), the maximum below the minimum and both below the
+mean arrival above; for ``reg_clk``, 0.763 and 0.776 ns at slow and 0.348 and
+0.354 ns at fast. How the tool chose the ``clk`` values was not traced. Take
+the insertion delay from ``rast_top_clocks.tsv`` or the table above, not from
+these arcs.
 
 Inside, the tiles hang on the top's tree where their own insertion delay meets
-the top's registers. The loop report (``loop-lead``) gives the tiles' clock pins
-at 2.19 to 2.81 ns (slow) and 1.04 to 1.34 ns (fast), and their accumulator
-flops at 3.84 to 4.97 ns and 1.81 to 2.28 ns. The accumulate loop has +1.244 ns
-of setup slack at slow and +0.362 ns of hold slack at fast in each of the four
-instances, on all 1,024 loop endpoints of each.
+the top's registers. The loop report (``loop-a98213b``) gives the tiles' clock
+pins at 2.15 to 2.92 ns (slow) and 1.01 to 1.37 ns (fast), and their
+accumulator flops at 3.49 to 4.75 ns and 1.59 to 2.14 ns. The accumulate loop
+has +1.196 ns of setup slack at slow and +0.352 ns of hold slack at fast in
+each of the four instances, on all 1,024 loop endpoints of each.
 
 ``reg_clk`` is asynchronous to ``clk``, and the block synchronizes every
 crossing itself. The register port's request and acknowledge are levels, each
@@ -305,8 +306,8 @@ Scan
 The block has 13 chains on ``scan_in[12:0]`` and ``scan_out[12:0]``. Bits 0 to
 7 are the tiles' chains (tile e, chain c at bit 2e + c), bits 8 to 11 the
 top's ``clk`` chains and bit 12 its ``reg_clk`` chain. The chain lengths
-below were traced and shifted on the final netlist of ``top-lead-eco``
-(``runs/scan_shift.rst``):
+below were traced and shifted on the final netlists of ``clean-a98213b``
+(``make scan-shift``, ``runs/scan_shift.rst``):
 
 .. list-table::
    :header-rows: 1
@@ -320,7 +321,7 @@ below were traced and shifted on the final netlist of ``top-lead-eco``
      - 1,667 each
    * - 8 to 11
      - ``clk``
-     - 1,599, 1,599, 1,599, 1,596
+     - 1,698 each
    * - 12
      - ``reg_clk``
      - 71
@@ -373,13 +374,18 @@ and every output sees 10 fF, or 20 fF on ``rd_ready``, ``rd_rsp_valid`` and
      - 3.5 ns
      - 10 ns
      -
-   * - ``scan_en``, ``test_mode``
+   * - ``scan_en``
+     - ``clk`` and ``reg_clk``
+     - held at 0
+     - 10 ns
+     - switches between shift cycles
+   * - ``test_mode``
      -
      - held at 0
      - held at 1
      - static during a test
 
-The read-back of ``handoff-lead`` timed every port on the block's own Liberty
+The read-back of ``handoff-a98213b`` timed every port on the block's own Liberty
 view in a wrapper, with these budgets and the mean arrivals above, and
 propagated clocks. Worst slack per interface (ns, setup and hold):
 
@@ -393,33 +399,34 @@ propagated clocks. Worst slack per interface (ns, setup and hold):
      - ``shift`` slow
      - ``shift`` fast
    * - ``smp_*``
-     - +2.986, +0.832
-     - +4.156, +0.295
-     - +7.786, +0.832
-     - +8.956, +0.295
+     - +3.154, +0.868
+     - +4.269, +0.272
+     - +7.954, +0.868
+     - +9.069, +0.272
    * - ``rd_*``
-     - +2.046, +0.571
-     - +3.064, +0.144
-     - +8.046, +0.534
-     - +9.064, +0.129
+     - +1.847, +0.706
+     - +3.044, +0.249
+     - +7.890, +0.669
+     - +9.062, +0.234
    * - ``rst_n``
-     - +2.550, +2.071
-     - +4.063, +0.712
-     - +7.350, +2.071
-     - +8.863, +0.712
+     - +3.459, +1.281
+     - +4.359, +0.453
+     - +8.259, +1.281
+     - +9.159, +0.453
    * - ``reg_*``
-     - +7.951, +0.230
-     - +9.001, +0.074
-     - +7.951, +0.230
-     - +9.001, +0.074
+     - +7.917, +0.245
+     - +8.990, +0.076
+     - +7.917, +0.245
+     - +8.990, +0.076
    * - ``scan_*``
-     - +2.258, +0.265
-     - +3.941, +0.083
-     - +7.058, +0.265
-     - +8.741, +0.083
+     - +2.818, +0.411
+     - +4.048, +0.145
+     - +3.031, +0.411
+     - +7.022, +0.145
 
-Every port with a budget was timed (212 in each mode), except the eight upper
-``reg_wdata`` bits (24 to 31), which no register reads.
+Every port with a budget was timed (212 in ``func``, and 213 in ``shift``, where
+``scan_en`` has its budget; its worst setup there is +3.031 ns at slow), except
+the eight upper ``reg_wdata`` bits (24 to 31), which no register reads.
 
 Reading the views
 -----------------
@@ -445,10 +452,10 @@ Reading the views
 Metal fill and density
 ----------------------
 
-The block carries no fill (no fill datatype in its GDS, ``handoff-lead``), and
+The block carries no fill (no fill datatype in its GDS, ``handoff-a98213b``), and
 its density was not checked here, since the kit's density rules apply to the
 whole chip. The chip fills the block together with the rest of the die. The
-layout leaves these global densities over its outline (``handoff-lead``),
+layout leaves these global densities over its outline (``handoff-a98213b``),
 against the kit's global limits of 35% to 60% for Metal1 to Metal5 and 25% to
 70% for TopMetal1 and TopMetal2, with 25% to 75% on Metal1 to Metal5 in every
 800 x 800 um window:
@@ -461,23 +468,23 @@ against the kit's global limits of 35% to 60% for Metal1 to Metal5 and 25% to
      - ``rast_top``
      - ``rast_tile``
    * - Activ
-     - 37.2%
-     - 39.6%
+     - 37.0%
+     - 38.9%
    * - GatPoly
      - 25.3%
-     - 21.0%
+     - 21.5%
    * - Metal1
-     - 38.3%
-     - 38.5%
+     - 38.2%
+     - 38.4%
    * - Metal2
      - 13.9%
-     - 9.6%
+     - 9.3%
    * - Metal3
-     - 18.6%
-     - 18.0%
+     - 18.5%
+     - 17.4%
    * - Metal4
-     - 14.9%
-     - 9.5%
+     - 14.8%
+     - 9.4%
    * - Metal5
      - 10.8%
      - 13.9%
@@ -494,26 +501,16 @@ Metal1 to Metal5 unless the chip's owner of the process monitor allows it.
 Open items
 ----------
 
-The latest top, from the clean ``make signoff`` at commit aff15d7 (run
-``clean-aff15d7``), fails sign-off on one antenna net; its DRC run was
-stopped by the machine (out of memory) and passed when run again alone on the
-same layout. Its setup and hold pass at every
-corner in both modes (setup +0.238 ns and hold +0.045 ns at their worst), the
-clock checks pass (port skew 0.482 ns at slow against 0.6 ns in ``shift`` and
-0.5 ns in ``func``), slew, capacitance and fanout pass, and LVS, routing and
-IR drop pass (VDD 0.47%, VSS 0.35%). These items are open:
+Both levels pass sign-off in ``clean-a98213b``. One of the project's own
+checks fails on that layout:
 
-* one net over an antenna limit, ``u_replay/net23751`` on Metal2 at the gate
-  of ``u_replay/g_walker[3].u_walker/_701_`` (ratio 314 against 200), left by
-  the repair stage's antenna loop; the loop now repeats until no net is over,
-  which has not yet been through a clean run,
-* the strict antenna deck finds 22 markers on that run's GDS, 12 at the same
-  gate and 10 at two gate areas inside the piece SRAM
-  ``u_piece_store/g_buffer[1].g_piece[0]`` near its top edge, whose cause has
-  not been found,
-
-The figures in the sections above come from the earlier runs named there;
-they are to be taken again from a run that signs off.
+* the strict antenna deck (``make antenna-check``), which credits no driver
+  diffusion, finds 10 markers at one gate inside the piece SRAM
+  ``u_piece_store/g_buffer[1].g_piece[0]``: the input of its tied-off pin
+  ``A_BIST_DIN[53]``, whose tie cell stands 138 um from the pin, at a
+  cumulative ratio of 203.9 against 200. The kit's rules and sign-off's
+  antenna check pass it, since they credit the tie cell's diffusion. The chip's
+  own antenna check may flag it if it uses the stricter reading.
 
 These figures rest on estimates or stand in for a measurement:
 
@@ -521,6 +518,9 @@ These figures rest on estimates or stand in for a measurement:
   supply ideal at the TopMetal1 strap ends,
 * the tile's Liberty views were written from the tile flow's own extraction at
   every corner, not from sign-off's corner extractions,
+* sign-off's antenna check of the top does not see the tiles' inputs, whose
+  abstract carries no antenna values; the diodes that the flow puts beside
+  them stand in, and the strict deck covers them on the GDS,
 * the port timing above is that of the Liberty views in a wrapper, and the
   block's budgets are met against the mean clock arrival, not against a chip
   tree.

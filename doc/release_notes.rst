@@ -1,22 +1,20 @@
-Flageolet-RAST 1.0 release notes (draft)
-========================================
-
-This draft of the 1.0 release notes gives the figures of the latest clean
-build, ``clean-aff15d7`` (``make signoff`` from a fresh clone of commit
-aff15d7), whose top does not pass sign-off yet; they will be replaced by those
-of the clean run that signs off both levels.
+Flageolet-RAST 1.0 release notes
+================================
 
 Flageolet-RAST 1.0 is the tile-binned vector rasterizer ``rast_top`` on IHP
 SG13G2 at 115 MHz, with ``NUM_ENGINES`` = 4 hardened copies of the coverage
 tile ``rast_tile`` and fourteen SRAMs. The block and its behaviour are
 described in *Flageolet-RAST specification* and *Flageolet-RAST ports and
 registers*, and its placement in a chip in *Flageolet-RAST integration notes*.
+Its figures come from the clean build ``clean-a98213b``: one ``make signoff``
+from a fresh clone of commit a98213b, 15:17 to 19:16 UTC.
 
 Contents
 --------
 
 ``make handoff`` builds the release from the final databases and their
-sign-off runs into ``build/handoff``, and reads every view back.
+sign-off runs into ``build/handoff``, and reads every view back
+(``handoff-a98213b``: HANDOFF CHECK PASSED).
 
 .. list-table::
    :header-rows: 1
@@ -47,17 +45,13 @@ Sign-off
      - commit
      - verdict
    * - ``rast_tile``
-     - ``clean-aff15d7``
-     - aff15d7
-     - SIGNOFF PASS, 28 checks; with ``--release`` 29 checks
+     - ``clean-a98213b``
+     - a98213b
+     - SIGNOFF PASS, 28 checks; with ``--release`` SIGNOFF PASS (29 checks)
    * - ``rast_top``
-     - ``clean-aff15d7``
-     - aff15d7
-     - SIGNOFF FAIL: one antenna net; DRC run stopped by the machine (out of
-       memory), PASS when run again alone; every other check passed
-
-The release needs SIGNOFF PASS on both levels from one commit, with the
-hand-off built and read back from that commit on a clean checkout.
+     - ``clean-a98213b``
+     - a98213b
+     - SIGNOFF PASS, 30 checks; with ``--release`` SIGNOFF PASS (31 checks)
 
 Figures
 -------
@@ -73,51 +67,62 @@ Figures
    * - clock
      - 115 MHz (8.70 ns)
      - 8.70 ns
-     - ``clean-aff15d7``
+     - ``clean-a98213b``
    * - top setup, slow, ``func``
      - at least 0
      - +0.238 ns
-     - ``clean-aff15d7``
+     - ``clean-a98213b``
    * - top hold, fast
      - at least 0
      - +0.045 ns
-     - ``clean-aff15d7``
+     - ``clean-a98213b``
+   * - top port skew, slow
+     - 0.5 ns (``func``), 0.6 ns (``shift``)
+     - 0.482 ns
+     - ``clean-a98213b``
    * - tile setup and hold
      - at least 0
      - +0.272 ns, +0.044 ns
-     - ``clean-aff15d7``
+     - ``clean-a98213b``
    * - accumulate loop, each instance
      - at least 0
      - setup +1.196 ns (slow), hold +0.352 ns (fast)
-     - ``clean-aff15d7``
+     - ``loop-a98213b``
    * - static drop per rail
      - 3% (1.5% a level)
-     - top 0.47% (VDD), 0.35% (VSS); tile 0.08%
-     - ``clean-aff15d7``
+     - top 0.47% (VDD), 0.35% (VSS); tile 0.08%, 0.05%
+     - ``clean-a98213b``
    * - power, top workload
      - recorded
      - 162.0 mW
-     - ``clean-aff15d7``
+     - ``clean-a98213b``
    * - outline
      - about twice as wide as tall
      - 4,196.16 x 2,196.18 um
-     - ``clean-aff15d7``
+     - ``clean-a98213b``
    * - scan chains
      - at most 2,000 flops
      - 1,667 (tiles), 1,698 and 71 (top)
-     - ``clean-aff15d7``
+     - ``clean-a98213b``
 
 Known limits
 ------------
 
-* The top fails sign-off on one antenna net in ``clean-aff15d7``
+* The strict antenna deck finds 10 markers on the top of ``clean-a98213b``,
+  at the input gate of the tied-off pin ``A_BIST_DIN[53]`` of one piece SRAM
+  (cumulative ratio 203.9 against 200), which the kit's rules and sign-off pass
   (integration notes, section Open items).
-* The strict antenna deck finds 22 markers on the top of ``clean-aff15d7``,
-  at the same gate and inside one piece SRAM.
+* Sign-off's antenna check of the top does not see the tiles' inputs, whose
+  abstract has no antenna values.
 * The block carries no metal fill, and its density is left to the chip's fill
   and checks.
 * The tile's Liberty views come from the tile flow's own extraction at every
   corner.
-* The cell count lies 21% above the specification's estimate
-  (``runs/engine_count.rst``), and two mutants of the top survive with no test
-  that the specification can back (``runs/mutants.rst``).
+* The ``clk`` pin's ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs
+  in the top's Liberty views read below the mean insertion delay, the maximum
+  below the minimum; the insertion delay is to be taken from
+  ``rast_top_clocks.tsv``.
+* The cell count lies above the specification's first estimate
+  (``runs/engine_count.rst``), and one mutant of the top (survivor 6) lives in
+  sign-off's draw; it is proven equivalent with SBY (``make formal``,
+  ``runs/mutants.rst``), which sign-off does not read.

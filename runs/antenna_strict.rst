@@ -168,3 +168,63 @@ nets into macro pins, 164 span under 10 um, 1,795 from 10 to 30 um, 751 from
 30 to 60 um and 62 more than 60 um, the longest 484.7 um (``A_BM[31]`` of the
 same SRAM); the 20 longest all belong to that SRAM. The remedy is to put each
 such tie cell beside its pin once the rows open, after global placement.
+
+Trial: tie cells beside their pins (top-tie1)
+---------------------------------------------
+
+A step at the end of ``flow/scripts/top_global_place.tcl`` (after the piece
+channels open) moved each tie cell that drives one macro pin to just outside
+the macro's edge nearest to that pin, for detailed placement to legalise. It
+ran in variant ``top-tie1``, which took ``top-bd2``'s floorplan (the committed
+flow of aff15d7, which the clean run reproduces) and ran placement, tree,
+routing and the repair stage with the step added; the step lives only in a
+development copy of the flow and is not in the repository's flow.
+
+=====================================  ==============  ===========
+tie nets into macro pins (2,772)       clean-aff15d7   top-tie1
+=====================================  ==============  ===========
+under 10 um (tie origin to pin)        164             520
+10 to 30 um                            1,795           2,144
+30 to 60 um                            751             108
+60 um and more                         62              0
+longest                                484.7 um        46.4 um
+=====================================  ==============  ===========
+
+Global routing had no overflow (18.16% of the derated resources, as before)
+and detailed routing ended with no violation. Setup after global routing's
+repair read +0.05 ns (+0.15 ns in ``top-bd2``). The repair stage read, on its
+own extraction, setup +0.493 ns, hold -0.064 ns and a clock spread of
++0.436 ns before repair, +0.097 / +0.041 / +0.439 ns after round 1, and
+-0.271 / +0.037 / +0.441 ns after round 2, its last: round 2's electrical
+repair had put three ``sg13g2_buf_4`` fanout buffers (``fanout31869``,
+``fanout31947``, ``fanout31868``, up to 0.29 pF and 0.47 ns of slew) on the
+binner's path from ``u_binner/serial_count[1]`` to
+``u_binner/occ_map_0[421]``. ``scripts/antenna_strict.sh`` on the final GDS of
+``top-tie1`` (19:06 to 19:37 UTC)::
+
+   ANTENNA CHECK PASSED: no markers
+
+So the step shortens every tie net as meant and clears the strict deck on that
+layout, but its only trial ended with a setup miss in the repair stage, and it
+is not adopted until a layout with it meets timing.
+
+Clean run at a98213b
+--------------------
+
+``make antenna-check`` on the top's final GDS of ``clean-a98213b`` (the same
+placement and routing as ``clean-aff15d7`` up to the repair stage, whose
+antenna loop now ran until no net was over) found 10 markers::
+
+   Ant.b_Metal3: 2
+   Ant.b_Metal4: 2
+   Ant.b_Metal5: 2
+   Ant.b_TopMetal1: 2
+   Ant.b_TopMetal2: 2
+   ANTENNA CHECK FAILED: 10 markers
+
+They are the two polygons of the gate of ``A_BIST_DIN[53]`` in piece SRAM
+``g_buffer[1].g_piece[0]``, with the same ratios as in ``clean-aff15d7``
+(Metal2 63.92, Metal3 138.72, cumulative 203.92). The gate of
+``u_replay/g_walker[3].u_walker/_701_`` has no marker any more. Sign-off's
+antenna check of that layout passed (0 nets). The item stays in
+``signoff/pending``.

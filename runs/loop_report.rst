@@ -123,8 +123,8 @@ Not checked
   ``scan_en`` is free in ``shift`` and timed against both clocks. The port
   read-back of that view passed at slow (213 ports, ``scan_en`` +1.454 ns).
   The views of ``handoff-lead`` are those of the SDC that sign-off read.
-* The hand-off of the final databases has not been built yet. The top's
-  sign-off run must pass first.
+* At the time of this section the hand-off of the final databases had not
+  been built; it has since been built from ``clean-a98213b`` (below).
 
 Clean run at c0fb34c
 --------------------
@@ -191,3 +191,98 @@ The top's sign-off of that run failed (antenna, and a DRC run stopped by the
 machine), so these are not hand-off figures. The tiles' clock pins now come
 2.15 to 2.92 ns after the clock port at slow, with the tree built in regions
 between SRAM rows; the loop's slacks equal those of ``clean-c0fb34c``.
+
+Run ``clean-a98213b`` and hand-off ``handoff-a98213b``
+-------------------------------------------------------
+
+``make signoff`` of the clean build ``clean-a98213b`` ran ``make loop-report``
+after the top's sign-off, which passed. The report
+(``build/handoff/loop_report.txt``; "not clean" because ``--record`` had
+rewritten ``runs/signoff.csv`` in the clone)::
+
+   Accumulate loop of each rast_tile instance in rast_top, mode func
+
+   run          loop-base
+   commit       a98213b758d34eac9c6fdb81aeac8c3754596102 (tree not clean (1 paths changed or untracked))
+   top          sign-off run rast_top-base (PASS), build/flow/results/ihp-sg13g2/rast_top/base/6_final.odb sha256 409b572ba708c532
+   tile         sign-off run rast_tile-base (PASS), build/flow/results/ihp-sg13g2/rast_tile/base/6_final.odb sha256 ef461d0193d47399
+   method       flat timing of both netlists and SPEFs, one corner in each session, propagated clocks
+
+   Clock arrival (ns, early / late) at the gates on each instance's clk pin and at its 1,024 word flops,
+   setup slack at the slow corner and hold slack at the fast corner (ns), and the loop endpoints timed:
+
+   instance          clk pin slow   clk pin fast   flops slow     flops fast     setup   endpoints  hold    endpoints
+   g_tile[0].u_tile  2.165 / 2.420  1.008 / 1.135  3.508 / 4.248  1.592 / 1.901  +1.196  1024       +0.352  1024
+   g_tile[1].u_tile  2.252 / 2.516  1.051 / 1.183  3.588 / 4.337  1.631 / 1.944  +1.196  1024       +0.352  1024
+   g_tile[2].u_tile  2.151 / 2.404  1.006 / 1.133  3.492 / 4.230  1.589 / 1.898  +1.196  1024       +0.352  1024
+   g_tile[3].u_tile  2.615 / 2.918  1.220 / 1.370  3.964 / 4.752  1.808 / 2.139  +1.196  1024       +0.352  1024
+
+   Worst paths (start and end register):
+
+   g_tile[0].u_tile  setup, slow  +1.196  g_bank[2].u_bank/g_word[3].value[2]$_DFF_P_ -> g_bank[2].u_bank/g_word[4].value[13]$_DFF_P_
+   g_tile[0].u_tile  hold, fast   +0.352  g_bank[3].u_bank/g_word[7].value[15]$_DFF_P_ -> g_bank[3].u_bank/g_word[12].value[14]$_DFF_P_
+   g_tile[1].u_tile  setup, slow  +1.196  g_bank[2].u_bank/g_word[3].value[2]$_DFF_P_ -> g_bank[2].u_bank/g_word[4].value[13]$_DFF_P_
+   g_tile[1].u_tile  hold, fast   +0.352  g_bank[3].u_bank/g_word[7].value[15]$_DFF_P_ -> g_bank[3].u_bank/g_word[12].value[14]$_DFF_P_
+   g_tile[2].u_tile  setup, slow  +1.196  g_bank[2].u_bank/g_word[3].value[2]$_DFF_P_ -> g_bank[2].u_bank/g_word[4].value[13]$_DFF_P_
+   g_tile[2].u_tile  hold, fast   +0.352  g_bank[3].u_bank/g_word[7].value[15]$_DFF_P_ -> g_bank[3].u_bank/g_word[12].value[14]$_DFF_P_
+   g_tile[3].u_tile  setup, slow  +1.196  g_bank[2].u_bank/g_word[3].value[2]$_DFF_P_ -> g_bank[2].u_bank/g_word[4].value[13]$_DFF_P_
+   g_tile[3].u_tile  hold, fast   +0.352  g_bank[3].u_bank/g_word[7].value[15]$_DFF_P_ -> g_bank[3].u_bank/g_word[12].value[14]$_DFF_P_
+
+
+These are the hand-off figures: the loop meets timing in every instance,
++1.196 ns of setup at slow and +0.352 ns of hold at fast on all 1,024 loop
+endpoints of each, with the top's clock at the instances' ``clk`` pins 2.15 to
+2.92 ns after the clock port at slow and 1.01 to 1.37 ns at fast.
+
+``make handoff NUM_CORES=4`` in the same clone, after the build (19:18 to
+19:27 UTC), found every file as both sign-off runs had read it, wrote every
+view and read each back: ``HANDOFF CHECK PASSED: every view ... read back``.
+The files, from ``MANIFEST.txt`` (bytes; the manifest adds each sha256 and
+the commit, a98213b)::
+
+          2441  loop_report.txt
+      20492696  rast_tile/rast_tile.gds
+         33332  rast_tile/rast_tile.lef
+       3598149  rast_tile/rast_tile.pg.v
+       3008037  rast_tile/rast_tile.v
+        167953  rast_tile/rast_tile_fast.lib
+      18058388  rast_tile/rast_tile_fast.spef
+        167953  rast_tile/rast_tile_slow.lib
+      18058388  rast_tile/rast_tile_slow.spef
+        167951  rast_tile/rast_tile_typ.lib
+     109107720  rast_top/rast_top.gds
+         50311  rast_top/rast_top.lef
+      11695843  rast_top/rast_top.pg.v
+       9855375  rast_top/rast_top.v
+           223  rast_top/rast_top_clocks.tsv
+      66007759  rast_top/rast_top_fast.spef
+        176926  rast_top/rast_top_func_fast.lib
+         95100  rast_top/rast_top_func_fast.sdc
+        176926  rast_top/rast_top_func_slow.lib
+         96244  rast_top/rast_top_func_slow.sdc
+        177879  rast_top/rast_top_shift_fast.lib
+         95532  rast_top/rast_top_shift_fast.sdc
+        177879  rast_top/rast_top_shift_slow.lib
+         96668  rast_top/rast_top_shift_slow.sdc
+      66007759  rast_top/rast_top_slow.spef
+
+=========================================  ==========================================================
+read-back                                  result
+=========================================  ==========================================================
+GDS in KLayout, both levels                top cell, layers Activ to TopMetal2 (tile to Metal5),
+                                           bounding box equal to the LEF's SIZE (4,196.16 x
+                                           2,196.18 um and 1,246.08 x 476.28 um), 4 tiles, 12 + 2
+                                           SRAMs, no fill
+netlists on the kit's Liberty and views    61,334 and 19,669 instances, each with its Liberty cell,
+                                           every SPEF name found
+netlist, SPEF and SDC of each mode         worst setup and hold as sign-off's: func slow +0.238 /
+                                           +0.177 ns, func fast +2.978 / +0.045 ns, shift slow
+                                           +0.431 / +0.197 ns, shift fast +5.896 / +0.046 ns
+supply netlists on the LEF views           122,682 and 39,338 supply pins on VDD and VSS
+tile LEF against its three Liberty views   186 signal pins alike
+top LEF, Liberty and wrapper               224 signal pins alike; 212 ports in ``func`` and 213 in
+                                           ``shift`` within their budgets at slow and at fast
+=========================================  ==========================================================
+
+The same hand-off, built on ``clean-aff15d7``'s databases before this build
+(with that run's top failing sign-off), had also read back.

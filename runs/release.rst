@@ -1,17 +1,20 @@
 Release bars (``signoff run --release``)
 ========================================
 
-Both runs read the final databases of the clean build ``clean-aff15d7``
+Both runs read the final databases of the clean build ``clean-a98213b``
 (``make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record`` in a fresh clone of commit
-aff15d7, started 09:53 UTC), each with an output folder of its own.
+a98213b, 15:17 to 19:16 UTC), each with an output folder of its own, in that
+clone.
 
 ``rast_tile``
 -------------
 
-``signoff run signoff/rast_tile.toml -D variant=base -j 4 --release --out
-build/signoff/rast_tile-release``, started once the tile's own sign-off of
-that build had passed::
+``signoff run signoff/rast_tile.toml -D variant=base -j 2 --release --out
+build/signoff/rast_tile-release``, started at 17:14 UTC once the tile's own
+sign-off of that build had passed::
 
+   PASS  drc          3 of 3 items passed, 999 s
+   PASS  goals        3 of 3 items passed, 0 s
    PASS  record       16 of 16 items passed, 0 s
    SIGNOFF PASS rast_tile: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
 
@@ -22,14 +25,26 @@ hold +0.044 ns, 15.0 mW, 17,167 timed endpoints).
 ------------
 
 ``signoff run signoff/rast_top.toml -D variant=base -j 6 --release --out
-build/signoff/rast_top-release``, started beside the build's own sign-off of
-the top at 12:35 UTC, was stopped at 13:15 UTC once its antenna check had
-failed on the net that fails the build's sign-off (``signoff/pending``,
-``rast_top:antenna``), since no release can pass with it. The checks that had
-finished by then::
+build/signoff/rast_top-release``, started at 19:18 UTC once the build had
+ended (it ended at 20:13 UTC)::
 
-   FAIL  antenna      0 of 1 items passed, 83 s
-   PASS  lock, design, size, structure, equiv, crossings, placement, electrical,
-         parasitics, slack, corners, lvs, exceptions, constrained, clocks, sdc, grid
+   PASS  antenna      1 of 1 items passed, 427 s
+   PASS  electrical   19 of 19 items passed, 941 s
+   PASS  slack        30 of 30 items passed, 943 s
+   PASS  lvs          12 of 12 items passed, 1193 s
+   PASS  drc          3 of 3 items passed, 2539 s
+   PASS  clocks       16 of 16 items passed, 2632 s
+   PASS  ir           2 of 2 items passed, 3145 s
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  record       25 of 25 items passed, 0 s
+   SIGNOFF PASS rast_top: 31 passed; not applicable: frozen, rebuilt, faults
 
-No release verdict of the top exists yet.
+Its recorded figures equal those of the build's sign-off (setup +0.238 ns,
+hold +0.045 ns, 162.0 mW). Both levels pass the release bars.
+
+Earlier builds
+--------------
+
+In ``clean-aff15d7`` the tile's release run passed (29 checks) and the top's
+was stopped once its antenna check had failed on the net that failed that
+build's sign-off.

@@ -83,3 +83,7 @@ top-bd2-grt,rast_top,"top-bd1's tree with Metal5 blocked within 7.2 um below the
 top-bd2-eco,rast_top,"repair stage of top-bd2 (no leaf moves): before setup +0.368 / hold +0.004 ns, spread +0.512 ns; round 1 +0.228 / +0.015 ns, +0.511 ns; round 2 as given, spread +0.506 ns; sign-off's slack, clocks and electrical checks on its final database passed but for the two old pending rows (shift port skew 0.482 ns)",0.238,,0.045,0,0,9215523,aff15d7
 clean-aff15d7-signoff,rast_top,"make signoff from a fresh clone of aff15d7 (NUM_CORES=8, started 09:53 UTC; checkout fast-forwarded to b15f046 before the top's sign-off): rast_tile SIGNOFF PASS (28 checks; --release: PASS, 29); rast_top SIGNOFF FAIL, 28 passed, antenna failed (1 net, ratio 314.03) and drc stopped by the machine's out-of-memory killer (run again alone on the same layout: PASS); figures equal top-bd2's",0.238,,0.045,0,,9215523,aff15d7
 top-bd4-antenna,rast_top,"one more antenna repair and detailed route on a copy of top-bd2's final database: nets over an antenna limit 1 before, 0 after",,,,,,9215523,aff15d7
+clean-a98213b-signoff,rast_top,"make signoff from a fresh clone of a98213b (NUM_CORES=8, 15:17 to 19:16 UTC): rast_tile SIGNOFF PASS (28 checks; --release: PASS, 29); rast_top SIGNOFF PASS (30 checks); repair stage's antenna loop 4 repairs in round 2, 0 nets over; own checks pass but the strict antenna deck (10 markers at one gate inside piece SRAM g_buffer[1].g_piece[0])",0.238,,0.045,0,0,9215523,a98213b
+handoff-a98213b,rast_top,"make handoff on clean-a98213b's databases and sign-off runs: every view written and read back (HANDOFF CHECK PASSED); loop report setup +1.196 ns slow, hold +0.352 ns fast in each instance",,,,,,9215523,a98213b
+top-tie1-grt,rast_top,"tie cells of macro pins put beside their pins after global placement (development copy of the flow, not adopted), from top-bd2's floorplan: longest tie net 46.4 um (484.7 um in clean-aff15d7); global route after the flow's repair, 0 overflow",0.05,,,0,,9215523,a98213b
+top-tie1-eco,rast_top,"repair stage of top-tie1 (own extraction): before setup +0.493 / hold -0.064 ns, spread +0.436 ns; round 1 +0.097 / +0.041 ns; round 2 as given, three sg13g2_buf_4 fanout buffers on the binner path serial_count[1] to occ_map_0[421]; strict antenna deck on its GDS: no marker",-0.271,-0.271,0.037,0,0,9215523,a98213b

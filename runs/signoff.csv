@@ -32,7 +32,7 @@ rast_top,hold_slack_ns,0.044526
 rast_top,max_delays_ns,28.7
 rast_top,period_ns,8.7
 rast_top,power_mw,161.969
-rast_top,setup_slack_ns,0.23757
+rast_top,setup_slack_ns,0.237572
 rast_top,synth_cells,39465
 rast_top,timed_endpoints,36130
 rast_top,wire_length_um,5.36842e+06

@@ -453,7 +453,7 @@ clean build) did so through the top's detailed routing and both rounds of
 its repair stage.
 
 Read-mux select, data slew and the gaps between SRAMs (run ``top-cl11``)
------------------------------------------------------------------------
+------------------------------------------------------------------------
 
 Every setup path within 0.2 ns of failing in ``clean-c0fb34c`` started at
 ``u_piece_store/active_delay_2``. On the global-route database of that run the
@@ -702,3 +702,52 @@ net over, at most six times (commit d2324f4). One further repair and detailed
 route on a copy of the final database of ``top-bd2`` (run ``top-bd4``; that
 database equals the clean build's) left no net over: ``check_antennas`` read
 1 before and 0 after. A clean run with the new loop has not been made.
+
+Clean build clean-a98213b
+-------------------------
+
+``make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record`` in a fresh clone of
+commit a98213b (the repair stage's antenna loop of d2324f4; ``signoff/pending``
+without the antenna row), empty ``build/``, 15:17 to 19:16 UTC (3 h 59 min;
+a development run of the top with 6 threads ran beside it until 18:15, and
+the tile's release run from 17:14). No file of the clone was changed during
+the run.
+
+The tile, the top's floorplan, placement, tree, global and detailed routing
+and the repair stage's round 1 gave ``top-bd2``'s figures line for line. In
+round 2 the antenna loop ran four repairs, each with its detailed route::
+
+   [INFO ANT-0002] Found 3 net violations.
+   [INFO ANT-0002] Found 2 net violations.
+   [INFO ANT-0002] Found 1 net violations.
+   [INFO ANT-0002] Found 0 net violations.
+   ECO round 2: 4 antenna repairs, 0 nets over an antenna limit
+   ECO after round 2:
+   worst slack min 0.045
+   worst slack max 0.238
+   ECO after round 2: 1 slew, capacitance and fanout misses
+   ECO after round 2: clock arrival of 6792 registers, mean 3.963 ns, latest u_readout/rd_rsp_data[38]$_DFFE_PP_/CLK at +0.506 ns
+
+(The stage's own electrical count holds 1.15 times the capacitance at slow
+and counts the diodes' pins; sign-off's electrical check passed every item.)
+
+Both sign-off runs, in the build::
+
+   SIGNOFF PASS rast_tile: 28 passed; not applicable: frozen, macros, rebuilt, levels, faults, record
+   PASS  antenna      1 of 1 items passed, 386 s
+   PASS  electrical   19 of 19 items passed, 549 s
+   PASS  slack        30 of 30 items passed, 549 s
+   PASS  clocks       16 of 16 items passed, 1674 s
+   PASS  ir           2 of 2 items passed, 3316 s
+   PASS  drc          3 of 3 items passed, 3669 s
+   SIGNOFF PASS rast_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+The top's figures equal those of ``clean-aff15d7`` but for the antenna net:
+setup +0.238 ns at slow in ``func`` (``u_binner/serial_count[1]`` to
+``u_binner/occ_map_0[416]``), hold +0.045 ns at fast; port skew 0.482 ns at
+slow; IR drop VDD 0.47%, VSS 0.35%; 162.0 mW. The own checks of the final
+layouts passed (scan shift of all 15 chains, TopMetal2 spacing, both floorplan
+checks, keep-out, four-state reset check, SBY proofs, flat timing in both
+modes at both corners, the loop report) but the strict antenna deck: 10
+markers at one gate inside a piece SRAM (``runs/antenna_strict.rst``), so
+``make signoff`` ended with an error.
