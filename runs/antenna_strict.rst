@@ -178,7 +178,8 @@ the macro's edge nearest to that pin, for detailed placement to legalise. It
 ran in variant ``top-tie1``, which took ``top-bd2``'s floorplan (the committed
 flow of aff15d7, which the clean run reproduces) and ran placement, tree,
 routing and the repair stage with the step added; the step lives only in a
-development copy of the flow and is not in the repository's flow.
+development copy of the flow and is not in the repository's flow; its procedure is
+kept in ``flow/scripts/macro_ties.tcl``, which no stage sources.
 
 =====================================  ==============  ===========
 tie nets into macro pins (2,772)       clean-aff15d7   top-tie1

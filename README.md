@@ -97,7 +97,8 @@ Open:
   macro pin beside that pin after global placement shortened every such tie net (the longest from 484.7 to 46.4 um) in
   the trial `top-tie1`, and the strict deck found no marker on its GDS, but its repair stage ended with a setup miss
   (-0.271 ns on its own extraction, three fanout buffers from its electrical repair on a binner path), so the step is
-  not in the flow yet.
+  not in the flow yet; it is kept in `flow/scripts/macro_ties.tcl`, which no stage sources (added after the release
+  commit, tag `v1.0`).
 
 ## Building and testing
 
