@@ -209,6 +209,24 @@ So the step shortens every tie net as meant and clears the strict deck on that
 layout, but its only trial ended with a setup miss in the repair stage, and it
 is not adopted until a layout with it meets timing.
 
+One more repair round on a copy of ``top-tie1``'s final database (run
+``top-tie2``, ``RAST_ECO_ROUNDS=1`` with the committed repair stage) read::
+
+   ECO before:
+   worst slack min 0.037
+   worst slack max -0.271
+   ECO round 1: 1 antenna repairs, 0 nets over an antenna limit
+   ECO after round 1:
+   worst slack min 0.046
+   worst slack max 0.242
+   ECO after round 1: 0 slew, capacitance and fanout misses
+   ECO after round 1: clock arrival of 6792 registers, mean 4.062 ns, latest u_readout/rd_rsp_data[42]$_DFFE_PP_/CLK at +0.447 ns
+
+So three repair rounds met setup, hold, the electrical limits and the
+stage's spread bound on the stage's own extraction with the tie step in
+place. Neither sign-off nor the strict deck has read that layout (its report
+and GDS steps were not run), and no clean run has been made with the step.
+
 Clean run at a98213b
 --------------------
 

@@ -87,3 +87,4 @@ clean-a98213b-signoff,rast_top,"make signoff from a fresh clone of a98213b (NUM_
 handoff-a98213b,rast_top,"make handoff on clean-a98213b's databases and sign-off runs: every view written and read back (HANDOFF CHECK PASSED); loop report setup +1.196 ns slow, hold +0.352 ns fast in each instance",,,,,,9215523,a98213b
 top-tie1-grt,rast_top,"tie cells of macro pins put beside their pins after global placement (development copy of the flow, not adopted), from top-bd2's floorplan: longest tie net 46.4 um (484.7 um in clean-aff15d7); global route after the flow's repair, 0 overflow",0.05,,,0,,9215523,a98213b
 top-tie1-eco,rast_top,"repair stage of top-tie1 (own extraction): before setup +0.493 / hold -0.064 ns, spread +0.436 ns; round 1 +0.097 / +0.041 ns; round 2 as given, three sg13g2_buf_4 fanout buffers on the binner path serial_count[1] to occ_map_0[421]; strict antenna deck on its GDS: no marker",-0.271,-0.271,0.037,0,0,9215523,a98213b
+top-tie2-eco,rast_top,"one more repair round (RAST_ECO_ROUNDS=1) on a copy of top-tie1's final database: before -0.271 / +0.037 ns; after +0.242 / +0.046 ns, 0 slew, capacitance and fanout misses, spread +0.447 ns, 0 nets over an antenna limit; report, GDS, sign-off and strict deck not run",0.242,0,0.046,0,,9215523,a98213b

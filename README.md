@@ -96,8 +96,9 @@ Open:
   `u_piece_store/g_buffer[1].g_piece[0]` (`signoff/pending`, `runs/antenna_strict.rst`). Putting each tie cell of a
   macro pin beside that pin after global placement shortened every such tie net (the longest from 484.7 to 46.4 um) in
   the trial `top-tie1`, and the strict deck found no marker on its GDS, but its repair stage ended with a setup miss
-  (-0.271 ns on its own extraction, three fanout buffers from its electrical repair on a binner path), so the step is
-  not in the flow yet; it is kept in `flow/scripts/macro_ties.tcl`, which no stage sources (added after the release
+  (-0.271 ns on its own extraction, three fanout buffers from its electrical repair on a binner path); one more repair round on
+  a copy of that layout (`top-tie2`) met setup (+0.242 ns) and hold (+0.046 ns) on the stage's own extraction, which
+  neither sign-off nor a clean run has confirmed, so the step is not in the flow yet; it is kept in `flow/scripts/macro_ties.tcl`, which no stage sources (added after the release
   commit, tag `v1.0`).
 
 ## Building and testing
