@@ -1,8 +1,8 @@
-# TIE CELLS OF MACRO PINS (trial step, not sourced by the flow)
-# Tried at the end of flow/scripts/top_global_place.tcl in run top-tie1 (runs/antenna_strict.rst,
-# section "Trial: tie cells beside their pins"): every tie net into a macro pin came within 46.4 um of
-# its pin and the strict antenna deck found no marker, but that run's repair stage ended at -0.271 ns
-# of setup. The flow sources it only once a layout made with it meets timing.
+# TIE CELLS OF MACRO PINS
+# Sourced at the end of flow/scripts/top_global_place.tcl, once the piece channels are open. First
+# tried in run top-tie1 (runs/antenna_strict.rst, section "Trial: tie cells beside their pins"): every
+# tie net into a macro pin came within 46.4 um of its pin and the strict antenna deck found no marker;
+# that run's repair stage met setup after a third round (run top-tie2).
 # Global placement kept the rows along the SRAMs' pin edges closed, so the tie cells of the SRAMs'
 # unused inputs (BIST ports, byte masks) were placed outside them, up to 485 um from their pins in
 # run clean-aff15d7, and their long tie nets broke the strict antenna deck inside an SRAM (its input

@@ -2,7 +2,7 @@
 # The top's timing is judged on extracted parasitics at both corners. Where it is met, the routed
 # database stands as it is. Otherwise the misses are repaired in place, every signal wire is removed
 # and the nets are routed again along the global route's guides, which are kept for unchanged nets;
-# then the top is extracted and judged again, for at most RAST_ECO_ROUNDS rounds (default 2).
+# then the top is extracted and judged again, for at most RAST_ECO_ROUNDS rounds (default 3).
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
 set ::clock_tree_built 1
@@ -10,7 +10,7 @@ source $::env(RAST_SDC)
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
-set rounds [expr {[info exists ::env(RAST_ECO_ROUNDS)] ? $::env(RAST_ECO_ROUNDS) : 2}]
+set rounds [expr {[info exists ::env(RAST_ECO_ROUNDS)] ? $::env(RAST_ECO_ROUNDS) : 3}]
 source $::env(RAST_FLOW)/scripts/sram_hold.tcl
 source $::env(RAST_FLOW)/scripts/eco_close.tcl
 

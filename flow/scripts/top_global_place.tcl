@@ -27,3 +27,6 @@ if {$opened != [llength $boxes]} {
   error "opened $opened piece channel blockages of [llength $boxes]"
 }
 puts "Opened $opened piece channels"
+
+# TIE CELLS OF MACRO PINS (flow/scripts/macro_ties.tcl)
+source $::env(RAST_FLOW)/scripts/macro_ties.tcl
