@@ -177,9 +177,10 @@ channels open) moved each tie cell that drives one macro pin to just outside
 the macro's edge nearest to that pin, for detailed placement to legalise. It
 ran in variant ``top-tie1``, which took ``top-bd2``'s floorplan (the committed
 flow of aff15d7, which the clean run reproduces) and ran placement, tree,
-routing and the repair stage with the step added; the step lives only in a
-development copy of the flow and is not in the repository's flow; its procedure is
-kept in ``flow/scripts/macro_ties.tcl``, which no stage sources.
+routing and the repair stage with the step added; the step lived only in a
+development copy of the flow then. Since commit f1cd8e5 the repository's flow
+sources it (``flow/scripts/macro_ties.tcl``, at the end of
+``flow/scripts/top_global_place.tcl``).
 
 =====================================  ==============  ===========
 tie nets into macro pins (2,772)       clean-aff15d7   top-tie1

@@ -95,11 +95,10 @@ Open:
 * the strict antenna deck: 10 markers at the input gate of `A_BIST_DIN[53]` of the piece SRAM
   `u_piece_store/g_buffer[1].g_piece[0]` (`signoff/pending`, `runs/antenna_strict.rst`). Putting each tie cell of a
   macro pin beside that pin after global placement shortened every such tie net (the longest from 484.7 to 46.4 um) in
-  the trial `top-tie1`, and the strict deck found no marker on its GDS, but its repair stage ended with a setup miss
-  (-0.271 ns on its own extraction, three fanout buffers from its electrical repair on a binner path); one more repair round on
-  a copy of that layout (`top-tie2`) met setup (+0.242 ns) and hold (+0.046 ns) on the stage's own extraction, which
-  neither sign-off nor a clean run has confirmed, so the step is not in the flow yet; it is kept in `flow/scripts/macro_ties.tcl`, which no stage sources (added after the release
-  commit, tag `v1.0`).
+  the trial `top-tie1`, and the strict deck found no marker on its GDS; its repair stage met setup only in a third
+  round (`top-tie2`: +0.242 ns setup, +0.046 ns hold on the stage's own extraction). Since commit f1cd8e5 the top's
+  global placement stage sources that step (`flow/scripts/macro_ties.tcl`) and the repair stage allows three rounds;
+  no sign-off or clean run of f1cd8e5 has finished yet, and the figures above are those of a98213b, which has neither.
 
 ## Building and testing
 
@@ -124,7 +123,7 @@ layouts (`make scan-shift`, `make flat-timing`, `make loop-report`, `make tm2-ch
 runs the tile's sign-off beside the top's flow, the own checks of the final layouts beside the top's sign-off, then
 flat timing and the accumulate-loop report, and fails at the end if any of them failed. The top's sign-off and checks
 read the top after its repair stage (`make top-eco`, rounds of `flow/scripts/top_eco.tcl` with the procedures of
-`flow/scripts/eco_close.tcl`, at most `RAST_ECO_ROUNDS`, default 2), which starts from the flow's routed top.
+`flow/scripts/eco_close.tcl`, at most `RAST_ECO_ROUNDS`, default 3 since f1cd8e5, 2 in `clean-a98213b`), which starts from the flow's routed top.
 The clean run `clean-a98213b` took 3 h 59 min on this machine with `NUM_CORES=8` (15:17 to 19:16 UTC, with a development run of the top and the tile's release run beside it; the top's sign-off ran from 18:08 to 19:09, its DRC check 3,669 s of it); `clean-aff15d7` took 3 h 53 min.
 `make formal` runs the replay's SBY proofs, which CI runs too. `SIGNOFF_FLAGS=--record` writes a run's figures to `runs/signoff.csv`.
 
