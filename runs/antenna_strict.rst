@@ -248,3 +248,49 @@ They are the two polygons of the gate of ``A_BIST_DIN[53]`` in piece SRAM
 ``u_replay/g_walker[3].u_walker/_701_`` has no marker any more. Sign-off's
 antenna check of that layout passed (0 nets). The item stays in
 ``signoff/pending``.
+
+Clean run at f1cd8e5
+--------------------
+
+``make antenna-check`` on the top's final GDS of ``clean-f1cd8e5`` (tie cells
+beside their macro pins, three repair rounds) found 8 markers::
+
+   Ant.b_Metal4: 2
+   Ant.b_Metal5: 2
+   Ant.b_TopMetal1: 2
+   Ant.b_TopMetal2: 2
+   ANTENNA CHECK FAILED: 8 markers
+
+No marker lies inside an SRAM: the tie nets are short, as in ``top-tie1``.
+The markers are the two polygons of one gate at (3931.0, 1003.4) um, input
+``A0`` of ``u_readout/_1252_`` (``sg13g2_mux2_1``) on ``net30614``, which
+the repair buffer ``wire30619`` (``sg13g2_buf_8``, 130 um away) drives to
+``u_merge/_10381_/A2`` and then 400 um on to the mux. ``check_antennas -net
+net30614 -verbose`` on the final database reads for that pin::
+
+   Layer: Metal3   Cumulative area ratio:  198.04   Required ratio:  200.00 (Cumulative area)
+   Layer: Metal4   Cumulative area ratio:  199.80   Required ratio:  200.00 (Cumulative area)
+   Layer: Metal5   Cumulative area ratio:  218.59   Required ratio: 56544.00 (Cumulative area)
+
+(condensed). The driver joins the gate on Metal5, so up to Metal4 only the
+plain limit applies, and the gate stands 0.1% under it in OpenROAD's count,
+which leaves out the gate's own Metal1; the deck counts it and marks the gate
+from Metal4 up. This is the class of ``clean-c0fb34c`` (199.97 and 199.53 in
+OpenROAD, over 200 in the deck). The repair stage's ``repair_antennas
+-ratio_margin 20`` did not take it: the antenna loop ends once
+``check_antennas`` finds no net over the plain limit, and the margin plays no
+part in that test. Sign-off's antenna check passed the layout (0 nets).
+
+A scan of the final database with ``check_antennas -net NET -verbose`` on
+every net whose pins span over 40 um (20,762 nets, 525 s), reading each
+pin's cumulative ratio on the metal layers that still carry the plain limit,
+found 24 gates over 95% of it and none over 100%; ``u_readout/_1252_/A0``
+reads highest (0.999). The deck marked only that one. (An earlier scan of
+this kind in a development copy of the flow had read 0 gates on every net:
+it read the report with ``with_output_to_variable``, which captures nothing
+of ``check_antennas``' output; ``utl::redirectStringBegin`` does. A quicker
+form, which divides the layers' antenna area factor by 0.95 and runs
+``check_antennas`` once, marked 25 pins on 23 nets in 14 s on a fresh
+session, but the checker keeps the rules that it read at its first call, so
+it reads 0 after any earlier check and leaves the plain check scaled after
+it.)

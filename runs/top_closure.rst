@@ -751,3 +751,56 @@ checks, keep-out, four-state reset check, SBY proofs, flat timing in both
 modes at both corners, the loop report) but the strict antenna deck: 10
 markers at one gate inside a piece SRAM (``runs/antenna_strict.rst``), so
 ``make signoff`` ended with an error.
+
+Clean build clean-f1cd8e5
+-------------------------
+
+``make signoff NUM_CORES=12 SIGNOFF_FLAGS=--record`` in a fresh clone of
+commit f1cd8e5 (the tie-cell step of ``flow/scripts/macro_ties.tcl`` sourced
+by the top's global placement stage, and three repair rounds allowed), empty
+``build/``, 21:10 to 00:53 UTC (3 h 43 min; a development run with 3 threads
+beside it from 00:40). No file of the clone but ``runs/signoff.csv``, which
+``--record`` writes, changed during the run.
+
+The tile gave ``clean-a98213b``'s figures. The top's global placement placed
+2,772 tie cells beside their macro pins; global routing had no overflow
+(18.16% of the derated resources). The repair stage read, on its own
+extraction::
+
+   ECO before:          hold -0.064, setup +0.493 ns, 12 electrical, spread +0.436 ns
+   ECO after round 1:   hold +0.041, setup +0.097 ns,  4 electrical, spread +0.439 ns (4 antenna repairs)
+   ECO after round 2:   hold +0.037, setup -0.271 ns,  1 electrical, spread +0.441 ns (3 antenna repairs)
+   ECO after round 3:   hold +0.047, setup +0.210 ns,  1 electrical, spread +0.436 ns (2 antenna repairs)
+
+(the lines are condensed from ``6_eco.log``; rounds 1 and 2 equal those of
+``top-tie1`` line for line). Both sign-off runs, in the build::
+
+   SIGNOFF PASS rast_tile: 28 passed; not applicable: frozen, macros, rebuilt, levels, faults, record
+   PASS  antenna      1 of 1 items passed, 60 s
+   PASS  electrical   19 of 19 items passed, 490 s
+   PASS  slack        30 of 30 items passed, 497 s
+   PASS  clocks       16 of 16 items passed, 911 s
+   PASS  lvs          12 of 12 items passed, 1400 s
+   PASS  ir           2 of 2 items passed, 1674 s
+   PASS  routing      6 of 6 items passed, 2459 s
+   PASS  drc          3 of 3 items passed, 3868 s
+   SIGNOFF PASS rast_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+The top: setup +0.210 ns at slow in ``func`` (``u_binner/serial_count[1]`` to
+``u_binner/occ_map_0[421]``), +2.559 ns typical, +2.939 ns fast; ``shift``
++0.398, +3.858, +5.860 ns. Hold in ``func`` +0.182, +0.105, +0.047 ns; in
+``shift`` +0.203, +0.108, +0.048 ns. Port skew 0.415 ns at slow (limit 0.5 in
+``func``, 0.6 in ``shift``), clock-pin slew 80.2 ps; IR drop VDD 0.44%
+(5.33 mV), VSS 0.36% (4.32 mV); 162.2 mW; LVS 346,390 instances, 61,504 nets,
+226 ports. Flat timing met in both modes at both corners (slow ``func``: tile
++0.320 / +0.198, boundary +2.328 / +0.257, top +0.210 / +0.182 ns; fast
+``func`` hold: tile +0.044, boundary +0.044, top +0.047 ns; slow ``shift`` top
++0.293 / +0.203 ns; fast ``shift`` hold top +0.051 ns), and the loop report
+reads +1.196 ns of setup and +0.352 ns of hold in each tile instance.
+
+The own checks of the final layouts passed (scan shift of all 15 chains,
+TopMetal2 spacing, both floorplan checks, keep-out, four-state reset check,
+SBY proofs) but the strict antenna deck: 8 markers on one standard-cell gate
+(``runs/antenna_strict.rst``, section "Clean run at f1cd8e5"), so
+``make signoff`` ended with an error. The SRAM gate of ``clean-a98213b`` has
+no marker any more.
