@@ -41,7 +41,9 @@ top_cts_in := $(addprefix flow/scripts/,post_cts.tcl top_pre_cts.tcl top_post_ct
 tile_route_in := flow/scripts/route_layers.tcl
 tile_eco_script := flow/scripts/eco_hold.tcl
 top_eco_script := flow/scripts/top_eco.tcl
-top_eco_in := flow/scripts/sram_hold.tcl flow/scripts/eco_close.tcl
+# The top's antenna margin step runs after its repair stage, in a session of its own.
+top_margin_script := flow/scripts/top_antenna_margin.tcl
+top_eco_in := flow/scripts/sram_hold.tcl flow/scripts/eco_close.tcl $(top_margin_script) flow/scripts/antenna_margin.tcl
 top_route_in := $(addprefix flow/scripts/,route_layers.tcl top_route.tcl top_grt_chains.tcl top_antennas.tcl buffer_chains.tcl data_slew.tcl)
 
 # One rule set for each level. A stage whose own inputs changed in content is cleaned first, and the
@@ -104,6 +106,9 @@ $(1)-eco: $(1)-final
 	  rm -f $$($(1)_results)/6_eco.written $$($(1)_results)/6_eco.unchanged; \
 	  $$($(1)_orfs) RUN_SCRIPT=$(CURDIR)/$$($(1)_eco_script) RUN_LOG_NAME_STEM=6_eco run; \
 	  test -f $$($(1)_results)/6_eco.written || test -f $$($(1)_results)/6_eco.unchanged; \
+	  if [ -n "$$($(1)_margin_script)" ]; then \
+	    $$($(1)_orfs) RUN_SCRIPT=$(CURDIR)/$$($(1)_margin_script) RUN_LOG_NAME_STEM=6_margin run; \
+	  fi; \
 	  if [ -f $$($(1)_results)/6_eco.written ]; then $$($(1)_orfs) do-6_report do-gds; fi; \
 	  touch $$($(1)_results)/6_eco.done; \
 	fi

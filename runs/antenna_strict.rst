@@ -282,7 +282,7 @@ OpenROAD, over 200 in the deck). The repair stage's ``repair_antennas
 part in that test. Sign-off's antenna check passed the layout (0 nets).
 
 A scan of the final database with ``check_antennas -net NET -verbose`` on
-every net whose pins span over 40 um (20,762 nets, 525 s), reading each
+every net whose pins span over 40 um (20,762 nets, 478 s), reading each
 pin's cumulative ratio on the metal layers that still carry the plain limit,
 found 24 gates over 95% of it and none over 100%; ``u_readout/_1252_/A0``
 reads highest (0.999). The deck marked only that one. (An earlier scan of
