@@ -294,3 +294,29 @@ form, which divides the layers' antenna area factor by 0.95 and runs
 session, but the checker keeps the rules that it read at its first call, so
 it reads 0 after any earlier check and leaves the plain check scaled after
 it.)
+
+Trial: diodes at gates near the limit (top-strict1)
+---------------------------------------------------
+
+The step now in ``flow/scripts/top_antenna_margin.tcl`` (procedures in
+``flow/scripts/antenna_margin.tcl``) ran as a trial script on a copy of
+``clean-f1cd8e5``'s ``6_1_fill.odb`` (variant ``top-strict1``, 8 threads,
+01:13 to 01:43 UTC), with the repair stage's routing settings: the scan found
+24 gates over 95% of the plain limit, each got a ``sg13g2_antennanp`` beside
+its cell (every other cell held in place during legalisation), their nets got
+new guides and were routed again (violations 669, 378, 371, 2, 0 over the
+router's iterations), after which::
+
+   TRIAL: check_antennas 0 nets over
+   Antenna margin: 20762 nets read, 0 gates over 95% of the cumulative limit without a diode beside them
+
+The flow's report and GDS steps then ran on it, and ``scripts/antenna_strict.sh``
+on its final GDS (01:53 to 02:25 UTC)::
+
+   ANTENNA CHECK PASSED: no markers
+
+The flow's own final report read the same worst setup slack before and after
+(0.57 ns on its estimate); sign-off has not read the trial layout. The trial
+script ran one repair and one scan after it; the committed step repeats them up
+to three times and stops with an error if ``check_antennas`` then finds a net
+over. No clean run has been made with the step yet.

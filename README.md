@@ -95,7 +95,11 @@ Open:
 
 * the strict antenna deck: 8 markers on `clean-f1cd8e5`'s layout at one standard-cell gate, input `A0` of
   `u_readout/_1252_`, which `check_antennas` reads at 199.80 against 200 on Metal4, without the gate's own Metal1
-  (`signoff/pending`, `runs/antenna_strict.rst`). The tie-cell step cleared the SRAM gate of `clean-a98213b`.
+  (`signoff/pending`, `runs/antenna_strict.rst`). The tie-cell step cleared the SRAM gate of `clean-a98213b`. Since
+  commit 725381f an antenna margin step follows the top's repair stage (`flow/scripts/top_antenna_margin.tcl`): each
+  gate over 95% of the plain cumulative limit in `check_antennas` gets a diode beside it and its net is routed again.
+  On a copy of `clean-f1cd8e5`'s final database it found 24 gates, and the strict deck found no marker on the
+  resulting GDS (trial `top-strict1`); sign-off has not read that layout and no clean run of 725381f has been made.
 
 ## Building and testing
 
