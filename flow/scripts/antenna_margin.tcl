@@ -105,7 +105,7 @@ proc gates_near_antenna_limit {block limit fraction radius_um span_um} {
   return $found
 }
 
-# Each gate of 'gates' (from gates_near_antenna_limit) gets a sg13g2_antennanp on its net, put beside
+# Each input pin of 'gates' gets a sg13g2_antennanp on its net, put beside
 # its cell and legalised with every other cell held in place. Returns the nets that gained a diode.
 proc add_gate_diodes {block gates} {
   set master [[ord::get_db] findMaster sg13g2_antennanp]
@@ -121,8 +121,7 @@ proc add_gate_diodes {block gates} {
   }
   set nets {}
   set index 0
-  foreach gate $gates {
-    set iterm [lindex $gate 0]
+  foreach iterm $gates {
     set net [$iterm getNet]
     while {[$block findInst "ANTENNA_MARGIN_$index"] ne "NULL"} {
       incr index
@@ -135,7 +134,7 @@ proc add_gate_diodes {block gates} {
     if {[lsearch -exact $nets $net] < 0} {
       lappend nets $net
     }
-    puts "Antenna margin: [$diode getName] on [$net getName] beside [[$iterm getInst] getName]/[[$iterm getMTerm] getName] ([format %.3f [lindex $gate 1]] of the limit)"
+    puts "Antenna margin: [$diode getName] on [$net getName] beside [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
   }
   detailed_placement
   foreach inst $held {
@@ -144,16 +143,11 @@ proc add_gate_diodes {block gates} {
   return $nets
 }
 
-# One margin repair on the detailed-routed top: the gates that gates_near_antenna_limit finds get a
-# diode each, their nets get new guides and are routed again with 'route_args'. Returns the number
-# of gates found (0: nothing changed).
-proc repair_antenna_margin {block limit fraction route_args} {
-  set gates [gates_near_antenna_limit $block $limit $fraction 20 40]
-  if {[llength $gates] == 0} {
-    return 0
-  }
+# One margin repair on the detailed-routed top: each gate of 'gates' (from gates_near_antenna_limit)
+# gets a diode, the nets get new guides and are routed again with 'route_args'.
+proc repair_antenna_margin {block gates route_args} {
   global_route -start_incremental
-  set nets [add_gate_diodes $block $gates]
+  set nets [add_gate_diodes $block [lmap gate $gates {lindex $gate 0}]]
   global_route -end_incremental
   foreach net $nets {
     if {[$net getWire] ne "NULL"} {
@@ -161,5 +155,4 @@ proc repair_antenna_margin {block limit fraction route_args} {
     }
   }
   detailed_route {*}$route_args
-  return [llength $gates]
 }

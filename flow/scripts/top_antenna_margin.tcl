@@ -22,20 +22,20 @@ set_routing_layers -clock Metal4-Metal5
 set route_args [list -output_drc $::env(REPORTS_DIR)/6_margin_drc.rpt -droute_end_iter 64 -verbose 1]
 
 set fraction 0.95
-set found [llength [gates_near_antenna_limit $block 200 $fraction 20 40]]
-if {$found == 0} {
+set gates [gates_near_antenna_limit $block 200 $fraction 20 40]
+if {[llength $gates] == 0} {
   puts "Antenna margin: no gate near the limit, the database stands"
   return
 }
 remove_fillers
 set repairs 0
-while {$found > 0 && $repairs < 3} {
-  repair_antenna_margin $block 200 $fraction $route_args
+while {[llength $gates] > 0 && $repairs < 3} {
+  repair_antenna_margin $block $gates $route_args
   incr repairs
-  set found [llength [gates_near_antenna_limit $block 200 $fraction 20 40]]
+  set gates [gates_near_antenna_limit $block 200 $fraction 20 40]
 }
 set left [check_antennas -report_file $::env(REPORTS_DIR)/6_margin_antennas.log]
-puts "Antenna margin: $repairs repairs, $found gates still near the limit, $left nets over an antenna limit"
+puts "Antenna margin: $repairs repairs, [llength $gates] gates still near the limit, $left nets over an antenna limit"
 if {$left > 0} {
   error "antenna margin repair left $left nets over an antenna limit"
 }
