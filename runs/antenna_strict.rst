@@ -317,6 +317,7 @@ on its final GDS (01:53 to 02:25 UTC)::
 
 The flow's own final report read the same worst setup slack before and after
 (0.57 ns on its estimate); sign-off has not read the trial layout. The trial
-script ran one repair and one scan after it; the committed step repeats them up
-to three times and stops with an error if ``check_antennas`` then finds a net
+script ran one repair and one scan after it; the committed step (since commit
+03c310c it passes the scan's gates to the repair instead of scanning twice)
+repeats them up to three times and stops with an error if ``check_antennas`` then finds a net
 over. No clean run has been made with the step yet.
