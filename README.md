@@ -99,7 +99,8 @@ Open:
   commit 725381f an antenna margin step follows the top's repair stage (`flow/scripts/top_antenna_margin.tcl`): each
   gate over 95% of the plain cumulative limit in `check_antennas` gets a diode beside it and its net is routed again.
   On a copy of `clean-f1cd8e5`'s final database it found 24 gates, and the strict deck found no marker on the
-  resulting GDS (trial `top-strict1`); sign-off has not read that layout and no clean run of 725381f has been made.
+  resulting GDS (trial `top-strict1`); sign-off has not read that layout and no clean run with the step (03c310c, which
+  scans once per repair) has been made.
 
 ## Building and testing
 
