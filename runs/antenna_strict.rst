@@ -320,4 +320,21 @@ The flow's own final report read the same worst setup slack before and after
 script ran one repair and one scan after it; the committed step (since commit
 03c310c it passes the scan's gates to the repair instead of scanning twice)
 repeats them up to three times and stops with an error if ``check_antennas`` then finds a net
-over. No clean run has been made with the step yet.
+over.
+
+Sign-off's timing, clock, electrical, antenna and routing checks were then run
+on the trial layout (``signoff run signoff/rast_top.toml -D variant=strict1
+-j 3 --only slack,clocks,electrical,antenna,routing``, with the tile's
+sign-off report of ``clean-f1cd8e5``; a partial run, so no sign-off)::
+
+   PASS  antenna      1 of 1 items passed, 60 s
+   PASS  electrical   19 of 19 items passed, 1420 s
+   PASS  slack        30 of 30 items passed, 1420 s
+   PASS  routing      6 of 6 items passed, 3112 s
+   PASS  clocks       16 of 16 items passed, 3292 s
+
+Setup at slow in ``func`` read +0.206 ns (``clean-f1cd8e5``: +0.210 ns),
+hold at fast +0.047 ns (same), shift +0.384 / +0.202 ns at slow (setup /
+hold), port skew 0.417 ns, clock-pin slew 80.2 ps: the 24 diodes and their
+rerouted nets cost 4 ps of setup. DRC, LVS, IR drop and the rest were not run
+on the trial layout.
