@@ -512,6 +512,12 @@ checks fails on that layout:
   antenna check pass it, since they credit the tie cell's diffusion. The chip's
   own antenna check may flag it if it uses the stricter reading.
 
+  The later clean run ``clean-ba585ad`` (commit ba585ad, tie cells beside
+  their macro pins and a diode beside every gate over 95% of the plain
+  cumulative limit) signed off both levels, and the strict deck found no
+  marker on its GDS; no release has been cut from it, and the other figures
+  of these notes stay those of ``clean-a98213b``.
+
 These figures rest on estimates or stand in for a measurement:
 
 * the drop and the power use the activity of the top's bench workload, and the

@@ -338,3 +338,19 @@ hold at fast +0.047 ns (same), shift +0.384 / +0.202 ns at slow (setup /
 hold), port skew 0.417 ns, clock-pin slew 80.2 ps: the 24 diodes and their
 rerouted nets cost 4 ps of setup. DRC, LVS, IR drop and the rest were not run
 on the trial layout.
+
+Clean run at ba585ad
+--------------------
+
+``make antenna-check`` on the top's final GDS of ``clean-ba585ad`` (the
+antenna margin step after the repair stage; 06:59 to 07:39 UTC, beside the
+top's sign-off)::
+
+   ANTENNA CHECK PASSED: no markers
+
+The step had found the same 24 gates as the trial ``top-strict1``
+(``u_readout/_1252_/A0`` among them), put a diode beside each, routed their
+nets again to 0 violations, and read 0 gates over 95% of the plain limit after
+one repair. Sign-off's antenna check passed the layout (0 nets), and the top
+signed off (``runs/top_closure.rst``, section "Clean build clean-ba585ad").
+The own row ``antenna_strict`` is gone from ``signoff/pending``.

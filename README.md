@@ -6,19 +6,19 @@ per 8 x 8 tile, and lets four hardened coverage tiles (`rast_tile`) accumulate e
 the 256 x 128 persistence image and adds the new coverage, and the display controller reads the image between merges.
 The block is `rast_top` on IHP SG13G2 at 115 MHz, with fourteen SRAMs and `NUM_ENGINES` = 4 copies of the tile.
 
-![Routed rast_top, run clean-f1cd8e5](runs/rast_top_f1cd8e5_routed.png)
+![Routed rast_top, run clean-ba585ad](runs/rast_top_ba585ad_routed.png)
 
-The picture is the signed-off top of `clean-f1cd8e5` after its repair stage (written with `scripts/layout_picture.tcl`):
+The picture is the signed-off top of `clean-ba585ad` after its repair stage and antenna margin step (written with `scripts/layout_picture.tcl`):
 head and piece SRAMs on the west, the four tiles in the middle column, the image banks on the east; the thin dark bands
 between SRAMs back to back are the placement blockages of their gaps. Earlier tops are in `runs/` (`rast_top_*_routed.png`).
 
-**Latest clean run.** One `make signoff` from a clean checkout of commit f1cd8e5 (run `clean-f1cd8e5`: a fresh clone,
-empty `build/`, `NUM_CORES=12`, 21:10 to 00:53 UTC, 3 h 43 min) gave SIGNOFF PASS for `rast_tile` (28 checks) and for
-`rast_top` (30 checks). Every figure below comes from that run unless its row names another. One of the project's own
-checks fails on that layout: the strict antenna deck (`make antenna-check`) finds 8 markers on one standard-cell gate,
-input `A0` of `u_readout/_1252_`, whose cumulative antenna ratio OpenROAD reads at 199.80 against 200 on Metal4 and the
-deck, which counts the gate's own Metal1 as well, over 200. The kit's own rules and sign-off's antenna check pass it;
-the item stays in `signoff/pending` (`runs/antenna_strict.rst`).
+**Latest clean run.** One `make signoff` from a clean checkout of commit ba585ad (run `clean-ba585ad`: a fresh clone,
+empty `build/`, `NUM_CORES=12`, 03:17 to 08:15 UTC, 4 h 58 min) gave SIGNOFF PASS for `rast_tile` (28 checks) and for
+`rast_top` (30 checks), and every one of the project's own checks passed on its final layouts, the strict antenna
+deck (`make antenna-check`) included: no marker. Every figure below comes from that run unless its row names another.
+Since the previous clean run (`clean-f1cd8e5`, where the strict deck marked one gate) the top's flow has had an antenna
+margin step after its repair stage (`flow/scripts/top_antenna_margin.tcl`): it put a diode beside each of the 24 gates
+whose cumulative antenna ratio `check_antennas` read over 95% of the plain limit and routed their nets again.
 
 **Release 1.0** (tag `v1.0`) is the earlier clean run `clean-a98213b` of commit a98213b (3 h 59 min): SIGNOFF PASS
 for `rast_tile` (28 checks) and `rast_top` (30 checks), `signoff run --release` SIGNOFF PASS on both (29 and 31 checks,
@@ -36,34 +36,34 @@ every run.
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
-| sign-off of `rast_tile` | SIGNOFF PASS | SIGNOFF PASS, 28 checks; with `--release`: SIGNOFF PASS (29 checks) in `clean-a98213b` | `clean-f1cd8e5` | f1cd8e5 |
-| sign-off of `rast_top` | SIGNOFF PASS | SIGNOFF PASS, 30 checks (not applicable: frozen, rebuilt, faults, record); with `--release`: SIGNOFF PASS (31 checks) in `clean-a98213b` | `clean-f1cd8e5` | f1cd8e5 |
-| tile setup, 8.70 ns | at least 0 in `func` and `shift`, slow corner with 5% OCV | +0.272 ns (`func`), +0.478 ns (`shift`); typical +1.014 ns, fast +1.311 ns | `clean-f1cd8e5` | f1cd8e5 |
-| tile hold | at least 0 at every corner | +0.044 ns at fast, +0.110 ns typical, +0.177 ns slow | `clean-f1cd8e5` | f1cd8e5 |
-| tile DRC, LVS, antennas | none | DRC and LVS pass, 0 antenna violations; strict antenna deck 0 markers (`tile-r2`) | `clean-f1cd8e5`; strict deck: `scripts/antenna_strict.sh` | f1cd8e5, 19c8870 |
-| tile static IR drop | at most 1.5% | VDD 0.08% (0.91 mV), VSS 0.05% (0.58 mV), fed at its Metal5 pins | `clean-f1cd8e5` | f1cd8e5 |
-| tile power | (recorded) | 15.0 mW on the tile workload | `clean-f1cd8e5` | f1cd8e5 |
-| tile utilization | 58% at placement | 60.3% of the free core after detailed placement; 65.5% on the final layout (printed, not judged) | `make final-floorplan` in `clean-f1cd8e5`, `runs/tile_utilization.rst` | f1cd8e5 |
-| top setup, 8.70 ns | at least 0 in `func` and `shift` at every corner | `func`: +0.210 ns slow, +2.559 ns typical, +2.939 ns fast; `shift`: +0.398, +3.858, +5.860 ns (inputs to registers and registers to outputs) | `clean-f1cd8e5` | f1cd8e5 |
-| top hold | at least 0 at every corner | `func`: +0.182 ns slow, +0.105 ns typical, +0.047 ns fast; `shift`: +0.203, +0.108, +0.048 ns | `clean-f1cd8e5` | f1cd8e5 |
-| top slew, capacitance and fanout | Liberty's and the SDC's limits | every item met at every corner (19 of 19) | `clean-f1cd8e5` | f1cd8e5 |
-| top clock-pin slew and port skew | at most 150 ps at typical; port registers within 3% of the period (with macros) of the mean | 80.2 ps; port skew 0.415 ns at slow in `func` (at most 0.5, 126 port registers; latest `u_readout/rd_rsp_data[42]`) and in `shift` (at most 0.6, 6,792 port registers) | `clean-f1cd8e5` | f1cd8e5 |
-| top DRC, LVS, antennas | none | DRC pass (862 KLayout rules, density not checked), LVS clean (346,390 instances, 61,504 nets, 226 ports), 0 nets over an antenna rule (the tiles' inputs unchecked for want of LEF antenna values); strict antenna deck 8 markers on one gate (see above) | `clean-f1cd8e5` | f1cd8e5 |
-| top global and detailed route | no overflow, no violations | global route 0 overflow (18.16% of derated resources); every detailed route ended with 0 violations; sign-off's routing check passes (0 opens, 0 shorts) | `clean-f1cd8e5` | f1cd8e5 |
-| top static IR drop | at most 1.5% | VDD 0.44% (5.33 mV), VSS 0.36% (4.32 mV), fed at both ends of each TopMetal1 strap | `clean-f1cd8e5` | f1cd8e5 |
-| top power | (recorded) | 162.2 mW on the top's workload, each tile counted with the 15.0 mW of its own run | `clean-f1cd8e5` | f1cd8e5 |
-| flat timing, tiles as gates | at least 0 | slow `func`: tile +0.320 / +0.198 ns, boundary +2.328 / +0.257 ns, top +0.210 / +0.182 ns (setup / hold); fast `func`: hold tile +0.044 ns, boundary +0.044 ns, top +0.047 ns; `shift` met at both corners (top +0.293 / +0.203 ns slow, hold +0.051 ns fast) | `make flat-timing` in `clean-f1cd8e5` | f1cd8e5 |
-| accumulate loop, each tile instance | at least 0 | setup +1.196 ns at slow and hold +0.352 ns at fast in each of the four instances, 1,024 loop endpoints each; tile clock pins 2.18 to 3.06 ns (slow) and 1.03 to 1.46 ns (fast) after the clock port | `make loop-report` in `clean-f1cd8e5` | f1cd8e5 |
-| hand-off views | every view read back; the top's ports within their budgets on its own Liberty | `make handoff`: HANDOFF CHECK PASSED; 212 ports in `func` and 213 in `shift` within their budgets at slow and fast; the integration notes take their figures from the release's `handoff-a98213b` (`runs/loop_report.rst`) | `handoff-f1cd8e5` (in the clean run's build, after it) | f1cd8e5 |
-| binning rate, full-screen trace | at least 90 entries per 100 cycles | 98 | sign-off's bench in `clean-f1cd8e5` | f1cd8e5 |
-| binning rate, slow trace in tile 511 | at least 90 | 99 | sign-off's bench in `clean-f1cd8e5` | f1cd8e5 |
-| tile accept rate | 100 | 100 | sign-off's bench in `clean-f1cd8e5` | f1cd8e5 |
-| coverage, mutants | 90% of lines and branches, mutant bars | pass on both levels; top: lines 100%, branches 99.37%, 29 of 30 and 20 of 20 caught (survivor 6 remains, proven equivalent by `make formal`) | `clean-f1cd8e5`, `runs/mutants.rst` | f1cd8e5 |
-| scan chains | at most 2,000 flops | tile 2 x 1,667; top 4 x 1,698 on `clk` and 71 on `reg_clk`; shift simulation passes on both final netlists (2 chains in the tile, 13 at the top) | `make scan-shift` in `clean-f1cd8e5` | f1cd8e5 |
-| TopMetal2 spacing (TM2.bR), keep-out, floorplan | 5 um beside lines wider than 5 um; no shape in the monitor's keep-out | no TopMetal2 line wider than 5 um; no Metal1 to Metal5 shape in the keep-out; both floorplan and scan checks pass on the final layouts; four-state reset check and SBY proofs pass | `make layout-checks` in `clean-f1cd8e5` | f1cd8e5 |
+| sign-off of `rast_tile` | SIGNOFF PASS | SIGNOFF PASS, 28 checks; with `--release`: SIGNOFF PASS (29 checks) in `clean-a98213b` | `clean-ba585ad` | ba585ad |
+| sign-off of `rast_top` | SIGNOFF PASS | SIGNOFF PASS, 30 checks (not applicable: frozen, rebuilt, faults, record); with `--release`: SIGNOFF PASS (31 checks) in `clean-a98213b` | `clean-ba585ad` | ba585ad |
+| tile setup, 8.70 ns | at least 0 in `func` and `shift`, slow corner with 5% OCV | +0.272 ns (`func`), +0.478 ns (`shift`); typical +1.014 ns, fast +1.311 ns | `clean-ba585ad` | ba585ad |
+| tile hold | at least 0 at every corner | +0.044 ns at fast, +0.110 ns typical, +0.177 ns slow | `clean-ba585ad` | ba585ad |
+| tile DRC, LVS, antennas | none | DRC and LVS pass, 0 antenna violations; strict antenna deck 0 markers (`tile-r2`) | `clean-ba585ad`; strict deck: `scripts/antenna_strict.sh` | ba585ad, 19c8870 |
+| tile static IR drop | at most 1.5% | VDD 0.08% (0.91 mV), VSS 0.05% (0.58 mV), fed at its Metal5 pins | `clean-ba585ad` | ba585ad |
+| tile power | (recorded) | 15.0 mW on the tile workload | `clean-ba585ad` | ba585ad |
+| tile utilization | 58% at placement | 60.3% of the free core after detailed placement; 65.5% on the final layout (printed, not judged) | `make final-floorplan` in `clean-ba585ad`, `runs/tile_utilization.rst` | ba585ad |
+| top setup, 8.70 ns | at least 0 in `func` and `shift` at every corner | `func`: +0.206 ns slow, +2.559 ns typical, +2.939 ns fast; `shift`: +0.384, +3.851, +5.855 ns (inputs to registers and registers to outputs) | `clean-ba585ad` | ba585ad |
+| top hold | at least 0 at every corner | `func`: +0.182 ns slow, +0.105 ns typical, +0.047 ns fast; `shift`: +0.202, +0.107, +0.048 ns | `clean-ba585ad` | ba585ad |
+| top slew, capacitance and fanout | Liberty's and the SDC's limits | every item met at every corner (19 of 19) | `clean-ba585ad` | ba585ad |
+| top clock-pin slew and port skew | at most 150 ps at typical; port registers within 3% of the period (with macros) of the mean | 80.2 ps; port skew 0.417 ns at slow in `func` (at most 0.5, 126 port registers; latest `u_readout/rd_rsp_data[42]`) and in `shift` (at most 0.6, 6,792 port registers) | `clean-ba585ad` | ba585ad |
+| top DRC, LVS, antennas | none | DRC pass (862 KLayout rules, density not checked), LVS clean (346,401 instances, 61,504 nets, 226 ports), 0 nets over an antenna rule (the tiles' inputs unchecked for want of LEF antenna values); strict antenna deck: no marker (`make antenna-check`) | `clean-ba585ad` | ba585ad |
+| top global and detailed route | no overflow, no violations | global route 0 overflow (18.16% of derated resources); every detailed route ended with 0 violations, the antenna margin step's too; sign-off's routing check passes (0 opens, 0 shorts) | `clean-ba585ad` | ba585ad |
+| top static IR drop | at most 1.5% | VDD 0.44% (5.33 mV), VSS 0.36% (4.30 mV), fed at both ends of each TopMetal1 strap | `clean-ba585ad` | ba585ad |
+| top power | (recorded) | 162.2 mW on the top's workload, each tile counted with the 15.0 mW of its own run | `clean-ba585ad` | ba585ad |
+| flat timing, tiles as gates | at least 0 | slow `func`: tile +0.320 / +0.198 ns, boundary +2.329 / +0.257 ns, top +0.206 / +0.182 ns (setup / hold); fast `func`: hold tile +0.044 ns, boundary +0.044 ns, top +0.047 ns; `shift` met at both corners (top +0.280 / +0.202 ns slow, hold +0.050 ns fast) | `make flat-timing` in `clean-ba585ad` | ba585ad |
+| accumulate loop, each tile instance | at least 0 | setup +1.196 ns at slow and hold +0.352 ns at fast in each of the four instances, 1,024 loop endpoints each; tile clock pins 2.18 to 3.06 ns (slow) and 1.03 to 1.46 ns (fast) after the clock port | `make loop-report` in `clean-ba585ad` | ba585ad |
+| hand-off views | every view read back; the top's ports within their budgets on its own Liberty | `make handoff`: HANDOFF CHECK PASSED; 212 ports in `func` and 213 in `shift` within their budgets at slow and fast; the integration notes take their figures from the release's `handoff-a98213b` (`runs/loop_report.rst`) | `handoff-f1cd8e5` (in the build of `clean-f1cd8e5`, after it; not made on `clean-ba585ad`) | f1cd8e5 |
+| binning rate, full-screen trace | at least 90 entries per 100 cycles | 98 | sign-off's bench in `clean-ba585ad` | ba585ad |
+| binning rate, slow trace in tile 511 | at least 90 | 99 | sign-off's bench in `clean-ba585ad` | ba585ad |
+| tile accept rate | 100 | 100 | sign-off's bench in `clean-ba585ad` | ba585ad |
+| coverage, mutants | 90% of lines and branches, mutant bars | pass on both levels; top: lines 100%, branches 99.37%, 29 of 30 and 20 of 20 caught (survivor 6 remains, proven equivalent by `make formal`) | `clean-ba585ad`, `runs/mutants.rst` | ba585ad |
+| scan chains | at most 2,000 flops | tile 2 x 1,667; top 4 x 1,698 on `clk` and 71 on `reg_clk`; shift simulation passes on both final netlists (2 chains in the tile, 13 at the top) | `make scan-shift` in `clean-ba585ad` | ba585ad |
+| TopMetal2 spacing (TM2.bR), keep-out, floorplan | 5 um beside lines wider than 5 um; no shape in the monitor's keep-out | no TopMetal2 line wider than 5 um; no Metal1 to Metal5 shape in the keep-out; both floorplan and scan checks pass on the final layouts; four-state reset check and SBY proofs pass | `make layout-checks` in `clean-ba585ad` | ba585ad |
 | clock-path slew in the SDC | measured if the SDC limits it | the SDC sets no clock-path limit, so no own measurement; sign-off's clock-pin check is above | | |
-| cells | about 77,500 placed | top 39,465 at synthesis (36,291 logic cells, buffers and ties aside), tiles 4 x 13,743; the plan's estimate and the first count of 93,487 are in `runs/engine_count.rst` | `clean-f1cd8e5` | f1cd8e5 |
-| die | top about twice as wide as tall; outline goals | tile 1,246.08 x 476.28 um; top 4,196.16 x 2,196.18 um (1.91 to 1), 9,215,523 um2 within the goal of 9,210,000 to 9,221,000 um2 | `clean-f1cd8e5` | f1cd8e5 |
+| cells | about 77,500 placed | top 39,465 at synthesis (36,291 logic cells, buffers and ties aside), tiles 4 x 13,743; the plan's estimate and the first count of 93,487 are in `runs/engine_count.rst` | `clean-ba585ad` | ba585ad |
+| die | top about twice as wide as tall; outline goals | tile 1,246.08 x 476.28 um; top 4,196.16 x 2,196.18 um (1.91 to 1), 9,215,523 um2 within the goal of 9,210,000 to 9,221,000 um2 | `clean-ba585ad` | ba585ad |
 
 `runs/signoff.csv` holds the figures that the clean run's sign-off recorded (`--record`).
 
@@ -78,29 +78,32 @@ Closed:
   scanner's load invariant behind survivor 6 is proven (`make formal`, `runs/mutants.rst`),
 * constraints for the `func` and `shift` modes of both levels, `scan_en` free in `shift`, and sign-off configurations
   with the locked limits, outline goals included,
-* `rast_tile` and `rast_top` from RTL to GDS and SIGNOFF PASS on both from one clean `make signoff` (`clean-f1cd8e5`,
-  and before it `clean-a98213b`, the release 1.0, with `--release` verdicts in `runs/release.rst`),
-* the top's closure: the clock tree in one region per channel between SRAM rows (port skew 0.415 ns), each macro pin's
+* `rast_tile` and `rast_top` from RTL to GDS and SIGNOFF PASS on both from one clean `make signoff` (`clean-ba585ad`,
+  before it `clean-f1cd8e5` and `clean-a98213b`, the release 1.0, with `--release` verdicts in `runs/release.rst`),
+* the top's closure: the clock tree in one region per channel between SRAM rows (port skew 0.417 ns), each macro pin's
   tie cell beside its pin, the repair stage on its own extraction (three rounds) and its antenna loop, which repeats
-  until no net is over (`runs/top_closure.rst`),
+  until no net is over, and the antenna margin step after it (`runs/top_closure.rst`, `runs/antenna_strict.rst`),
 * the hand-off views, their read-back and the accumulate-loop report from the signed-off databases (`make handoff`,
   `runs/loop_report.rst`),
-* the project's own checks on the final layouts of the clean run, but the strict antenna deck (below),
+* every one of the project's own checks on the final layouts of the clean run, the strict antenna deck included (no
+  marker on `clean-ba585ad`'s GDS, where `clean-f1cd8e5` had 8 on one gate),
 * RTL freeze with both outlines, and the later changes with their reasons (`runs/rtl_freeze.rst`),
 * a flow that repeats from a clean checkout: builds of one commit give equal logs and figures through the tile's flow
   and the top's flow and repair stage (`clean-a98213b` equals the variant `top-bd2` line for line up to the repair
-  stage's antenna loop, and `clean-f1cd8e5` equals `top-tie1` through its second repair round).
+  stage's antenna loop, `clean-f1cd8e5` equals `top-tie1` through its second repair round, and the repair-stage log of
+  `clean-ba585ad` equals that of `clean-f1cd8e5` line for line, times aside).
 
 Open:
 
-* the strict antenna deck: 8 markers on `clean-f1cd8e5`'s layout at one standard-cell gate, input `A0` of
-  `u_readout/_1252_`, which `check_antennas` reads at 199.80 against 200 on Metal4, without the gate's own Metal1
-  (`signoff/pending`, `runs/antenna_strict.rst`). The tie-cell step cleared the SRAM gate of `clean-a98213b`. Since
-  commit 725381f an antenna margin step follows the top's repair stage (`flow/scripts/top_antenna_margin.tcl`): each
-  gate over 95% of the plain cumulative limit in `check_antennas` gets a diode beside it and its net is routed again.
-  On a copy of `clean-f1cd8e5`'s final database it found 24 gates, and the strict deck found no marker on the
-  resulting GDS (trial `top-strict1`); sign-off has not read that layout and no clean run with the step (03c310c, which
-  scans once per repair) has been made.
+* Sign-off's antenna check does not see the tiles' inputs at the top, whose abstract has no antenna values; the strict
+  deck, which reads the merged GDS, found no marker there.
+* The `clk` pin's `min_clock_tree_path` and `max_clock_tree_path` arcs in the top's Liberty views read below the mean
+  register arrival, the maximum below the minimum; how `write_timing_model` chose them was not traced. The integration
+  notes take the insertion delay from `rast_top_clocks.tsv` instead.
+* The integration and release notes carry the figures of release 1.0 (`clean-a98213b`, `handoff-a98213b`); no release
+  has been cut from `clean-ba585ad`, and `make handoff` was not run on it.
+
+`signoff/pending` is empty.
 
 ## Building and testing
 
@@ -125,8 +128,11 @@ layouts (`make scan-shift`, `make flat-timing`, `make loop-report`, `make tm2-ch
 runs the tile's sign-off beside the top's flow, the own checks of the final layouts beside the top's sign-off, then
 flat timing and the accumulate-loop report, and fails at the end if any of them failed. The top's sign-off and checks
 read the top after its repair stage (`make top-eco`, rounds of `flow/scripts/top_eco.tcl` with the procedures of
-`flow/scripts/eco_close.tcl`, at most `RAST_ECO_ROUNDS`, default 3 since f1cd8e5; 2 in `clean-a98213b`), which starts from the flow's routed top.
-The clean run `clean-f1cd8e5` took 3 h 43 min on this machine with `NUM_CORES=12` (21:10 to 00:53 UTC; the top's sign-off ran from 23:41 to 00:46, its DRC check 3,868 s of it); `clean-a98213b` took 3 h 59 min with `NUM_CORES=8` (15:17 to 19:16 UTC, with a development run of the top and the tile's release run beside it; the top's sign-off ran from 18:08 to 19:09, its DRC check 3,669 s of it); `clean-aff15d7` took 3 h 53 min.
+`flow/scripts/eco_close.tcl`, at most `RAST_ECO_ROUNDS`, default 3 since f1cd8e5; 2 in `clean-a98213b`), which starts from the flow's routed top, and then the antenna margin step (`flow/scripts/top_antenna_margin.tcl`, since
+725381f).
+The clean run `clean-ba585ad` took 4 h 58 min with `NUM_CORES=12` (03:17 to 08:15 UTC, with a five-check sign-off run
+of a trial layout and a CI run beside it; repair stage 04:40 to 06:17, antenna margin step 06:17 to 06:43, the top's
+sign-off 06:55 to 08:08, its DRC check 4,381 s of it); `clean-f1cd8e5` took 3 h 43 min on this machine with `NUM_CORES=12` (21:10 to 00:53 UTC; the top's sign-off ran from 23:41 to 00:46, its DRC check 3,868 s of it); `clean-a98213b` took 3 h 59 min with `NUM_CORES=8` (15:17 to 19:16 UTC, with a development run of the top and the tile's release run beside it; the top's sign-off ran from 18:08 to 19:09, its DRC check 3,669 s of it); `clean-aff15d7` took 3 h 53 min.
 `make formal` runs the replay's SBY proofs, which CI runs too. `SIGNOFF_FLAGS=--record` writes a run's figures to `runs/signoff.csv`.
 
 ## Layout of the repository
