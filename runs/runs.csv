@@ -93,3 +93,4 @@ handoff-f1cd8e5,rast_top,"make handoff NUM_CORES=4 on clean-f1cd8e5's databases 
 top-strict1-margin,rast_top,"antenna margin step (trial script) on a copy of clean-f1cd8e5's final database: 24 gates over 95% of the plain cumulative antenna limit got a diode, their nets routed again (0 violations); 0 nets over, 0 gates over 95% after; flow report and GDS, then the strict antenna deck: no marker; sign-off not run",,,,0,0,9215523,725381f
 top-strict1-signoff,rast_top,"signoff run --only slack,clocks,electrical,antenna,routing (3 threads) on top-strict1's layout: all five pass; setup func slow +0.206 ns, hold fast +0.047 ns, port skew 0.417 ns; DRC, LVS, IR and the rest not run",0.206,,0.047,,,9215523,725381f
 clean-ba585ad-signoff,rast_top,"make signoff from a fresh clone of ba585ad (NUM_CORES=12, 03:17 to 08:15 UTC): three repair rounds as in clean-f1cd8e5 (+0.097, -0.271, +0.210 ns), then the antenna margin step (24 gates given a diode, 0 left over 95%); rast_tile SIGNOFF PASS (28 checks); rast_top SIGNOFF PASS (30 checks); every own check passes, the strict antenna deck with no marker",0.206,,0.047,0,0,9215523,ba585ad
+handoff-ba585ad,rast_top,"make handoff NUM_CORES=4 on clean-ba585ad's databases and sign-off runs: every view written and read back (HANDOFF CHECK PASSED), 212 ports in func and 213 in shift within their budgets at slow and fast",,,,,,9215523,ba585ad

@@ -54,7 +54,7 @@ every run.
 | top power | (recorded) | 162.2 mW on the top's workload, each tile counted with the 15.0 mW of its own run | `clean-ba585ad` | ba585ad |
 | flat timing, tiles as gates | at least 0 | slow `func`: tile +0.320 / +0.198 ns, boundary +2.329 / +0.257 ns, top +0.206 / +0.182 ns (setup / hold); fast `func`: hold tile +0.044 ns, boundary +0.044 ns, top +0.047 ns; `shift` met at both corners (top +0.280 / +0.202 ns slow, hold +0.050 ns fast) | `make flat-timing` in `clean-ba585ad` | ba585ad |
 | accumulate loop, each tile instance | at least 0 | setup +1.196 ns at slow and hold +0.352 ns at fast in each of the four instances, 1,024 loop endpoints each; tile clock pins 2.18 to 3.06 ns (slow) and 1.03 to 1.46 ns (fast) after the clock port | `make loop-report` in `clean-ba585ad` | ba585ad |
-| hand-off views | every view read back; the top's ports within their budgets on its own Liberty | `make handoff`: HANDOFF CHECK PASSED; 212 ports in `func` and 213 in `shift` within their budgets at slow and fast; the integration notes take their figures from the release's `handoff-a98213b` (`runs/loop_report.rst`) | `handoff-f1cd8e5` (in the build of `clean-f1cd8e5`, after it; not made on `clean-ba585ad`) | f1cd8e5 |
+| hand-off views | every view read back; the top's ports within their budgets on its own Liberty | `make handoff`: HANDOFF CHECK PASSED; 212 ports in `func` and 213 in `shift` within their budgets at slow and fast; the integration notes take their figures from the release's `handoff-a98213b` (`runs/loop_report.rst`) | `handoff-ba585ad` (`make handoff NUM_CORES=4` in the clean run's build, after it, 08:15 to 08:22 UTC) | ba585ad |
 | binning rate, full-screen trace | at least 90 entries per 100 cycles | 98 | sign-off's bench in `clean-ba585ad` | ba585ad |
 | binning rate, slow trace in tile 511 | at least 90 | 99 | sign-off's bench in `clean-ba585ad` | ba585ad |
 | tile accept rate | 100 | 100 | sign-off's bench in `clean-ba585ad` | ba585ad |
@@ -101,7 +101,7 @@ Open:
   register arrival, the maximum below the minimum; how `write_timing_model` chose them was not traced. The integration
   notes take the insertion delay from `rast_top_clocks.tsv` instead.
 * The integration and release notes carry the figures of release 1.0 (`clean-a98213b`, `handoff-a98213b`); no release
-  has been cut from `clean-ba585ad`, and `make handoff` was not run on it.
+  has been cut from `clean-ba585ad` (its hand-off `handoff-ba585ad` passed its read-back).
 
 `signoff/pending` is empty.
 
@@ -131,7 +131,7 @@ read the top after its repair stage (`make top-eco`, rounds of `flow/scripts/top
 `flow/scripts/eco_close.tcl`, at most `RAST_ECO_ROUNDS`, default 3 since f1cd8e5; 2 in `clean-a98213b`), which starts from the flow's routed top, and then the antenna margin step (`flow/scripts/top_antenna_margin.tcl`, since
 725381f).
 The clean run `clean-ba585ad` took 4 h 58 min with `NUM_CORES=12` (03:17 to 08:15 UTC, with a five-check sign-off run
-of a trial layout and a CI run beside it; repair stage 04:40 to 06:17, antenna margin step 06:17 to 06:43, the top's
+of a trial layout and a CI run beside it; routing done at 04:40, repair stage to 06:17, antenna margin step 06:17 to 06:43, the top's
 sign-off 06:55 to 08:08, its DRC check 4,381 s of it); `clean-f1cd8e5` took 3 h 43 min on this machine with `NUM_CORES=12` (21:10 to 00:53 UTC; the top's sign-off ran from 23:41 to 00:46, its DRC check 3,868 s of it); `clean-a98213b` took 3 h 59 min with `NUM_CORES=8` (15:17 to 19:16 UTC, with a development run of the top and the tile's release run beside it; the top's sign-off ran from 18:08 to 19:09, its DRC check 3,669 s of it); `clean-aff15d7` took 3 h 53 min.
 `make formal` runs the replay's SBY proofs, which CI runs too. `SIGNOFF_FLAGS=--record` writes a run's figures to `runs/signoff.csv`.
 
