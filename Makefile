@@ -127,19 +127,38 @@ top-views-in: tile-views
 # written again only when their inputs change in content, since the top's flow rebuilds every stage
 # behind a newer view.
 tile_views := $(BUILD)/rast_tile/views
+# A routed tile is timed on sign-off's own extraction of it at each corner. The abstract then gets the
+# antenna values of each pin from the tile's layout.
+tile_view_extraction := $(tile_views)/extraction
 .PHONY: tile-views
 tile-views: $(if $(filter 6_final,$(TILE_VIEW_SOURCE)),tile-eco,tile-place)
 	@mkdir -p $(tile_views)
 	$(STAMP) $(tile_views)/inputs.stamp flow/scripts/write_views.tcl flow/sdc/rast_tile.sdc \
+	  scripts/clock_tree_arcs.tcl scripts/antenna_lef.py signoff/rast_tile.toml \
 	  $(tile_results)/$(TILE_VIEW_SOURCE).odb
 	if [ ! -f $(tile_views)/rast_tile.lef ] || [ $(tile_views)/inputs.stamp -nt $(tile_views)/written ]; then \
 	  rm -rf $(tile_views)/new && mkdir -p $(tile_views)/new; \
+	  if [ "$(TILE_VIEW_SOURCE)" = 6_final ]; then \
+	    signoff run signoff/rast_tile.toml -D variant=$(FLOW_VARIANT) -j $(NUM_CORES) --only parasitics \
+	      --out $(tile_view_extraction) > $(tile_views)/extraction.log 2>&1 || { tail -20 $(tile_views)/extraction.log; exit 1; }; \
+	  fi; \
 	  for corner in slow typ fast; do \
-	    RAST_VIEW_DB=$(tile_results)/$(TILE_VIEW_SOURCE).odb RAST_VIEW_CORNER=$$corner \
+	    spef=; \
+	    if [ "$(TILE_VIEW_SOURCE)" = 6_final ]; then \
+	      spef=$$(ls $(tile_view_extraction)/parasitics/$$corner*.spef); \
+	    fi; \
+	    RAST_VIEW_DB=$(tile_results)/$(TILE_VIEW_SOURCE).odb RAST_VIEW_CORNER=$$corner RAST_VIEW_SPEF=$$spef \
 	    RAST_VIEW_OUT=$(tile_views)/new RAST_SDC=$(CURDIR)/flow/sdc/rast_tile.sdc RAST_VIEWS=1 \
+	    RAST_SCRIPTS=$(CURDIR)/scripts \
 	    openroad -no_init -exit -threads $(NUM_CORES) flow/scripts/write_views.tcl \
 	      > $(tile_views)/write_views_$$corner.log 2>&1 || { tail -20 $(tile_views)/write_views_$$corner.log; exit 1; }; \
+	    grep "^CLOCK ARCS\|^ARC " $(tile_views)/write_views_$$corner.log; \
 	  done; \
+	  RAST_ANTENNA_DB=$(tile_results)/$(TILE_VIEW_SOURCE).odb RAST_ANTENNA_LEF=$(tile_views)/new/rast_tile.abstract.lef \
+	  RAST_ANTENNA_OUT=$(tile_views)/new/rast_tile.lef openroad -python -no_init -exit scripts/antenna_lef.py \
+	    > $(tile_views)/antenna_lef.log 2>&1 || { tail -20 $(tile_views)/antenna_lef.log; exit 1; }; \
+	  grep "^ANTENNA VALUES WRITTEN" $(tile_views)/antenna_lef.log; \
+	  rm -f $(tile_views)/new/rast_tile.abstract.lef; \
 	  for view in $(tile_views)/new/*; do \
 	    cmp -s $$view $(tile_views)/$$(basename $$view) || mv -f $$view $(tile_views)/; \
 	  done; \

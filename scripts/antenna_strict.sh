@@ -1,7 +1,7 @@
 #!/bin/bash
 # Runs a stricter copy of the kit's antenna deck on a GDS and fails on any marker. The kit's deck
-# counts a driver that only a higher metal joins, so it passes most nets into a hardened block, whose
-# abstract carries no antenna values. The copy is made at run time outside the repository.
+# counts a driver that only a higher metal joins, so it passes most nets into a hardened block.
+# The copy is made at run time outside the repository.
 set -euo pipefail
 gds=$(realpath -m "$1")
 topcell=$2

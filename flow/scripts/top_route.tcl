@@ -85,46 +85,8 @@ if {$blocked == 0} {
 puts "Blocked Metal5 below the top strap of $blocked SRAMs"
 
 # TILE ANTENNAS
-# The tile's abstract carries no antenna values, so check_antennas cannot see the gates behind its
-# input pins or count the tile's drivers on its outputs. A diode goes beside every tile input pin and
-# beside every gate that a tile output drives, ahead of global routing.
-set block [ord::get_db_block]
-set ::rast_diode [[ord::get_db] findMaster sg13g2_antennanp]
-set ::rast_diode_count 0
-
-proc add_diode {net x y} {
-  set inst [odb::dbInst_create [ord::get_db_block] $::rast_diode "tile_antenna_$::rast_diode_count"]
-  [$inst findITerm A] connect $net
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-  incr ::rast_diode_count
-}
-
-foreach tile [$block getInsts] {
-  if {[[$tile getMaster] getName] ne "rast_tile"} {
-    continue
-  }
-  set tile_box [$tile getBBox]
-  foreach iterm [$tile getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
-      continue
-    }
-    if {[$iterm isInputSignal]} {
-      # Just outside the tile's west edge, level with the pin
-      set box [$iterm getBBox]
-      add_diode $net [expr {[$tile_box xMin] - [ord::microns_to_dbu 12.0]}] [$box yCenter]
-    } elseif {[$iterm isOutputSignal]} {
-      foreach load [$net getITerms] {
-        if {[$load isInputSignal] && [$load getInst] ne $tile} {
-          lassign [[$load getInst] getLocation] x y
-          add_diode $net $x $y
-        }
-      }
-    }
-  }
-}
-puts "Placed $::rast_diode_count antenna diodes at the tiles' pins and loads"
-global_connect
-detailed_placement
-check_placement -verbose
+# The tile's abstract carries the antenna values of its pins (scripts/antenna_lef.py, in the views
+# stage): the gate area behind each input and the diffusion of each output's driver. check_antennas
+# and the flow's repair_antennas therefore count the tiles' pins like any cell's, and no stand-in
+# diode goes at the tiles' pins or at the gates that they drive (run record: antenna values of the
+# abstracts).
