@@ -127,9 +127,11 @@ top-views-in: tile-views
 # written again only when their inputs change in content, since the top's flow rebuilds every stage
 # behind a newer view.
 tile_views := $(BUILD)/rast_tile/views
-# A routed tile is timed on sign-off's own extraction of it at each corner. The abstract then gets the
-# antenna values of each pin from the tile's layout.
+# A routed tile is timed on sign-off's own extraction of it at each corner, read with sign-off's export
+# of the layout, whose names the SPEF gives. The abstract then gets the antenna values of each pin from
+# the same layout.
 tile_view_extraction := $(tile_views)/extraction
+tile_view_db := $(if $(filter 6_final,$(TILE_VIEW_SOURCE)),$(tile_view_extraction)/layout/final.odb,$(tile_results)/$(TILE_VIEW_SOURCE).odb)
 .PHONY: tile-views
 tile-views: $(if $(filter 6_final,$(TILE_VIEW_SOURCE)),tile-eco,tile-place)
 	@mkdir -p $(tile_views)
@@ -147,14 +149,14 @@ tile-views: $(if $(filter 6_final,$(TILE_VIEW_SOURCE)),tile-eco,tile-place)
 	    if [ "$(TILE_VIEW_SOURCE)" = 6_final ]; then \
 	      spef=$$(ls $(tile_view_extraction)/parasitics/$$corner*.spef); \
 	    fi; \
-	    RAST_VIEW_DB=$(tile_results)/$(TILE_VIEW_SOURCE).odb RAST_VIEW_CORNER=$$corner RAST_VIEW_SPEF=$$spef \
+	    RAST_VIEW_DB=$(tile_view_db) RAST_VIEW_CORNER=$$corner RAST_VIEW_SPEF=$$spef \
 	    RAST_VIEW_OUT=$(tile_views)/new RAST_SDC=$(CURDIR)/flow/sdc/rast_tile.sdc RAST_VIEWS=1 \
 	    RAST_SCRIPTS=$(CURDIR)/scripts \
 	    openroad -no_init -exit -threads $(NUM_CORES) flow/scripts/write_views.tcl \
 	      > $(tile_views)/write_views_$$corner.log 2>&1 || { tail -20 $(tile_views)/write_views_$$corner.log; exit 1; }; \
 	    grep "^CLOCK ARCS\|^ARC " $(tile_views)/write_views_$$corner.log; \
 	  done; \
-	  RAST_ANTENNA_DB=$(tile_results)/$(TILE_VIEW_SOURCE).odb RAST_ANTENNA_LEF=$(tile_views)/new/rast_tile.abstract.lef \
+	  RAST_ANTENNA_DB=$(tile_view_db) RAST_ANTENNA_LEF=$(tile_views)/new/rast_tile.abstract.lef \
 	  RAST_ANTENNA_OUT=$(tile_views)/new/rast_tile.lef openroad -python -no_init -exit scripts/antenna_lef.py \
 	    > $(tile_views)/antenna_lef.log 2>&1 || { tail -20 $(tile_views)/antenna_lef.log; exit 1; }; \
 	  grep "^ANTENNA VALUES WRITTEN" $(tile_views)/antenna_lef.log; \

@@ -12,27 +12,29 @@ read_db $::env(RAST_VIEW_DB)
 source $platform/setRC.tcl
 
 set database [file tail $::env(RAST_VIEW_DB)]
-if {[regexp {^[456]_} $database]} {
+set routed [expr {[info exists ::env(RAST_VIEW_SPEF)] && $::env(RAST_VIEW_SPEF) ne ""}]
+if {$routed || [regexp {^[456]_} $database]} {
   set ::clock_tree_built 1
 }
 source $::env(RAST_SDC)
-if {[info exists ::env(RAST_VIEW_SPEF)] && $::env(RAST_VIEW_SPEF) ne ""} {
+if {$routed} {
   set spef $::env(RAST_VIEW_SPEF)
   if {[file tail $spef] ne "$suffix.spef"} {
     error "$spef is not sign-off's extraction at the $corner corner"
   }
-  # Sign-off's SPEF names flat instances that hold slashes, so it is read with its own divider.
+  # The database is sign-off's own export of the routed tile, whose names the SPEF gives. They hold
+  # slashes, so the SPEF is read with its own divider, and every name must be found.
   sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
   sta::redirect_string_begin
   read_spef $spef
   set log [sta::redirect_string_end]
   sta::set_path_divider /
-  set missing [regexp -all -line {^Warning.* not found} $log]
+  set missing [regexp -all -line {^(?:Warning|\[WARNING STA-[0-9]+\]).* not found} $log]
   if {$missing} {
     error "$missing names of $spef are not in $::env(RAST_VIEW_DB)"
   }
   set parasitics "sign-off's extraction [file tail $spef]"
-} elseif {[regexp {^[56]_} $database]} {
+} elseif {[regexp {^[56]_|^final} $database]} {
   error "a routed tile's views need sign-off's parasitics in RAST_VIEW_SPEF"
 } else {
   estimate_parasitics -placement
