@@ -69,12 +69,20 @@ handoff_views = RAST_HANDOFF_RUN=$(top_signoff_out) RAST_HANDOFF_WORK=$(handoff_
   RAST_HANDOFF_TILE_LIB=$(handoff_tile)/rast_tile_$(word 2,$(subst _, ,$*)).lib RAST_HANDOFF_OUT=$@ \
   openroad -no_init -exit -threads $(NUM_CORES) scripts/handoff/write_top_views.tcl
 
-$(handoff_top)/rast_top.lef: $(top_results)/6_final.odb scripts/handoff/write_top_views.tcl $(handoff_signed)
+# The abstract then gets each pin's antenna values from the top's layout.
+$(handoff_top)/rast_top.lef: $(top_results)/6_final.odb scripts/handoff/write_top_views.tcl scripts/antenna_lef.py \
+  $(handoff_signed)
 	@mkdir -p $(@D)
-	RAST_HANDOFF_STEP=lef RAST_HANDOFF_DB=$< RAST_HANDOFF_OUT=$@ \
+	RAST_HANDOFF_STEP=lef RAST_HANDOFF_DB=$< RAST_HANDOFF_OUT=$@.carved \
 	openroad -no_init -exit -threads $(NUM_CORES) scripts/handoff/write_top_views.tcl \
 	  > $(handoff_logs)/rast_top_lef.log 2>&1 || { tail -20 $(handoff_logs)/rast_top_lef.log; exit 1; }
 	grep KEEP-OUT $(handoff_logs)/rast_top_lef.log
+	RAST_ANTENNA_DB=$< RAST_ANTENNA_LEF=$@.carved RAST_ANTENNA_OUT=$@.tmp \
+	openroad -python -no_init -exit scripts/antenna_lef.py \
+	  > $(handoff_logs)/rast_top_antenna.log 2>&1 || { tail -20 $(handoff_logs)/rast_top_antenna.log; exit 1; }
+	grep "^ANTENNA VALUES WRITTEN" $(handoff_logs)/rast_top_antenna.log
+	rm -f $@.carved
+	mv $@.tmp $@
 
 $(handoff_top)/rast_top_%.sdc: $(HANDOFF_TOP_SDC) scripts/handoff/write_top_views.tcl $(handoff_signed) \
   $(handoff_tile)/rast_tile_slow.lib $(handoff_tile)/rast_tile_fast.lib
@@ -114,10 +122,13 @@ $(handoff_dir)/loop_report.txt: $(handoff_signed) scripts/flat_timing.tcl script
 loop-report: $(handoff_dir)/loop_report.txt
 
 # MANIFEST AND READ-BACK
+# The read-back measures the clock-tree arcs and antenna values again on the sign-off runs' layouts.
+handoff_check = RAST_THREADS=$(NUM_CORES) RAST_HANDOFF_TOP_RUN=$(top_signoff_out) RAST_HANDOFF_TILE_RUN=$(tile_signoff_out) \
+  scripts/handoff/check_views.sh $(handoff_dir) $(handoff_logs)/check
 handoff: $(handoff_top_files) $(handoff_tile_files) $(handoff_dir)/loop_report.txt
 	python3 scripts/handoff/manifest.py $(handoff_dir) --variant $(FLOW_VARIANT) --run $(top_signoff_out) \
 	  --run $(tile_signoff_out)
-	RAST_THREADS=$(NUM_CORES) scripts/handoff/check_views.sh $(handoff_dir) $(handoff_logs)/check
+	$(handoff_check)
 
 handoff-check: $(handoff_top_files) $(handoff_tile_files)
-	RAST_THREADS=$(NUM_CORES) scripts/handoff/check_views.sh $(handoff_dir) $(handoff_logs)/check
+	$(handoff_check)

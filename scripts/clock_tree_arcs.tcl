@@ -121,6 +121,7 @@ proc ::rast_arcs::sinks {port blocks} {
   set name [get_name $clock]
   set sinks {}
   set seen {}
+  set block [ord::get_db_block]
   foreach pin [all_registers -clock $name -clock_pins] {
     set master [get_property [get_cells -of_objects $pin] ref_name]
     # An integrated clock gate is a part of the tree, not a sink.
@@ -129,9 +130,19 @@ proc ::rast_arcs::sinks {port blocks} {
     }
     set full [get_full_name $pin]
     dict set seen $full 1
-    lappend sinks [list $full register $master]
+    # OpenSTA counts an SRAM or a hardened block with timing checks on its clock pin as a register.
+    set db_master [[ord::get_db] findMaster $master]
+    if {$db_master eq "NULL"} {
+      error "no master $master in the database for sink $full"
+    }
+    if {[$db_master isBlock]} {
+      set kind [expr {[dict exists $blocks $master] ? "block" : "macro"}]
+    } else {
+      set kind register
+    }
+    lappend sinks [list $full $kind $master]
   }
-  foreach inst [[ord::get_db_block] getInsts] {
+  foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {![$master isBlock]} {
       continue

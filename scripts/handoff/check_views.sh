@@ -4,7 +4,10 @@ set -uo pipefail
 handoff=${1:?hand-off folder}
 work=${2:?folder for logs}
 shift 2
-parts=${*:-gds netlist ports}
+parts=${*:-gds netlist ports arcs antenna}
+root=$(cd "$(dirname "$0")/../.." && pwd)
+# arcs and antenna each stand for both levels' steps.
+parts=$(echo " $parts " | sed 's/ arcs / arcs_tile arcs_top /g; s/ antenna / antenna_tile antenna_top /g')
 here=$(cd "$(dirname "$0")" && pwd)
 threads=${RAST_THREADS:-4}
 platform=$FLOW_HOME/platforms/ihp-sg13g2
@@ -22,7 +25,7 @@ step() {
   local log=$work/$name.log
   "$@" >"$log" 2>&1
   local status=$?
-  grep -E "PASSED|FAILED|^(PINS|PORTS|SPEF|SDC|LINKED|SUPPLIES) |^[A-Za-z0-9_]+: " "$log" | sed "s/^/  /"
+  grep -E "PASSED|FAILED|^(PINS|PORTS|SPEF|SDC|LINKED|SUPPLIES|SINKS|ARC|ANTENNA) |^[A-Za-z0-9_]+: " "$log" | sed "s/^/  /"
   if [ "$status" -ne 0 ] || ! grep -q "$pattern" "$log"; then
     echo "FAILED $name (exit $status, $log)"
     failed=$((failed + 1))
@@ -97,8 +100,45 @@ for part in $parts; do
       done
       ;;
 
+    arcs_tile)
+      # CLOCK-TREE ARCS, MEASURED AGAIN ON THE SIGNED-OFF LAYOUTS
+      tile_run=${RAST_HANDOFF_TILE_RUN:-}
+      for corner in slow typ fast; do
+        step "arcs_tile_$corner" "CLOCK ARC CHECK PASSED" env RAST_CHECK_LEVEL=tile RAST_CHECK_RUN="$tile_run" \
+          RAST_CHECK_CORNER="$corner" RAST_CHECK_LIB="$tile/rast_tile_$corner.lib" \
+          RAST_CHECK_SDC="$root/flow/sdc/rast_tile.sdc" \
+          openroad -no_init -exit -threads "$threads" "$here/check_clock_arcs.tcl"
+      done
+      ;;
+
+    arcs_top)
+      top_run=${RAST_HANDOFF_TOP_RUN:-}
+      for mode in func shift; do
+        for corner in slow fast; do
+          step "arcs_top_${mode}_$corner" "CLOCK ARC CHECK PASSED" env RAST_CHECK_LEVEL=top RAST_CHECK_RUN="$top_run" \
+            RAST_CHECK_CORNER="$corner" RAST_CHECK_LIB="$top/rast_top_${mode}_$corner.lib" \
+            RAST_CHECK_SDC="$top/rast_top_${mode}_$corner.sdc" RAST_CHECK_TILE_LIB="$tile/rast_tile_$corner.lib" \
+            RAST_CHECK_WORK="$work" RAST_MODE="$mode" \
+            openroad -no_init -exit -threads "$threads" "$here/check_clock_arcs.tcl"
+        done
+      done
+      ;;
+
+    antenna_tile)
+      # ANTENNA VALUES OF BOTH ABSTRACTS AGAINST THE SIGNED-OFF LAYOUTS
+      step antenna_tile "ANTENNA VALUES PASSED" env RAST_ANTENNA_CHECK=1 \
+        RAST_ANTENNA_DB="${RAST_HANDOFF_TILE_RUN:-}/layout/final.odb" RAST_ANTENNA_LEF="$tile/rast_tile.lef" \
+        openroad -python -no_init -exit "$root/scripts/antenna_lef.py"
+      ;;
+
+    antenna_top)
+      step antenna_top "ANTENNA VALUES PASSED" env RAST_ANTENNA_CHECK=1 \
+        RAST_ANTENNA_DB="${RAST_HANDOFF_TOP_RUN:-}/layout/final.odb" RAST_ANTENNA_LEF="$top/rast_top.lef" \
+        openroad -python -no_init -exit "$root/scripts/antenna_lef.py"
+      ;;
+
     *)
-      echo "FAILED: unknown part $part (gds, netlist or ports)"
+      echo "FAILED: unknown part $part (gds, netlist, ports, arcs, arcs_tile, arcs_top, antenna, antenna_tile or antenna_top)"
       failed=$((failed + 1))
       ;;
   esac

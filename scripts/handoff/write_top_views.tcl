@@ -27,7 +27,7 @@ proc load_corner {run corner} {
   read_spef $spef
   set log [sta::redirect_string_end]
   sta::set_path_divider /
-  set missing [regexp -all -line {^Warning.* not found} $log]
+  set missing [regexp -all -line {^(?:Warning|\[WARNING STA-[0-9]+\]).* not found} $log]
   if {$missing} {
     fail "$missing names of $spef are not in $run/layout/final.odb"
   }
@@ -138,7 +138,42 @@ switch $step {
     load_corner $run $corner
     read_sdc $view_sdc
     set_clock_latency -source 0 [all_clocks]
-    write_timing_model -library_name rast_top_${mode}_$corner $out.tmp
+    write_timing_model -library_name rast_top_${mode}_$corner $out.tool
+
+    # CLOCK-TREE ARCS
+    # write_timing_model's min_clock_tree_path and max_clock_tree_path arcs leave out the tiles'
+    # registers behind their clock pins and the derate (the view's comment on each clock pin gives the
+    # tool's figures). The arcs here are the earliest and latest arrivals at the top's registers and
+    # SRAM clock pins and, through each tile's own arcs, at the tiles' registers, measured in this
+    # session and written in.
+    source [file join [file dirname [file normalize [info script]]] .. clock_tree_arcs.tcl]
+    set tile_lib [setting RAST_HANDOFF_TILE_LIB]
+    set text [::rast_arcs::read_file $out.tool]
+    set all_measured {}
+    foreach port {clk reg_clk} {
+      set measured [::rast_arcs::measure $port [dict create rast_tile $tile_lib]]
+      dict set all_measured $port $measured
+      set tool_values {}
+      foreach bound {min max} {
+        foreach transition {rise fall} {
+          lappend tool_values [format %.3f [::rast_arcs::lib_arc $out.tool $port ${bound}_clock_tree_path $transition]]
+        }
+      }
+      set note [format "Clock-tree arcs of %s: the earliest and latest arrival at the top's sequential sinks after %s in %s mode at the %s corner, on sign-off's extraction, with the SDC's on-chip variation derate and no port driver, the tiles' registers counted through the tile view's own arcs; written in by the hand-off (scripts/clock_tree_arcs.tcl) in place of write_timing_model's %s / %s and %s / %s ns." \
+        $port $port $mode $corner {*}$tool_values]
+      set text [::rast_arcs::rewrite $text $port $measured $note]
+      puts "CLOCK ARCS [::rast_arcs::summary $port $measured]"
+      puts "CLOCK ARCS $port: write_timing_model gave $tool_values ns (min rise, min fall, max rise, max fall)"
+    }
+    set channel [open $out.tmp w]
+    puts -nonewline $channel $text
+    close $channel
+    file delete $out.tool
+    foreach port {clk reg_clk} {
+      if {[::rast_arcs::compare $out.tmp $port [dict get $all_measured $port] 0.0005]} {
+        fail "the clock-tree arcs of $port written into $out.tmp do not read back"
+      }
+    }
     file delete $view_sdc
     file rename -force $out.tmp $out
     puts "LIBERTY $out from $sdc without its $dropped set_driving_cell lines"

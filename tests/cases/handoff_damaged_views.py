@@ -1,7 +1,10 @@
 #!/usr/bin/env python3
 """Reads back copies of the hand-off with one view damaged: the top's LEF cut off halfway, its GDS with
-the top cell renamed, and its slow functional Liberty view with rd_ready 10 ns late. Each part must pass
-on the undamaged copy and fail on the damaged one."""
+the top cell renamed, its slow functional Liberty view with rd_ready 10 ns late, one clock-tree arc of
+clk 20 ps off in the tile's slow view and in the top's fast functional view, and the first gate area of
+each abstract 0.5 um2 too large. Each part must pass on the undamaged copy and fail on the damaged one.
+The clock-tree arcs and antenna values are measured on the sign-off runs named by RAST_HANDOFF_TOP_RUN
+and RAST_HANDOFF_TILE_RUN."""
 import os
 import re
 import shutil
@@ -64,10 +67,64 @@ def delay_rd_ready(folder):
         stream.write(text[:start] + block + text[end:])
 
 
+def replace_file(path, text):
+    os.remove(path)
+    with open(path, "w") as stream:
+        stream.write(text)
+
+
+def shift_arc(view, arc, transition, delta):
+    with open(os.path.realpath(view)) as stream:
+        text = stream.read()
+    start = text.index('pin("clk")')
+    end = text.find("pin(", start + 1)
+    end = len(text) if end < 0 else end
+    at = text.index(f"timing_type : {arc};", start)
+    table = re.compile(r'cell_%s\(scalar\) \{\s*values\("([^"]*)"\)' % transition)
+    match = table.search(text, at)
+    if at > end or not match or match.start() > end:
+        sys.exit(f"DAMAGED VIEW TEST FAILED: clk in {view} has no {arc} cell_{transition} to change")
+    value = f"{float(match.group(1)) + delta:.5f}"
+    replace_file(view, text[: match.start(1)] + value + text[match.end(1):])
+
+
+def tile_arc_late(folder):
+    shift_arc(os.path.join(folder, "rast_tile", "rast_tile_slow.lib"), "max_clock_tree_path", "rise", 0.020)
+
+
+def top_arc_early(folder):
+    shift_arc(os.path.join(folder, "rast_top", "rast_top_func_fast.lib"), "min_clock_tree_path", "fall", -0.020)
+
+
+def larger_gate(lef):
+    with open(os.path.realpath(lef)) as stream:
+        text = stream.read()
+    match = re.search(r"ANTENNAGATEAREA (\S+)", text)
+    if not match:
+        sys.exit(f"DAMAGED VIEW TEST FAILED: {lef} has no ANTENNAGATEAREA to change")
+    replace_file(lef, text[: match.start(1)] + f"{float(match.group(1)) + 0.5:.4f}" + text[match.end(1):])
+
+
+def tile_gate_larger(folder):
+    larger_gate(os.path.join(folder, "rast_tile", "rast_tile.lef"))
+
+
+def top_gate_larger(folder):
+    larger_gate(os.path.join(folder, "rast_top", "rast_top.lef"))
+
+
+for name in ("RAST_HANDOFF_TOP_RUN", "RAST_HANDOFF_TILE_RUN"):
+    if not os.environ.get(name):
+        sys.exit(f"DAMAGED VIEW TEST FAILED: {name} does not name a sign-off run")
+
 cases = [
     ("top LEF cut off halfway", "ports", truncate_lef, "PORT CHECK FAILED"),
     ("top GDS with its top cell renamed", "gds", rename_top_cell, "top cells are ['rast_top_old'], not exactly rast_top"),
     ("top Liberty with rd_ready 10 ns late", "ports", delay_rd_ready, "PORT CHECK FAILED: rd_ready misses its 4.7 ns"),
+    ("tile slow view with clk's max rise arc 20 ps late", "arcs_tile", tile_arc_late, "CLOCK ARC CHECK FAILED"),
+    ("top fast functional view with clk's min fall arc 20 ps early", "arcs_top", top_arc_early, "CLOCK ARC CHECK FAILED"),
+    ("tile abstract with its first gate area 0.5 um2 larger", "antenna_tile", tile_gate_larger, "ANTENNA VALUES FAILED"),
+    ("top abstract with its first gate area 0.5 um2 larger", "antenna_top", top_gate_larger, "ANTENNA VALUES FAILED"),
 ]
 failed = 0
 for name, part, damage, message in cases:
