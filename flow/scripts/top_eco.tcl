@@ -59,7 +59,8 @@ if {[judge before]} {
   return
 }
 
-# Global-route settings of flow/scripts/route_layers.tcl and flow/scripts/top_route.tcl
+# Global-route settings of flow/scripts/route_layers.tcl and flow/scripts/top_route.tcl (the diodes
+# that top_route.tcl adds are in the database already)
 source $::env(RAST_FLOW)/scripts/route_layers.tcl
 set_global_routing_layer_adjustment Metal2 0.45
 set_global_routing_layer_adjustment Metal3 0.25

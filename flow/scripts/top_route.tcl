@@ -87,6 +87,43 @@ puts "Blocked Metal5 below the top strap of $blocked SRAMs"
 # TILE ANTENNAS
 # The tile's abstract carries the antenna values of its pins (scripts/antenna_lef.py, in the views
 # stage): the gate area behind each input and the diffusion of each output's driver. check_antennas
-# and the flow's repair_antennas therefore count the tiles' pins like any cell's, and no stand-in
-# diode goes at the tiles' pins or at the gates that they drive (run record: antenna values of the
-# abstracts).
+# and the flow's repair_antennas therefore count the tiles' pins like any cell's, and the tiles'
+# inputs need no stand-in diode. The gates that a tile output drives still get one beside them, ahead
+# of global routing: the project's strict antenna deck credits no driver, and the output's net runs
+# on through the tile's own wiring to a driver deep inside it, which the abstract does not give (no
+# partial metal areas). Built without them, run clean-c625ee6 had no marker at the tiles' inputs and
+# 101 gates marked, the flops of u_capture that the tiles' res_row outputs drive, cumulative ratios up
+# to 775 against 200 (run record: antenna values of the abstracts).
+set block [ord::get_db_block]
+set ::rast_diode [[ord::get_db] findMaster sg13g2_antennanp]
+set ::rast_diode_count 0
+
+proc add_diode {net x y} {
+  set inst [odb::dbInst_create [ord::get_db_block] $::rast_diode "tile_antenna_$::rast_diode_count"]
+  [$inst findITerm A] connect $net
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  incr ::rast_diode_count
+}
+
+foreach tile [$block getInsts] {
+  if {[[$tile getMaster] getName] ne "rast_tile"} {
+    continue
+  }
+  foreach iterm [$tile getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || ![$iterm isOutputSignal]} {
+      continue
+    }
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal] && [$load getInst] ne $tile} {
+        lassign [[$load getInst] getLocation] x y
+        add_diode $net $x $y
+      }
+    }
+  }
+}
+puts "Placed $::rast_diode_count antenna diodes at the gates that the tiles' outputs drive"
+global_connect
+detailed_placement
+check_placement -verbose

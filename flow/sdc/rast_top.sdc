@@ -11,8 +11,9 @@ if {[info exists ::env(RAST_MODE)]} {
 # CLOCKS
 set clk_period 8.70
 set reg_clk_period 20.0
+set shift_period 20.0
 if {$mode eq "shift"} {
-  set clk_period 20.0
+  set clk_period $shift_period
 }
 create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name reg_clk -period $reg_clk_period [get_ports reg_clk]
@@ -61,10 +62,11 @@ set sample_budget 3.5
 set read_budget 4.7
 set control_budget 3.5
 set reg_budget 10.0
+set shift_control_budget 10.0
 if {$mode eq "shift"} {
   set sample_budget 10.0
   set read_budget 10.0
-  set control_budget 10.0
+  set control_budget $shift_control_budget
 }
 
 # SAMPLE INPUT
@@ -85,6 +87,17 @@ port_budget $core_outside $control_budget [get_ports {rst_n scan_en test_mode}] 
 # Sign-off holds scan_en at 0 in func and times it at the shift period in shift.
 if {$mode eq "flow"} {
   set_max_delay -from [get_ports scan_en] [expr {2 * $clk_period}]
+}
+
+# In shift, scan_en's budget against clk (10 ns after the mean clk arrival) also reaches the reg_clk
+# flops, where the 20 ns bound between the clocks below applies, which leaves out the capture tree:
+# the wire from scan_en to those flops gets 20 - 10 ns less the mean clk arrival. The flow's own mode
+# gives scan_en 3.5 ns against clk, so it bounds the same paths by 20 - (10 - 3.5) ns, or its repair
+# never sees them: in run clean-c625ee6 they were met by 3 ns in the flow and missed sign-off in shift
+# by 1.13 ns (scan_en to u_reg_port/reg_rdata[21], 25 endpoints).
+if {$mode eq "flow"} {
+  set_max_delay -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks reg_clk] \
+    [expr {$shift_period - ($shift_control_budget - $control_budget)}]
 }
 
 # In shift, scan_en also switches the scan flops on reg_clk, so it gets the same budget against reg_clk and
