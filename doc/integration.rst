@@ -251,9 +251,12 @@ arcs on each clock pin as OpenROAD's ``write_timing_model`` wrote them. For a
 rising ``clk`` they read 3.300 and 2.649 ns at slow and 1.547 and 1.251 ns at
 fast (``handoff-a98213b``), the maximum below the minimum and both below the
 mean arrival above; for ``reg_clk``, 0.763 and 0.776 ns at slow and 0.348 and
-0.354 ns at fast. How the tool chose the ``clk`` values was not traced. Take
-the insertion delay from ``rast_top_clocks.tsv`` or the table above, not from
-these arcs.
+0.354 ns at fast. Take the insertion delay from ``rast_top_clocks.tsv`` or
+the table above, not from these arcs. How the tool came to them is traced in
+``runs/views_arcs_antenna.rst``: it divides the on-chip variation derate out
+and, for the latest sink, a tile's clock pin, writes the network latency
+alone. Release 1.1 replaces them with the measured earliest and latest
+arrivals (*Flageolet-RAST release notes*, section Release 1.1, in preparation).
 
 Inside, the tiles hang on the top's tree where their own insertion delay meets
 the top's registers. The loop report (``loop-a98213b``) gives the tiles' clock
@@ -526,7 +529,8 @@ These figures rest on estimates or stand in for a measurement:
   every corner, not from sign-off's corner extractions,
 * sign-off's antenna check of the top does not see the tiles' inputs, whose
   abstract carries no antenna values; the diodes that the flow puts beside
-  them stand in, and the strict deck covers them on the GDS,
+  them stand in, and the strict deck covers them on the GDS (release 1.1 puts
+  the antenna values into both abstracts),
 * the port timing above is that of the Liberty views in a wrapper, and the
   block's budgets are met against the mean clock arrival, not against a chip
   tree.

@@ -1,16 +1,141 @@
-Flageolet-RAST 1.0 release notes
-================================
+Flageolet-RAST release notes
+============================
 
-Flageolet-RAST 1.0 is the tile-binned vector rasterizer ``rast_top`` on IHP
-SG13G2 at 115 MHz, with ``NUM_ENGINES`` = 4 hardened copies of the coverage
-tile ``rast_tile`` and fourteen SRAMs. The block and its behaviour are
-described in *Flageolet-RAST specification* and *Flageolet-RAST ports and
-registers*, and its placement in a chip in *Flageolet-RAST integration notes*.
-Its figures come from the clean build ``clean-a98213b``: one ``make signoff``
-from a fresh clone of commit a98213b, 15:17 to 19:16 UTC.
+Flageolet-RAST is the tile-binned vector rasterizer ``rast_top`` on IHP SG13G2
+at 115 MHz, with ``NUM_ENGINES`` = 4 hardened copies of the coverage tile
+``rast_tile`` and fourteen SRAMs. The block and its behaviour are described in
+*Flageolet-RAST specification* and *Flageolet-RAST ports and registers*, and
+its placement in a chip in *Flageolet-RAST integration notes*.
 
-Contents
+Releases
 --------
+
+A release is one clean build: one ``make signoff`` from a fresh clone, with an
+empty ``build/``, pinned thread count and ``SIGNOFF_FLAGS=--record``, then
+``signoff run --release`` on both levels and ``make handoff`` on that build. A
+release's commit is the one whose design inputs the clean run built. Each
+release is recorded here and in the README; the repository holds no tags.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 17 13 17 17 13 16
+
+   * - release
+     - commit
+     - clean run
+     - sign-off (tile, top)
+     - with ``--release``
+     - hand-off
+     - listed misses
+   * - 1.0
+     - 2fd905a (design inputs of a98213b)
+     - ``clean-a98213b``
+     - SIGNOFF PASS (28 checks), SIGNOFF PASS (30 checks)
+     - SIGNOFF PASS (29), SIGNOFF PASS (31)
+     - ``handoff-a98213b``
+     - the strict antenna deck's 10 markers at one SRAM gate (below)
+
+Release 1.1 has not been cut yet: its first clean run ``clean-c625ee6``
+missed sign-off of the top (below).
+
+Release 1.1, in preparation
+---------------------------
+
+Release 1.1 corrects two faults of the 1.0 views that chip integration would
+send back, and ships from one clean run. Its RTL is that of 1.0. The layout
+changes only where a corrected view feeds the top's flow.
+
+What changed since 1.0, and why
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* **Clock-tree arcs.** The ``min_clock_tree_path`` and
+  ``max_clock_tree_path`` arcs of every clock pin, in every Liberty view of
+  both levels, are now the earliest and latest arrival at the level's
+  sequential sinks (registers, SRAM clock pins and, at the top, the tiles'
+  registers through the tile's own arcs), measured from the clock pin on the
+  routed layout with sign-off's extraction of the view's corner, with the
+  SDC's on-chip variation derate and no port driver. In 1.0 the top's ``clk``
+  arcs read 3.300 and 2.649 ns at slow, the maximum below the minimum, since
+  ``write_timing_model`` divides the derate out and, for the latest sink (a
+  tile's clock pin), writes the network latency alone
+  (``runs/views_arcs_antenna.rst``). A chip's clock tree balances on these arcs.
+* **The tile's timing views from sign-off's extraction.** In 1.0 the tile's
+  Liberty views were written from the tile flow's own SPEF, an extraction at
+  the typical corner, at every corner. They are now written from sign-off's
+  extraction of each corner, with sign-off's export of the layout.
+* **Antenna values in both abstracts.** Each signal pin of ``rast_tile.lef``
+  and ``rast_top.lef`` carries the gate area behind it (``ANTENNAMODEL
+  OXIDE1``, ``ANTENNAGATEAREA``) and the diffusion area on its net
+  (``ANTENNADIFFAREA``, the driver of an output and any diode), on the pin's
+  layer, from the level's layout. Sign-off's antenna check of the top now sees
+  the gates behind the tiles' inputs, and so can a chip's at the block's pins.
+* **Stand-in diodes only where a tile drives.** The top's flow no longer puts
+  a diode beside each tile input (212), whose gates the flow's antenna repair
+  now counts; it keeps one beside each gate that a tile output drives (532),
+  which the strict antenna deck needs (``runs/views_arcs_antenna.rst``).
+* **The flow's own mode bounds ``scan_en`` as sign-off's shift does.** In
+  ``shift``, ``scan_en``'s budget against ``clk`` also reaches the ``reg_clk``
+  flops under the 20 ns bound between the clocks; the flow's mode now bounds
+  those paths the same way, so that its repair sees them.
+* **Since 1.0 also** (first built in ``clean-ba585ad``): each macro pin's tie
+  cell stands beside its pin (f1cd8e5), which clears the strict antenna deck's
+  markers of 1.0, the repair stage allows three rounds (f1cd8e5), and an
+  antenna margin step after it puts a diode beside each gate over 95% of the
+  plain cumulative limit (725381f).
+* The RTL is as in 1.0.
+
+Views to read again
+~~~~~~~~~~~~~~~~~~~
+
+The top's layout was built again, so every view of 1.1 replaces its 1.0
+counterpart: the GDS, netlists, SPEF and SDC of both levels (the tile's
+layout is unchanged but its files are those of the 1.1 build), the Liberty
+views of both levels (new arcs; the tile's also new delays, from sign-off's
+extraction), both LEF abstracts (antenna values) and
+``rast_top_clocks.tsv``. The outline, pins' layers and edges, supply pins and
+keep-out follow the specification as in 1.0. The south pins are placed by the
+flow; in ``clean-c625ee6`` each interface's pins spanned the same positions
+as in 1.0, but they are to be read from the 1.1 LEF.
+
+First clean run
+~~~~~~~~~~~~~~~
+
+``clean-c625ee6`` (one ``make signoff NUM_CORES=12 SIGNOFF_FLAGS=--record``
+from a fresh clone of commit c625ee6, 17:44 to 21:14 UTC) was built with the
+corrected views and with no stand-in diode at all:
+
+* ``rast_tile``: SIGNOFF PASS (27 checks; the lock check not applicable from
+  that clone's folder), and with ``--release`` SIGNOFF PASS (29 checks, lock
+  passed; ``runs/release.rst``). Every figure equals that of 1.0's tile run
+  and of ``clean-ba585ad`` (setup +0.272 ns, hold +0.044 ns, 15.0 mW).
+* ``rast_top``: the repair stage ended with setup +0.685 ns and hold
+  +0.049 ns on its own extraction, and flat timing on sign-off's extraction
+  read setup +0.685 ns at slow and hold +0.046 ns at fast in ``func`` (1.0's
+  sign-off: +0.238 and +0.045 ns). Sign-off's ``slack`` check failed in ``shift`` at
+  slow: ``scan_en`` to 25 ``reg_clk`` flops of the register port misses by up
+  to 1.129 ns (flat timing: 1.230 ns); its 29 other items passed, and 23 other
+  checks passed before the run stopped, antenna, electrical, clocks and LVS
+  among them. The run was stopped by the machine's memory limit during its DRC
+  check, since a ``--release`` run of the top had been started beside it, so
+  DRC, IR drop, routing and the record have no verdict from it.
+* The strict antenna deck found 101 gates over its limit, all driven by tile
+  outputs, where 1.0 had a stand-in diode.
+* The hand-off was not built, since the top's sign-off did not end.
+
+Both misses are fixed at their cause in the flow (the items on stand-in diodes
+and on ``scan_en`` above), for the next clean run.
+
+Release 1.0
+-----------
+
+Release 1.0 is commit 2fd905a, whose design inputs are those of a98213b,
+built by the clean run ``clean-a98213b``: one ``make signoff`` from a fresh
+clone of commit a98213b, 15:17 to 19:16 UTC. Its listed miss is the strict
+antenna deck's 10 markers on the top (below). Release 1.1 will supersede its
+views.
+
+Contents of 1.0
+~~~~~~~~~~~~~~~
 
 ``make handoff`` builds the release from the final databases and their
 sign-off runs into ``build/handoff``, and reads every view back
@@ -33,8 +158,8 @@ sign-off runs into ``build/handoff``, and reads every view back
      - accumulate-loop report of each tile instance, and ``MANIFEST.txt`` with
        the size, sha256 and commit of every file
 
-Sign-off
---------
+Sign-off of 1.0
+~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -53,8 +178,8 @@ Sign-off
      - a98213b
      - SIGNOFF PASS, 30 checks; with ``--release`` SIGNOFF PASS (31 checks)
 
-Figures
--------
+Figures of 1.0
+~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -105,8 +230,8 @@ Figures
      - 1,667 (tiles), 1,698 and 71 (top)
      - ``clean-a98213b``
 
-Known limits
-------------
+Known limits of 1.0
+~~~~~~~~~~~~~~~~~~~
 
 * The strict antenna deck finds 10 markers on the top of ``clean-a98213b``,
   at the input gate of the tied-off pin ``A_BIST_DIN[53]`` of one piece SRAM

@@ -1,13 +1,63 @@
 Release bars (``signoff run --release``)
 ========================================
 
+Release 1.1: ``clean-c625ee6``
+------------------------------
+
+Both runs read the final databases of the clean build ``clean-c625ee6``
+(``make signoff NUM_CORES=12 SIGNOFF_FLAGS=--record`` in a fresh clone of
+commit c625ee6 at ``/var/cache/rast-clean``, started at 17:44 UTC), each with
+an output folder of its own. In the clean build's own sign-off runs the
+``lock`` check was not applicable: from that clone's folder sign-off finds no
+locked limits to compare with. The release runs were therefore started from a
+second checkout of c625ee6 (``/work/rast-release``), whose ``build/`` is a link
+to the clean build's folder and from where sign-off compares the lock; they
+read the same databases, views and reports.
+
+``rast_tile``
+~~~~~~~~~~~~~
+
+``signoff run signoff/rast_tile.toml -D variant=base -j 2 --release --out
+build/signoff/rast_tile-release``, 19:09 to 19:24 UTC, once the tile's own
+sign-off of that build had passed and beside the top's repair stage::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  antenna      1 of 1 items passed, 50 s
+   PASS  lvs          8 of 8 items passed, 417 s
+   PASS  drc          3 of 3 items passed, 584 s
+   PASS  slack        30 of 30 items passed, 591 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS rast_tile: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+
+Every recorded figure equals that of the build's sign-off (setup +0.272 ns,
+hold +0.044 ns, 15.0 mW, 17,167 timed endpoints).
+
+``rast_top``
+~~~~~~~~~~~~
+
+``signoff run signoff/rast_top.toml -D variant=base -j 4 --release --out
+build/signoff/rast_top-release`` was started at 20:37 UTC beside the build's
+own sign-off of the top. It had passed lock, design, size, structure,
+antenna, placement, crossings, grid, equiv and lvs when it was stopped at
+21:13 UTC: by then the build's own sign-off had failed its ``slack`` check
+(``shift`` at slow, ``scan_en`` to 25 ``reg_clk`` flops, -1.129 ns) and had
+been stopped by the machine's memory limit (out of memory at about 21:02 UTC,
+with both runs' DRC and the strict antenna deck at work). No release was cut
+from ``clean-c625ee6``. Two sign-off runs of the top do not fit in this
+machine's memory at once; the next release run of the top starts after the
+build's own sign-off.
+
+Release 1.0: ``clean-a98213b``
+------------------------------
+
 Both runs read the final databases of the clean build ``clean-a98213b``
 (``make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record`` in a fresh clone of commit
 a98213b, 15:17 to 19:16 UTC), each with an output folder of its own, in that
 clone.
 
 ``rast_tile``
--------------
+~~~~~~~~~~~~~
 
 ``signoff run signoff/rast_tile.toml -D variant=base -j 2 --release --out
 build/signoff/rast_tile-release``, started at 17:14 UTC once the tile's own
@@ -22,7 +72,7 @@ Every recorded figure equals that of the build's sign-off (setup +0.272 ns,
 hold +0.044 ns, 15.0 mW, 17,167 timed endpoints).
 
 ``rast_top``
-------------
+~~~~~~~~~~~~
 
 ``signoff run signoff/rast_top.toml -D variant=base -j 6 --release --out
 build/signoff/rast_top-release``, started at 19:18 UTC once the build had
@@ -43,7 +93,7 @@ Its recorded figures equal those of the build's sign-off (setup +0.238 ns,
 hold +0.045 ns, 162.0 mW). Both levels pass the release bars.
 
 Earlier builds
---------------
+~~~~~~~~~~~~~~
 
 In ``clean-aff15d7`` the tile's release run passed (29 checks) and the top's
 was stopped once its antenna check had failed on the net that failed that

@@ -94,3 +94,6 @@ top-strict1-margin,rast_top,"antenna margin step (trial script) on a copy of cle
 top-strict1-signoff,rast_top,"signoff run --only slack,clocks,electrical,antenna,routing (3 threads) on top-strict1's layout: all five pass; setup func slow +0.206 ns, hold fast +0.047 ns, port skew 0.417 ns; DRC, LVS, IR and the rest not run",0.206,,0.047,,,9215523,725381f
 clean-ba585ad-signoff,rast_top,"make signoff from a fresh clone of ba585ad (NUM_CORES=12, 03:17 to 08:15 UTC): three repair rounds as in clean-f1cd8e5 (+0.097, -0.271, +0.210 ns), then the antenna margin step (24 gates given a diode, 0 left over 95%); rast_tile SIGNOFF PASS (28 checks); rast_top SIGNOFF PASS (30 checks); every own check passes, the strict antenna deck with no marker",0.206,,0.047,0,0,9215523,ba585ad
 handoff-ba585ad,rast_top,"make handoff NUM_CORES=4 on clean-ba585ad's databases and sign-off runs: every view written and read back (HANDOFF CHECK PASSED), 212 ports in func and 213 in shift within their budgets at slow and fast",,,,,,9215523,ba585ad
+before-74423ca-cts,rast_top,"make top-cts NUM_CORES=3 in a worktree of 74423ca with clean-c625ee6's tile results copied in (the views as 74423ca writes them): Tile clocks line of the old views (minimum insertion delay 1.229 ns, pin target 2.487 ns), write_timing_model's top arcs (clk min 3.390 ns, max 2.659 ns on placement estimates) and the 744 stand-in diodes counted",,,,,,,74423ca
+clean-c625ee6-signoff,rast_top,"make signoff from a fresh clone of c625ee6 (NUM_CORES=12, 17:44 to 21:14 UTC): rast_tile SIGNOFF PASS (27 checks, lock not applicable from that folder), --release SIGNOFF PASS (29); top repair stage +0.640/-0.020 -> +0.710/+0.040 -> +0.687/+0.045 -> +0.685/+0.049 ns, margin step 31 diodes; rast_top sign-off FAIL slack (shift slow scan_en to 25 reg_clk flops -1.129 ns) and stopped by the memory limit during DRC; strict antenna deck 505 markers at 101 gates driven by tile outputs",-1.129,,,0,0,9215523,c625ee6
+trial-eco,rast_top,"repair stage of the fixed flow (flow-mode scan_en bound, dabad36's SDC; RAST_ECO_ROUNDS=2, 12 threads) on a copy of clean-c625ee6's final top: -1.286/+0.046 -> +0.011/+0.042 -> +0.019/+0.051 ns on its own extraction; signoff --only slack,clocks,electrical,antenna: all pass, setup slow func +0.674 shift +0.179 ns, hold fast func +0.042 shift +0.012 ns",0.179,,0.012,,0,9215523,dabad36

@@ -93,7 +93,8 @@ puts "Blocked Metal5 below the top strap of $blocked SRAMs"
 # on through the tile's own wiring to a driver deep inside it, which the abstract does not give (no
 # partial metal areas). Built without them, run clean-c625ee6 had no marker at the tiles' inputs and
 # 101 gates marked, the flops of u_capture that the tiles' res_row outputs drive, cumulative ratios up
-# to 775 against 200 (run record: antenna values of the abstracts).
+# to 775 against 200 (run record: clock-tree arcs and antenna values of the views, section Stand-in
+# diodes).
 set block [ord::get_db_block]
 set ::rast_diode [[ord::get_db] findMaster sg13g2_antennanp]
 set ::rast_diode_count 0

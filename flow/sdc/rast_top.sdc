@@ -93,8 +93,9 @@ if {$mode eq "flow"} {
 # flops, where the 20 ns bound between the clocks below applies, which leaves out the capture tree:
 # the wire from scan_en to those flops gets 20 - 10 ns less the mean clk arrival. The flow's own mode
 # gives scan_en 3.5 ns against clk, so it bounds the same paths by 20 - (10 - 3.5) ns, or its repair
-# never sees them: in run clean-c625ee6 they were met by 3 ns in the flow and missed sign-off in shift
-# by 1.13 ns (scan_en to u_reg_port/reg_rdata[21], 25 endpoints).
+# never sees them: on the final layout of run clean-c625ee6 they read +3.366 ns under the flow's bound
+# from the port alone and -1.129 ns in sign-off's shift (scan_en to u_reg_port/reg_rdata[21], 25
+# endpoints); this bound reads the same -1.129 ns there.
 if {$mode eq "flow"} {
   set_max_delay -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks reg_clk] \
     [expr {$shift_period - ($shift_control_budget - $control_budget)}]

@@ -12,19 +12,26 @@ The picture is the signed-off top of `clean-ba585ad` after its repair stage and 
 head and piece SRAMs on the west, the four tiles in the middle column, the image banks on the east; the thin dark bands
 between SRAMs back to back are the placement blockages of their gaps. Earlier tops are in `runs/` (`rast_top_*_routed.png`).
 
-**Latest clean run.** One `make signoff` from a clean checkout of commit ba585ad (run `clean-ba585ad`: a fresh clone,
-empty `build/`, `NUM_CORES=12`, 03:17 to 08:15 UTC, 4 h 58 min) gave SIGNOFF PASS for `rast_tile` (28 checks) and for
-`rast_top` (30 checks), and every one of the project's own checks passed on its final layouts, the strict antenna
-deck (`make antenna-check`) included: no marker. Every figure below comes from that run unless its row names another.
-Since the previous clean run (`clean-f1cd8e5`, where the strict deck marked one gate) the top's flow has had an antenna
-margin step after its repair stage (`flow/scripts/top_antenna_margin.tcl`): it put a diode beside each of the 24 gates
-whose cumulative antenna ratio `check_antennas` read over 95% of the plain limit and routed their nets again.
+**Releases** (recorded here and in [doc/release_notes.rst](doc/release_notes.rst); the repository holds no tags):
 
-**Release 1.0** (tag `v1.0`) is the earlier clean run `clean-a98213b` of commit a98213b (3 h 59 min): SIGNOFF PASS
-for `rast_tile` (28 checks) and `rast_top` (30 checks), `signoff run --release` SIGNOFF PASS on both (29 and 31 checks,
-`runs/release.rst`), its hand-off `handoff-a98213b`; the integration and release notes take their figures from it. Its
-strict antenna deck found 10 markers at a tied-off SRAM input, whose tie cell stood 138 um away; the tie-cell step of
-f1cd8e5 cleared that gate.
+| release | commit | clean run | sign-off (tile, top) | with `--release` | hand-off | listed misses |
+|---|---|---|---|---|---|---|
+| 1.0 | 2fd905a (design inputs of a98213b) | `clean-a98213b` | SIGNOFF PASS (28 checks), SIGNOFF PASS (30 checks) | SIGNOFF PASS (29), SIGNOFF PASS (31), `runs/release.rst` | `handoff-a98213b` | strict antenna deck: 10 markers at the tied-off SRAM input `A_BIST_DIN[53]`, whose tie cell stood 138 um away (cleared since by the tie-cell step of f1cd8e5) |
+
+Release 1.1 is in preparation: its views carry measured clock-tree arcs and the antenna values of every pin
+(`runs/views_arcs_antenna.rst`). Its first clean run, `clean-c625ee6` (a fresh clone of c625ee6, `NUM_CORES=12`,
+17:44 to 21:14 UTC), gave SIGNOFF PASS for `rast_tile` (27 checks, and 29 with `--release`), but the top's
+sign-off failed its `slack` check in `shift` at slow (`scan_en` to 25 `reg_clk` flops, -1.129 ns) and was then
+stopped by the machine's memory limit during DRC, and the strict antenna deck marked 101 gates that tile outputs
+drive. Both causes are fixed in the flow since (`flow/sdc/rast_top.sdc`, `flow/scripts/top_route.tcl`); the next
+clean run is the release run of 1.1.
+
+**Latest clean run that signed off both levels.** One `make signoff` from a clean checkout of commit ba585ad (run
+`clean-ba585ad`: a fresh clone, empty `build/`, `NUM_CORES=12`, 03:17 to 08:15 UTC, 4 h 58 min) gave SIGNOFF PASS
+for `rast_tile` (28 checks) and for `rast_top` (30 checks), and every one of the project's own checks passed on its
+final layouts, the strict antenna deck (`make antenna-check`) included: no marker. Every figure below comes from that
+run unless its row names another. Its views were written by the flow before release 1.1's changes, with the
+clock-tree arcs and the missing antenna values that 1.1 corrects.
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the review table in [doc/design_review.rst](doc/design_review.rst), the
@@ -85,6 +92,13 @@ Closed:
   until no net is over, and the antenna margin step after it (`runs/top_closure.rst`, `runs/antenna_strict.rst`),
 * the hand-off views, their read-back and the accumulate-loop report from the signed-off databases (`make handoff`,
   `runs/loop_report.rst`),
+* clock-tree arcs of every clock pin in the Liberty views of both levels measured from the routed layout on
+  sign-off's extraction (earliest and latest arrival at the registers, SRAM clock pins and, at the top, the tiles'
+  registers through the tile's arcs), the tile's views written from sign-off's extraction of each corner, and each
+  pin's antenna values in both abstracts, all read back by the hand-off check (parts `arcs` and `antenna`); tried on
+  `clean-c625ee6`'s tile views and abstract and on its top's `func` slow view and abstract, where each read back and
+  failed on a copy with one arc 20 ps off or one gate area 0.5 um2 larger (`runs/views_arcs_antenna.rst`); the four
+  cases are in `tests/cases/handoff_damaged_views.py`, which has not run on a whole hand-off yet,
 * every one of the project's own checks on the final layouts of the clean run, the strict antenna deck included (no
   marker on `clean-ba585ad`'s GDS, where `clean-f1cd8e5` had 8 on one gate),
 * RTL freeze with both outlines, and the later changes with their reasons (`runs/rtl_freeze.rst`),
@@ -95,13 +109,24 @@ Closed:
 
 Open:
 
-* Sign-off's antenna check does not see the tiles' inputs at the top, whose abstract has no antenna values; the strict
-  deck, which reads the merged GDS, found no marker there.
-* The `clk` pin's `min_clock_tree_path` and `max_clock_tree_path` arcs in the top's Liberty views read below the mean
-  register arrival, the maximum below the minimum; how `write_timing_model` chose them was not traced. The integration
-  notes take the insertion delay from `rast_top_clocks.tsv` instead.
-* The integration and release notes carry the figures of release 1.0 (`clean-a98213b`, `handoff-a98213b`); no release
-  has been cut from `clean-ba585ad` (its hand-off `handoff-ba585ad` passed its read-back).
+* Release 1.1 is not cut. Its first clean run `clean-c625ee6` missed the top's sign-off in `shift` at slow: the flow's
+  own mode bounded `scan_en` to the `reg_clk` flops by 17.4 ns from a 3.5 ns budget, while sign-off's `shift`
+  applies the 20 ns bound between the clocks to its 10 ns budget against `clk`, and the flow's repair never saw the
+  25 paths (+3.366 ns in the flow's mode, -1.129 ns in `shift` on the same layout). The flow's mode now bounds them
+  as `shift` does (`flow/sdc/rast_top.sdc`); on a copy of that run's final top the repair stage then saw the miss
+  (-1.286 ns on its own extraction) and mended it in two rounds, after which sign-off's slack, clocks, electrical
+  and antenna checks passed (`shift` slow setup +0.179 ns; trial `trial-eco`, `runs/top_closure.rst`). The fixed
+  flow has not been run from a clean checkout.
+* Without stand-in diodes, `clean-c625ee6`'s strict antenna deck marked 101 gates that tile outputs drive (ratios
+  up to 775 against 200), which sign-off's antenna check and the kit's deck pass. The flow keeps the stand-in diode
+  beside each gate that a tile output drives and drops those at the tiles' inputs; that layout has not been built.
+* The top's sign-off of `clean-c625ee6` was stopped by the machine's memory limit during DRC, since a `--release` run
+  of the top had been started beside it: its DRC, IR drop, routing and record checks have no verdict. Two sign-off
+  runs of the top do not fit in this machine's memory at once.
+* The abstracts carry no `ANTENNAPARTIALMETALAREA`, so a chip's checker does not see the metal inside the block
+  behind each pin.
+* The integration and release notes carry the figures of release 1.0 (`clean-a98213b`, `handoff-a98213b`); its views
+  have the faulty clock-tree arcs and no antenna values.
 
 `signoff/pending` is empty.
 
