@@ -23,8 +23,9 @@ Release 1.1 is in preparation: its views carry measured clock-tree arcs and the 
 17:44 to 21:14 UTC), gave SIGNOFF PASS for `rast_tile` (27 checks, and 29 with `--release`), but the top's
 sign-off failed its `slack` check in `shift` at slow (`scan_en` to 25 `reg_clk` flops, -1.129 ns) and was then
 stopped by the machine's memory limit during DRC, and the strict antenna deck marked 101 gates that tile outputs
-drive. Both causes are fixed in the flow since (`flow/sdc/rast_top.sdc`, `flow/scripts/top_route.tcl`); the next
-clean run is the release run of 1.1.
+drive. Both causes are addressed in the flow since (dabad36: `flow/sdc/rast_top.sdc`, `flow/scripts/top_route.tcl`);
+the repair stage of the fixed flow on a copy of that run's top passed sign-off's timing checks (trial `trial-eco`),
+but the fixed flow has not run from a clean checkout. The next clean run is the release run of 1.1.
 
 **Latest clean run that signed off both levels.** One `make signoff` from a clean checkout of commit ba585ad (run
 `clean-ba585ad`: a fresh clone, empty `build/`, `NUM_CORES=12`, 03:17 to 08:15 UTC, 4 h 58 min) gave SIGNOFF PASS
@@ -155,6 +156,9 @@ flat timing and the accumulate-loop report, and fails at the end if any of them 
 read the top after its repair stage (`make top-eco`, rounds of `flow/scripts/top_eco.tcl` with the procedures of
 `flow/scripts/eco_close.tcl`, at most `RAST_ECO_ROUNDS`, default 3 since f1cd8e5; 2 in `clean-a98213b`), which starts from the flow's routed top, and then the antenna margin step (`flow/scripts/top_antenna_margin.tcl`, since
 725381f).
+The clean run `clean-c625ee6` had its final top 2 h 51 min after its start with `NUM_CORES=12` (17:44 to 20:35 UTC:
+tile views at 18:08, the top's routing done at 18:51, repair stage 18:59 to 19:56 at about 17 minutes a round, antenna
+margin step to 20:25); its top's sign-off then ran from 20:36 until the memory limit stopped it at about 21:02.
 The clean run `clean-ba585ad` took 4 h 58 min with `NUM_CORES=12` (03:17 to 08:15 UTC, with a five-check sign-off run
 of a trial layout and a CI run beside it; routing done at 04:40, repair stage to 06:17, antenna margin step 06:17 to 06:43, the top's
 sign-off 06:55 to 08:08, its DRC check 4,381 s of it); `clean-f1cd8e5` took 3 h 43 min on this machine with `NUM_CORES=12` (21:10 to 00:53 UTC; the top's sign-off ran from 23:41 to 00:46, its DRC check 3,868 s of it); `clean-a98213b` took 3 h 59 min with `NUM_CORES=8` (15:17 to 19:16 UTC, with a development run of the top and the tile's release run beside it; the top's sign-off ran from 18:08 to 19:09, its DRC check 3,669 s of it); `clean-aff15d7` took 3 h 53 min.
