@@ -291,8 +291,9 @@ independent and may come in any order.
      - reason
    * - ``rst_n``
      - 16 ``clk`` cycles (139.2 ns)
-     - three ``reg_clk`` periods for the reg_clk side to see it, and four
-       register stages to the furthest flop, with 4 cycles of margin
+     - three ``reg_clk`` periods for the reg_clk side to see it, and two
+       register stages to the furthest flop (the pin flop and one flop for each
+       tile), with 6 cycles of margin
    * - ``reg_rst_n``
      - 4 ``reg_clk`` cycles (80 ns)
      - the core drops its acknowledge within 34.8 ns, and 80 ns is more than

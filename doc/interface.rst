@@ -170,7 +170,11 @@ of ``smp_x`` and ``smp_y`` is legal.
 
 ``smp_ready`` is 0 during a core reset and the image clear that follows it,
 while a flush is pending, and while the binner stalls for a free buffer once the
-skid buffer is full.
+skid buffer is full. A flush request made in cycle n (the cycle in which a
+FLUSH write is performed or a timer requests) sets the pending flag from cycle
+n + 1, and ``smp_ready`` is 0 from cycle n + 2 until the close. The flushed
+batch holds every sample that transferred up to cycle n, and a sample that
+transfers in cycle n + 1 may go to either batch.
 
 Readout
 -------
@@ -283,12 +287,15 @@ Registers are 32 bits wide, in the ``clk`` domain, at word address
      - MERGE_STALL
      - R
      - 0
-     - cycles in which a started merge's wavefront waited
+     - cycles in which a started merge's wavefront waited, a performance
+       figure whose exact value is free
    * - 0x0B
      - BIN_STALL
      - R
      - 0
-     - cycles in which the binner waited for a free buffer
+     - cycles in which the binner waited for a free buffer, a performance
+       figure whose exact value is free. ``smp_ready`` falls some cycles after
+       the count starts, once the front end and the skid buffer are full
    * - 0x0C
      - CONFIG
      - R
@@ -312,8 +319,13 @@ The minimum lengths are in the specification (section Resets).
 
 * ``rst_n``. Within 2 cycles of the first ``clk`` edge that samples ``rst_n``
   = 0, ``smp_ready``, ``rd_ready`` and ``rd_rsp_valid`` are 0, and they stay 0
-  through the reset. ``smp_ready`` and ``rd_ready`` rise between 512 and 520
-  cycles after the first edge that samples ``rst_n`` = 1. ``reg_ack`` is 0
+  through the reset. A response due in the cycle after the first edge that
+  samples ``rst_n`` = 0 still appears and later ones do not, and a sample or
+  read request that transfers in that cycle is erased, the request without a
+  response. ``smp_ready`` and ``rd_ready`` rise between 512 and 520 cycles
+  after the first edge that samples ``rst_n`` = 1, unless a flush or a merge
+  holds them by then, as after a FLUSH write performed when the reset ends.
+  ``reg_ack`` is 0
   within 5 ``reg_clk`` cycles of the first ``clk`` edge that samples
   ``rst_n`` = 0, and stays 0 until the core reset has ended.
 * ``reg_rst_n``. ``reg_ack`` is 0 from the first ``reg_clk`` edge that samples
@@ -458,8 +470,8 @@ Where requests meet
        the merge starts after the last response. A request offered once
        ``rd_ready`` is 0 waits until the merge has ended and sees its result.
    * - read request during a core reset or the image clear
-     - Not taken (``rd_ready`` = 0). A request whose response was still due
-       when the core reset began gets no response.
+     - Not taken (``rd_ready`` = 0). Responses at the start of the reset are as
+       in Resets at the ports.
    * - flush at a batch swap (a full batch closes in the cycle the flush
        arrives)
      - Two closes. The full batch closes for lack of slots, the piece that did
@@ -477,8 +489,12 @@ Where requests meet
    * - decay timer and a FLUSH write together
      - One close and one merge. The close restarts the timer.
    * - idle timeout and an accepted sample in the same cycle
-     - The order is free. The idle flush may be made or not, and the sample's
-       pieces go to whichever batch is open when they reach the binner.
+     - The idle timeout requests a flush IDLE_TIMEOUT + 1 cycles after the last
+       sample transferred at the pins. A sample that transfers IDLE_TIMEOUT
+       cycles after the one before meets the request in the same cycle, where
+       the order is free: the idle flush may be made or not, and the sample's
+       pieces go to whichever batch is open when they reach the binner. A
+       sample that transfers earlier prevents the request.
    * - DECAY_PERIOD written below the current count
      - The timer requests a flush from the next cycle.
    * - FLUSH written with the open batch empty
@@ -501,15 +517,18 @@ Where requests meet
        that has seen ``reg_ack`` = 1 has its transfer complete. A request still
        1 and never acknowledged when the reset ends is performed again then.
    * - ``reg_rst_n`` during a register transfer
-     - The access is performed once or not at all. It is performed when the
-       core had taken it before seeing the request fall, and abandoned
-       otherwise. Address and data never change while the core samples them,
-       so a register never takes a mixed value.
+     - A host that is reset with the port lowers ``reg_req``, and its access
+       is then performed once or not at all: performed when the core had taken
+       it before seeing the request fall, and abandoned otherwise. A request
+       still high when ``reg_rst_n`` ends is taken as a new request, so an
+       access performed before the reset is performed again. Address and data
+       never change while the core samples them, so a register never takes a
+       mixed value.
    * - ``rst_n`` and ``reg_rst_n`` together, with any overlap
      - As for ``rst_n`` alone. The register port works again once both resets
        have ended.
    * - sample offered in the cycle ``rst_n`` is first sampled 0
-     - The sample may be taken, and the reset then erases it.
+     - As in Resets at the ports: a sample that transfers then is erased.
    * - ``res_release`` while a tile has a result waiting
      - The waiting result is loaded within the bound of the result rules, with
        ``res_seq`` toggled and ``res_valid`` still 1. Rows selected up to the

@@ -49,7 +49,10 @@ axis. A segment with S1 = S0 is one piece of zero length.
 Pieces are emitted in increasing i, at most one per cycle. A piece that touches
 no on-screen pixel produces no entry. The former skips runs of such pieces in
 power-of-two jumps, so a long segment that is mostly off screen costs about
-log2 steps, but it never skips a piece that touches an on-screen pixel. A piece
+log2 steps, but it never skips a piece that touches an on-screen pixel. A
+segment of 2^k pieces that touches no on-screen pixel takes 2k + 1 steps when
+every run lies beyond one edge (about 21 cycles for 1,024 pieces), and more
+when it passes a corner of the screen. A piece
 that straddles the screen edge is kept and its off-screen pixels are dropped
 later, so clipping needs no division.
 
@@ -154,7 +157,8 @@ Batches
 
 A batch closes when a piece does not fit in the remaining slots or when a
 flush request is served. A batch that becomes exactly full stays open until the
-next piece arrives or a flush is served.
+next piece arrives or a flush is served. A piece without entries fits any
+batch, so it never closes one.
 
 Flush requests come from a CONTROL.FLUSH write, the idle timeout and the decay
 timer. Each sets one pending flag in the binner, and requests that arrive while
@@ -292,14 +296,17 @@ Readout
 -------
 
 The display controller reads one 64-bit row of a tile per request from the
-image banks, at a fixed latency. Requests are taken only between merges. When
-a merge becomes due while a request is pending, reads continue for at most
+image banks, at a fixed latency. Requests are taken only between merges. When a
+merge becomes due while a request is pending, reads continue for at most
 READ_WINDOW cycles counted from the cycle the merge became due. Then
 ``rd_ready`` falls and the merge starts once the reads in flight are done. A
 merge that becomes due with no request pending starts at once, and
 READ_WINDOW = 0 gives every merge priority. READ_WINDOW is taken when the merge
-becomes due. Neither side can starve the other, since merges of full batches
-leave the readout its window and the window is bounded.
+becomes due. While a request is offered in every cycle, ``rd_ready`` falls
+exactly READ_WINDOW cycles later than it would with READ_WINDOW = 0; the first
+cycle without a request offered ends the window, and the merge then starts.
+Neither side can starve the other, since merges of full batches leave the
+readout its window and the window is bounded.
 
 Timers
 ------
@@ -308,9 +315,13 @@ Both timers count ``clk`` cycles and live in the register block.
 
 * The decay timer counts cycles since the last batch close, or since the end of
   the image clear. While the count is at least DECAY_PERIOD (not 0) it requests
-  a flush, so an idle screen keeps fading. The next close restarts it. Between
-  timer merges there are DECAY_PERIOD cycles plus the close latency, so benches
-  count merges rather than cycles.
+  a flush, so an idle screen keeps fading. The next close restarts it. With the
+  front end empty and the other buffer free, a request in cycle n closes the
+  batch at the end of cycle n + 1, and with no read request pending ``rd_ready``
+  is 0 from cycle n + 4, when the merge starts, so decay-timer merges of an
+  idle block come DECAY_PERIOD + 2 cycles apart. A DECAY_PERIOD shorter than a
+  merge sets the flag again right after every close, so the sample port then
+  takes only a few samples per merge.
 * The idle timeout counts cycles since the last accepted sample. Once the count
   is at least IDLE_TIMEOUT (not 0) and the open batch holds entries, it makes
   one flush request. It makes no other until a sample is accepted again.
@@ -360,10 +371,11 @@ Minimum lengths:
 * ``rst_n`` is held low for at least 16 ``clk`` cycles (139.2 ns). The reg_clk
   side must see the core reset, which needs at least three ``reg_clk`` periods
   (60 ns, 7 ``clk`` cycles) for the two-flop synchronizer to capture it and
-  react. The core reset passes through at most four register stages on its way
-  to the furthest flop (pin flop, two distribution stages, tile input flop),
-  and one more cycle clears every synchronous pipeline. That makes 12 cycles,
-  and 16 leaves 4 cycles of margin.
+  react. The core reset passes through two register stages on its way to the
+  furthest flop (the pin flop and one flop for each tile, whose ``rst_n`` the
+  tile uses without a flop of its own), and one more cycle clears every
+  synchronous pipeline. That makes 10 cycles, and 16 leaves 6 cycles of
+  margin.
 * ``reg_rst_n`` is held low for at least 4 ``reg_clk`` cycles (80 ns). The
   request level stays low for that time. The core's synchronizer sees it fall
   within three ``clk`` edges (26.1 ns), and the core drops its acknowledge
