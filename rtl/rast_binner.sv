@@ -285,10 +285,11 @@ module rast_binner
       end else if (issue) begin
         slot_count <= slot_count + 1'b1;
       end
-      if (flush_req) begin
-        flush_pending <= 1'b1;
-      end else if (close_now && flush_close) begin
+      // A request in the cycle of a flush's close is absorbed into that close.
+      if (close_now && flush_close) begin
         flush_pending <= 1'b0;
+      end else if (flush_req) begin
+        flush_pending <= 1'b1;
       end
     end
   end

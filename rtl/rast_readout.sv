@@ -81,19 +81,24 @@ module rast_readout
   // A request seen while a merge is due holds the merge start for up to read_window cycles.
   // The merge starts in the first cycle with read_hold low, in which rd_ready is already low
   // and no read is left at the banks.
+  // The window's length is taken from READ_WINDOW while no merge is due and held while one is,
+  // so a write changes the next merge and never the one that is due.
   logic [15:0] window_count;
+  logic [15:0] window_limit;
   logic        window_open;
 
-  assign window_open = valid_in && (window_count < read_window);
+  assign window_open = valid_in && (window_count < window_limit);
   assign read_hold = (merge_due && window_open) || rd_ready || transfer;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       window_count <= 16'd0;
+      window_limit <= 16'd0;
       rd_ready <= 1'b0;
     end else begin
       if (!merge_due) begin
         window_count <= 16'd0;
+        window_limit <= read_window;
       end else if (window_count != 16'hFFFF) begin
         window_count <= window_count + 16'd1;
       end

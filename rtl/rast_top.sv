@@ -201,7 +201,9 @@ module rast_top
     .sweep_busy    (sweep_busy),
     .batch_open    (batch_open),
     .replay_busy   (replay_busy),
-    .merge_busy    (merge_busy || merge_due),
+    // A merge is due from the close: in the cycle of the registered batch_close the binner has
+    // cleared its flush flag and slot count, and the merge and replay take the close one edge later.
+    .merge_busy    (merge_busy || merge_due || batch_close),
     .front_busy    (front_busy)
   );
 

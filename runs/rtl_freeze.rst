@@ -122,3 +122,38 @@ stream read, and the two piece read ports), so that the placer can put each
 beside its own muxes. The function is unchanged and no access moves by a
 cycle; the specification and the testbench are as they were. Sign-off's
 ``bench`` group passed on the changed RTL before the next flow run.
+
+Read window, STATUS at the close and flush absorption
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``rtl/rast_readout.sv``, ``rtl/rast_binner.sv`` and ``rtl/rast_top.sv``. Reason:
+three behaviours of the top broke rules that *Flageolet-RAST ports and
+registers* (Registers, STATUS, and Where requests meet) and *Flageolet-RAST
+specification* (Batches, Readout, Merge) state outright, each shown by a new
+case of the top's bench that failed on the RTL before the change
+(``+test=rates``, which now also runs ``test_window_taken``,
+``test_status_close`` and ``test_flush_absorb``).
+
+* READ_WINDOW. The readout compared its window count with the live register,
+  so a write while a merge was due moved that merge's end: with READ_WINDOW =
+  300 rewritten to 5 about 50 cycles into the window, ``rd_ready`` fell 99
+  cycles after the drawn sample instead of 354, and 100 rewritten to 1,000
+  held it off until 1,054 instead of 154. The window's length now loads from
+  READ_WINDOW while no merge is due and is held while one is
+  (``window_limit``).
+* STATUS.IDLE. At the edge of a close the binner cleared its flush flag and
+  slot count, while the merge's count of closed batches and replay's queued
+  batch took the close one edge later, from the registered ``batch_close``;
+  in that one cycle no source of STATUS was set and it read IDLE. The cycle of
+  ``batch_close`` now counts as a merge that is due (STATUS bit 3).
+* Flush absorption. A flush request in the cycle of a flush's close set the
+  binner's flag again, so a second, empty batch closed and merged, and the
+  image was decayed once more: with the idle timeout requesting one cycle
+  before or after the decay timer, MERGE_COUNT read 2 and the test pixel 100
+  instead of 200. The close now has priority over a request in its own
+  cycle, which the close absorbs, whichever source it comes from (FLUSH
+  write, idle timeout, decay timer).
+
+The new registers are one 16-bit limit in the readout. Results of the bench,
+coverage and mutant draw on the changed RTL are in ``runs/top_closure.rst``
+(section "Repaired top").

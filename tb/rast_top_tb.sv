@@ -1099,6 +1099,345 @@ module rast_top_tb;
     check_image("rates image");
   endtask
 
+  // TEST: WHERE A CLOSE MEETS A REQUEST OR A REGISTER WRITE
+  // Read requests offered in every cycle while stream_on is set.
+  bit stream_on = 1'b0;
+
+  task automatic start_read_stream();
+    stream_on = 1'b1;
+    fork
+      while (stream_on) begin
+        while (read_queue.size() < 4)
+          read_queue.push_back(int'($urandom_range(4095)));
+        @(posedge clk);
+      end
+    join_none
+  endtask
+
+  // First cycle after cycle `after` in which rd_ready is 0, seen at falling edges.
+  task automatic wait_ready_fall(longint after, output longint fall);
+    fall = -1;
+    while (cycle <= after || rd_ready) begin
+      @(negedge clk);
+      if (cycle > after + 20000) begin
+        fail("rd_ready did not fall within 20000 cycles");
+        return;
+      end
+    end
+    fall = cycle;
+  endtask
+
+  // READ_WINDOW is taken when a merge becomes due: with read requests offered in every cycle,
+  // rd_ready falls for the merge exactly `window` cycles later than with READ_WINDOW = 0, and a
+  // write of `rewrite` while the merge is due acts from the next merge. Returns the fall's offset
+  // from the cycle of the drawn sample.
+  task automatic window_case(int window, int rewrite, int base, output longint offset, input string label);
+    bit [31:0] status;
+    longint t;
+    longint fall;
+    set_register(A_READ_WINDOW, window);
+    set_register(A_IDLE_TIMEOUT, 50);
+    start_read_stream();
+    repeat (20)
+      @(negedge clk);
+    segment(5000, 3000, 5000, 3000, 150);
+    wait_samples_taken();
+    t = last_accept_cycle;
+    fall = -1;
+    fork
+      wait_ready_fall(t, fall);
+      if (rewrite >= 0) begin
+        int polls;
+        polls = 0;
+        do begin
+          read_status(status);
+          polls++;
+        end while (!status[ST_MERGE] && polls < 200);
+        if (!rd_ready || !status[ST_MERGE])
+          fail($sformatf("%s: no STATUS read saw MERGE with rd_ready still 1", label));
+        set_register(A_READ_WINDOW, rewrite);
+        $display("%s: READ_WINDOW %0d written %0d cycles after the drawn sample", label, rewrite, cycle - t);
+      end
+    join
+    stream_on = 1'b0;
+    repeat (8)
+      @(negedge clk);
+    model_flush();
+    wait_reads_done();
+    wait_idle(label);
+    offset = fall - t;
+    $display("%s: rd_ready falls %0d cycles after the drawn sample", label, offset);
+    if (base >= 0 && offset != base + window)
+      fail($sformatf("%s: rd_ready fell %0d cycles after the drawn sample, expected %0d (READ_WINDOW %0d taken when the merge became due)",
+                     label, offset, base + window, window));
+    check_tiles(11 * 32 + 19, 11 * 32 + 19, label);
+    set_register(A_IDLE_TIMEOUT, 0);
+  endtask
+
+  task automatic test_window_taken();
+    longint base;
+    longint offset;
+    window_case(0, -1, -1, base, "read window 0");
+    window_case(300, 5, int'(base), offset, "read window 300 rewritten to 5");
+    window_case(100, 1000, int'(base), offset, "read window 100 rewritten to 1000");
+    set_register(A_READ_WINDOW, 64);
+  endtask
+
+  // STATUS.IDLE is 0 from a flush request to the end of its merge. STATUS is read back to back
+  // while closes come from the decay timer, the idle timeout and FLUSH writes. With no read
+  // request, rd_ready falls two cycles after the cycle in which the close takes effect (the first
+  // cycle after the flush flag clears, and the cycle before smp_ready rises again); a flush request
+  // comes at least two cycles before that cycle, and rd_ready rises when the merge has ended. A
+  // read is performed at least four clk cycles after reg_req rises (one reg_clk edge to sample the
+  // pin, one to raise the level, and two clk edges of synchronizer) and before reg_ack rises, so a
+  // read raised no earlier than six cycles before the close and acknowledged before rd_ready rises
+  // was performed in that span and must not show IDLE.
+  typedef struct {
+    longint raise;
+    longint ack;
+    bit [31:0] value;
+  } status_poll_t;
+
+  status_poll_t status_polls[$];
+  bit status_poll_on = 1'b0;
+  longint ready_falls[$];
+  longint ready_rises[$];
+  longint smp_rises[$];
+  bit watch_on = 1'b0;
+
+  task automatic status_poller();
+    reg_result_t result;
+    status_poll_t p;
+    while (status_poll_on) begin
+      reg_transfer(1'b0, A_STATUS, '0, result);
+      if (result.acked) begin
+        p.raise = result.raise_cycle;
+        p.ack = result.ack_cycle;
+        p.value = result.rdata;
+        status_polls.push_back(p);
+      end
+    end
+  endtask
+
+  bit rd_ready_prev = 1'b0;
+
+  always @(negedge clk) begin
+    if (watch_on) begin
+      if (rd_ready_prev && !rd_ready)
+        ready_falls.push_back(cycle);
+      if (!rd_ready_prev && rd_ready)
+        ready_rises.push_back(cycle);
+    end
+    rd_ready_prev = rd_ready;
+  end
+
+  // Judges every poll against every merge seen since the watch began, and returns the number of
+  // polls raised five or six cycles before a close, which may be performed in the close's cycle.
+  function automatic int judge_status(string label);
+    int near;
+    longint close_cycle;
+    longint rise;
+    near = 0;
+    foreach (ready_falls[i]) begin
+      close_cycle = ready_falls[i] - 2;
+      rise = -1;
+      foreach (ready_rises[j])
+        if (ready_rises[j] > ready_falls[i]) begin
+          rise = ready_rises[j];
+          break;
+        end
+      if (rise < 0) begin
+        fail($sformatf("%s: rd_ready did not rise after falling in cycle %0d", label, ready_falls[i]));
+        continue;
+      end
+      foreach (status_polls[k]) begin
+        if (status_polls[k].raise >= close_cycle - 6 && status_polls[k].ack < rise) begin
+          if (status_polls[k].raise <= close_cycle - 5)
+            near++;
+          if (status_polls[k].value[ST_IDLE]
+              || (!status_polls[k].value[ST_MERGE] && status_polls[k].raise >= close_cycle - 4))
+            fail($sformatf("%s: STATUS %h from a read raised in cycle %0d and acknowledged in %0d, close in %0d, merge ended by %0d",
+                           label, status_polls[k].value, status_polls[k].raise, status_polls[k].ack, close_cycle, rise));
+        end
+      end
+    end
+    return near;
+  endfunction
+
+  task automatic start_status_watch();
+    status_polls.delete();
+    ready_falls.delete();
+    ready_rises.delete();
+    rd_ready_prev = rd_ready;
+    watch_on = 1'b1;
+    status_poll_on = 1'b1;
+    fork
+      status_poller();
+    join_none
+  endtask
+
+  task automatic stop_status_watch(string label);
+    int near;
+    status_poll_on = 1'b0;
+    while (host_serving != host_ticket)
+      @(negedge reg_clk);
+    watch_on = 1'b0;
+    near = judge_status(label);
+    $display("%s: %0d closes, %0d STATUS reads, %0d of them raised five or six cycles before a close", label,
+             ready_falls.size(), status_polls.size(), near);
+    if (ready_falls.size() == 0)
+      fail($sformatf("%s: no merge seen", label));
+  endtask
+
+  // Folds the merges that the DUT made on its own (timers) into the model.
+  task automatic follow_merges(string label);
+    bit [31:0] value;
+    wait_status_idle();
+    reg_read(A_MERGE_COUNT, value);
+    while (expected_merges() < int'(value))
+      model_flush();
+    wait_idle(label);
+  endtask
+
+  task automatic test_status_close();
+    set_register(A_READ_WINDOW, 64);
+    set_register(A_DECAY_SHIFT, 3);
+    set_register(A_COV_SHIFT, 1);
+
+    // Decay timer: empty batches, one every DECAY_PERIOD + 2 cycles. Each close is foreseen from
+    // the two before it, and one STATUS read is raised a little before it, the lead stepping through
+    // nine cycles from close to close so that some reads are performed in the close's own cycle.
+    watch_on = 1'b1;
+    status_polls.delete();
+    ready_falls.delete();
+    ready_rises.delete();
+    set_register(A_DECAY_PERIOD, 700);
+    while (ready_falls.size() < 2)
+      @(negedge clk);
+    for (int j = 0; j < 36; j++) begin
+      longint spacing;
+      longint next_close;
+      reg_result_t result;
+      status_poll_t p;
+      int seen;
+      seen = ready_falls.size();
+      spacing = ready_falls[seen - 1] - ready_falls[seen - 2];
+      next_close = ready_falls[seen - 1] - 2 + spacing;
+      while (cycle < next_close - 12 + j % 9)
+        @(negedge clk);
+      reg_transfer(1'b0, A_STATUS, '0, result);
+      p.raise = result.raise_cycle;
+      p.ack = result.ack_cycle;
+      p.value = result.rdata;
+      status_polls.push_back(p);
+      while (ready_falls.size() == seen)
+        @(negedge clk);
+      if (ready_falls[seen] - 2 != next_close)
+        fail($sformatf("decay timer: close in cycle %0d, foreseen in %0d", ready_falls[seen] - 2, next_close));
+    end
+    set_register(A_DECAY_PERIOD, 0);
+    repeat (1500)
+      @(negedge clk);
+    stop_status_watch("STATUS at decay closes");
+    follow_merges("STATUS at decay closes");
+
+    // idle timeout and FLUSH writes after segments of several hundred pieces
+    for (int source = 0; source < 2; source++) begin
+      string label;
+      label = source == 0 ? "STATUS at idle-timeout closes" : "STATUS at FLUSH closes";
+      if (source == 0)
+        set_register(A_IDLE_TIMEOUT, 40);
+      start_status_watch();
+      for (int trial = 0; trial < 24; trial++) begin
+        int x0;
+        int y0;
+        x0 = 200 + 311 * trial % 7000;
+        y0 = 100 + 173 * trial % 3900;
+        feed(x0, y0, 0, 1'b1);
+        for (int k = 0; k <= trial % 3; k++)
+          feed((x0 + 4100 + 977 * k) % 8000, (y0 + 1900 + 613 * k) % 4000, 60 + 40 * k, 1'b0);
+        if (source == 1) begin
+          wait_samples_taken();
+          reg_write(A_CONTROL, 32'h1);
+          model_flush();
+        end else begin
+          wait_samples_taken();
+          while (ready_falls.size() <= trial)
+            @(negedge clk);
+          model_flush();
+        end
+        while (ready_rises.size() <= trial)
+          @(negedge clk);
+        repeat (1 + trial % 23)
+          @(negedge clk);
+      end
+      stop_status_watch(label);
+      wait_idle(label);
+      set_register(A_IDLE_TIMEOUT, 0);
+    end
+    check_image("STATUS at closes");
+  endtask
+
+  // Flush requests from the decay timer and the idle timeout a cycle or two apart make one close
+  // and one merge. The decay timer counts from the end of the image clear, so its request comes
+  // in the same cycle after every core reset; with no sample, rd_ready falls for its merge four
+  // cycles after the request. The idle timeout requests IDLE_TIMEOUT + 1 cycles after the last
+  // sample transferred.
+  task automatic absorb_setup();
+    set_register(A_DECAY_SHIFT, 1);
+    set_register(A_COV_SHIFT, 0);
+    set_register(A_READ_WINDOW, 0);
+    set_register(A_DECAY_PERIOD, 1200);
+    set_register(A_IDLE_TIMEOUT, 300);
+  endtask
+
+  task automatic test_flush_absorb();
+    longint fall;
+    longint decay_offset;
+    longint decay_req;
+    longint t;
+    bit [31:0] value;
+
+    restart("flush absorption, decay timer alone");
+    absorb_setup();
+    wait_ready_fall(cycle, fall);
+    decay_offset = fall - 4 - core_release_edge;
+    $display("decay timer alone: request %0d cycles after the core reset ended", decay_offset);
+    set_register(A_DECAY_PERIOD, 0);
+    follow_merges("decay timer alone");
+
+    for (int offset = -2; offset <= 2; offset++) begin
+      string label;
+      label = $sformatf("idle request %0d cycles from the decay request", offset);
+      restart(label);
+      absorb_setup();
+      decay_req = core_release_edge + decay_offset;
+      // The bench numbers a transfer by the edge that takes it, one after the cycle in which
+      // smp_valid and smp_ready are both 1, so the idle request comes 300 of its cycles later.
+      t = decay_req + offset - 300;
+      if (cycle >= t - 4)
+        fail($sformatf("%s: setup ran past the planned sample cycle", label));
+      while (cycle < t - 3)
+        @(negedge clk);
+      #1;
+      feed(4000, 2000, 0, 1'b1);
+      feed(4010, 2000, 200, 1'b0);
+      wait_samples_taken();
+      if (last_accept_cycle != t)
+        fail($sformatf("%s: drawn sample transferred in cycle %0d, planned %0d", label, last_accept_cycle, t));
+      while (cycle < decay_req + 200)
+        @(negedge clk);
+      set_register(A_DECAY_PERIOD, 0);
+      model_flush();
+      wait_idle(label);
+      reg_read(A_MERGE_COUNT, value);
+      if (value != 1)
+        fail($sformatf("%s: MERGE_COUNT %0d, expected one merge", label, value));
+      check_tiles(7 * 32 + 15, 7 * 32 + 15, label);
+      expect_pixel(125, 62, 200, label);
+    end
+  endtask
+
   // TEST: FADE, STATIONARY BEAM, COVERAGE SHIFTS, TIMERS
   task automatic light_pixel(int x, int y, int samples, int intensity);
     feed(x, y, 0, 1'b1);
@@ -2077,7 +2416,14 @@ module rast_top_tb;
     case (test_name)
       "workload": test_workload();
       "slow": test_slow();
-      "rates": test_rates();
+      "rates": begin
+        test_rates();
+        restart("read window");
+        test_window_taken();
+        restart("STATUS at closes");
+        test_status_close();
+        test_flush_absorb();
+      end
       "fade": test_fade();
       "geometry": test_geometry();
       "engines": begin

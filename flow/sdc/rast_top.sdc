@@ -81,24 +81,27 @@ port_budget $core_outside $read_budget \
 port_budget $core_outside $control_budget [get_ports {rst_n scan_en test_mode}] {}
 
 # The flow's own mode leaves scan_en free, and it reaches every flop across the die, those on reg_clk
-# too. It only ever switches between shift cycles of 20 ns, so it gets two core periods here, and the
-# hold check stays at the first edge. A delay limit and not a multicycle path is used, since the limit
-# between the clocks below would override a multicycle path and leave the reg_clk flops 5.2 ns.
-# Sign-off holds scan_en at 0 in func and times it at the shift period in shift.
+# too. Sign-off holds scan_en at 0 in func and times it in shift, where it has 10 ns after the mean clk
+# arrival and its endpoints on clk (the scan flops, clock gates and the tiles' scan_en pins) have the
+# 20 ns shift period, with capture latency, uncertainty and setup as in any check. The flow gives
+# scan_en 3.5 ns against clk, so it bounds the paths to every endpoint by 20 - (10 - 3.5) ns, which
+# leaves the network the same 9.7 ns plus the capture latency less the mean arrival as shift does, and
+# the repair sees every shift miss. The hold check stays at the first edge. A delay limit and not a
+# multicycle path is used, since a multicycle path keeps the 8.7 ns period's uncertainty on a second
+# edge and would not match shift.
+set scan_en_bound [expr {$shift_period - ($shift_control_budget - $control_budget)}]
 if {$mode eq "flow"} {
-  set_max_delay -from [get_ports scan_en] [expr {2 * $clk_period}]
+  set_max_delay -from [get_ports scan_en] $scan_en_bound
 }
 
 # In shift, scan_en's budget against clk (10 ns after the mean clk arrival) also reaches the reg_clk
 # flops, where the 20 ns bound between the clocks below applies, which leaves out the capture tree:
 # the wire from scan_en to those flops gets 20 - 10 ns less the mean clk arrival. The flow's own mode
-# gives scan_en 3.5 ns against clk, so it bounds the same paths by 20 - (10 - 3.5) ns, or its repair
-# never sees them: on the final layout of run clean-c625ee6 they read +3.366 ns under the flow's bound
-# from the port alone and -1.129 ns in sign-off's shift (scan_en to u_reg_port/reg_rdata[21], 25
-# endpoints); this bound reads the same -1.129 ns there.
+# bounds the same paths by 20 - (10 - 3.5) ns without clock latency; the more specific limit to
+# reg_clk overrides the one above for them. On one layout it reads the slack of sign-off's shift at
+# these endpoints (runs/top_closure.rst).
 if {$mode eq "flow"} {
-  set_max_delay -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks reg_clk] \
-    [expr {$shift_period - ($shift_control_budget - $control_budget)}]
+  set_max_delay -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks reg_clk] $scan_en_bound
 }
 
 # In shift, scan_en also switches the scan flops on reg_clk, so it gets the same budget against reg_clk and
