@@ -96,7 +96,10 @@ proc gates_near_antenna_limit {block limit fraction radius_um span_um} {
           set guarded 1
         }
       }
-      if {!$guarded} {
+      # A diode beside the gate that the router joined only above the gate's own piece leaves that
+      # piece uncredited, so a gate over the limit itself gets another diode even with one beside it
+      # (run run-3b7f0da: u_binner/_13881_/B at 200.13 on Metal2 after its margin diode).
+      if {!$guarded || $share > 1.0} {
         lappend found [list $iterm $share]
       }
     }
