@@ -97,3 +97,6 @@ handoff-ba585ad,rast_top,"make handoff NUM_CORES=4 on clean-ba585ad's databases 
 before-74423ca-cts,rast_top,"make top-cts NUM_CORES=3 in a worktree of 74423ca with clean-c625ee6's tile results copied in (the views as 74423ca writes them): Tile clocks line of the old views (minimum insertion delay 1.229 ns, pin target 2.487 ns), write_timing_model's top arcs (clk min 3.390 ns, max 2.659 ns on placement estimates) and the 744 stand-in diodes counted",,,,,,,74423ca
 clean-c625ee6-signoff,rast_top,"make signoff from a fresh clone of c625ee6 (NUM_CORES=12, 17:44 to 21:14 UTC): rast_tile SIGNOFF PASS (27 checks, lock not applicable from that folder), --release SIGNOFF PASS (29); top repair stage +0.640/-0.020 -> +0.710/+0.040 -> +0.687/+0.045 -> +0.685/+0.049 ns, margin step 31 diodes; rast_top sign-off FAIL slack (shift slow scan_en to 25 reg_clk flops -1.129 ns) and stopped by the memory limit during DRC; strict antenna deck 505 markers at 101 gates driven by tile outputs",-1.129,,,0,0,9215523,c625ee6
 trial-eco,rast_top,"repair stage of the fixed flow (flow-mode scan_en bound, dabad36's SDC; RAST_ECO_ROUNDS=2, 12 threads) on a copy of clean-c625ee6's final top: -1.286/+0.046 -> +0.011/+0.042 -> +0.019/+0.051 ns on its own extraction; signoff --only slack,clocks,electrical,antenna: all pass, setup slow func +0.674 shift +0.179 ns, hold fast func +0.042 shift +0.012 ns",0.179,,0.012,,0,9215523,dabad36
+ci-top-3b7f0da,rast_top,"signoff run --only lock,design,bench,coverage,mutants on the repaired RTL (4 threads, 06:27 to 07:07 UTC): all pass; bench 12 runs (12.5 s), lines 100% (1,123), branches 99.37% (471 of 474), mutants 29 of 30 and 20 of 20 (survivor u_replay.load_bits[24], proven equivalent by make formal)",,,,,,,3b7f0da
+run-3b7f0da,rast_top,"make in the checkout of 3b7f0da, empty build/ (tile NUM_CORES=8: views 06:37, rast_tile SIGNOFF PASS 28 checks at 06:46, figures as clean-ba585ad; top NUM_CORES=10 from 06:37: routed 07:44, repair stage -0.012 hold / +0.631 -> +0.177/+0.025 -> +0.162/+0.025 -> +0.166/+0.039 ns to 09:26); antenna margin step stopped at 09:59 with one net over the limit (u_binner/_13881_/B 200.13 on Metal2, a diode beside it joined above)",0.166,0,0.039,0,0,9215523,3b7f0da
+run-2262e96,rast_top,"antenna margin step of 2262e96 run again on run-3b7f0da's repair-stage database (10:51 to 12:10 UTC, 10 threads): three repairs (20, 3 and 1 gates; 24 diodes), 0 nets over a limit; report and GDS rebuilt; sign-off 12:10 to 13:35 UTC: SIGNOFF FAIL, clocks (clock-pin slew 223.1 ps at typ, 5 pins, limit 150), 29 passed incl. slack 30 of 30; strict antenna deck 22 markers",,,,,,9215523,2262e96

@@ -18,14 +18,23 @@ between SRAMs back to back are the placement blockages of their gaps. Earlier to
 |---|---|---|---|---|---|---|
 | 1.0 | 2fd905a (design inputs of a98213b) | `clean-a98213b` | SIGNOFF PASS (28 checks), SIGNOFF PASS (30 checks) | SIGNOFF PASS (29), SIGNOFF PASS (31), `runs/release.rst` | `handoff-a98213b` | strict antenna deck: 10 markers at the tied-off SRAM input `A_BIST_DIN[53]`, whose tie cell stood 138 um away (cleared since by the tie-cell step of f1cd8e5) |
 
-Release 1.1 is in preparation: its views carry measured clock-tree arcs and the antenna values of every pin
-(`runs/views_arcs_antenna.rst`). Its first clean run, `clean-c625ee6` (a fresh clone of c625ee6, `NUM_CORES=12`,
-17:44 to 21:14 UTC), gave SIGNOFF PASS for `rast_tile` (27 checks, and 29 with `--release`), but the top's
-sign-off failed its `slack` check in `shift` at slow (`scan_en` to 25 `reg_clk` flops, -1.129 ns) and was then
-stopped by the machine's memory limit during DRC, and the strict antenna deck marked 101 gates that tile outputs
-drive. Both causes are addressed in the flow since (dabad36: `flow/sdc/rast_top.sdc`, `flow/scripts/top_route.tcl`);
-the repair stage of the fixed flow on a copy of that run's top passed sign-off's timing checks (trial `trial-eco`),
-but the fixed flow has not run from a clean checkout. The next clean run is the release run of 1.1.
+Release 1.1 has not been cut. Its views carry measured clock-tree arcs and the antenna values of every pin
+(`runs/views_arcs_antenna.rst`); its first clean run `clean-c625ee6` missed the top's sign-off in `shift`.
+
+**Repaired top (commits 3b7f0da and 2262e96).** Three RTL faults of the top are mended (READ_WINDOW is held
+from the cycle a merge becomes due; STATUS no longer reads IDLE in the cycle of a close; a flush's close absorbs
+a request in its own cycle), each with a bench case that fails on the RTL before and passes after, and the flow's
+own mode bounds `scan_en` to every endpoint as sign-off's `shift` does (`runs/rtl_freeze.rst`,
+`runs/top_closure.rst`, section "Repaired top"). The tile is unchanged. Run `run-2262e96` lays out the repaired
+top in one build (a checkout of 3b7f0da with an empty `build/`; the tile `NUM_CORES=8`, the top 10): `rast_tile`
+SIGNOFF PASS (28 checks, identical figures to `clean-ba585ad`); the top's repair stage ended at +0.166 / +0.039 ns
+on its own extraction; the antenna margin step stopped on one gate still over the limit with a diode beside it, and
+was run again from the repair stage's database with the fix of 2262e96 (three repairs, 24 diodes, no net over a
+limit; final top at 12:10 UTC). The top's sign-off of that layout (12:10 to 13:35 UTC) FAILED one check, `clocks`:
+clock-pin slew 223.1 ps at typical against 150 ps, at 5 of 6,879 clock pins (worst
+`u_merge/g_pair[3].decay_pair[2]$_DFFE_PP_/CLK`), in `func` and `shift`; 29 checks passed, `slack` among them
+(30 of 30). The strict antenna deck marked 22 markers on its GDS. The repaired top is therefore not signed off;
+the figures below are still those of `clean-ba585ad`.
 
 **Latest clean run that signed off both levels.** One `make signoff` from a clean checkout of commit ba585ad (run
 `clean-ba585ad`: a fresh clone, empty `build/`, `NUM_CORES=12`, 03:17 to 08:15 UTC, 4 h 58 min) gave SIGNOFF PASS
@@ -110,6 +119,10 @@ Closed:
 
 Open:
 
+* The repaired top (3b7f0da, 2262e96) is not signed off: the sign-off of its layout `run-2262e96` failed
+  `clocks` (clock-pin slew 223.1 ps at typical, 5 pins in `u_merge`, limit 150 ps) and its strict antenna deck
+  marked 22 markers; the cause of either was not read. Until a layout of it passes, the signed-off layout is
+  `clean-ba585ad`, of the RTL before the three repairs.
 * Release 1.1 is not cut. Its first clean run `clean-c625ee6` missed the top's sign-off in `shift` at slow: the flow's
   own mode bounded `scan_en` to the `reg_clk` flops by 17.4 ns from a 3.5 ns budget, while sign-off's `shift`
   applies the 20 ns bound between the clocks to its 10 ns budget against `clk`, and the flow's repair never saw the
