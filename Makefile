@@ -210,8 +210,42 @@ top_signoff_out := $(BUILD)/signoff/rast_top-$(FLOW_VARIANT)
 tile-signoff: tile-eco
 	signoff run signoff/rast_tile.toml -D variant=$(FLOW_VARIANT) -j $(NUM_CORES) $(SIGNOFF_FLAGS) --out $(tile_signoff_out)
 
-# Sign-off and the own checks read the top after its repair stage.
-TOP_DONE ?= top-eco
+# LAST ECO OF THE TOP
+# After the repair stage and its antenna margin step, on a copy of the database that they left
+# (6_2_last_in.odb, taken again whenever the repair stage has run anew): clock nets over the clock-pin
+# slew bound are split, and gates near the antenna limit that the margin step passes get diodes
+# (flow/scripts/top_last_eco.tcl). The tile's metal behind each input comes from its routed database
+# (scripts/tile_input_metal.py). The flow's report and GDS steps then rebuild 6_final.
+top_last_script := flow/scripts/top_last_eco.tcl
+top_last_in := $(top_last_script) flow/scripts/antenna_margin.tcl flow/scripts/eco_close.tcl \
+               flow/scripts/route_layers.tcl scripts/tile_input_metal.py
+.PHONY: top-last-eco
+top-last-eco: top-eco tile-eco
+	$(STAMP) $(top_stamps)/last $(top_last_in) $(tile_views)/rast_tile.lef
+	if [ ! -f $(top_results)/6_last.done ] || [ $(top_results)/6_eco.done -nt $(top_results)/6_last.done ] || \
+	   [ $(top_stamps)/last -nt $(top_results)/6_last.done ]; then \
+	  rm -f $(top_results)/6_last.done; \
+	  if [ ! -f $(top_results)/6_2_last_in.odb ] || [ $(top_results)/6_eco.done -nt $(top_results)/6_2_last_in.odb ]; then \
+	    source=6_final; if [ -f $(top_results)/6_eco.written ]; then source=6_1_fill; fi; \
+	    cp $(top_results)/$$source.sdc $(top_results)/6_2_last_in.sdc; \
+	    cp $(top_results)/$$source.odb $(top_results)/6_2_last_in.odb.part; \
+	    mv $(top_results)/6_2_last_in.odb.part $(top_results)/6_2_last_in.odb; \
+	  fi; \
+	  RAST_TILE_DB=$(tile_results)/6_final.odb RAST_TILE_LEF=$(tile_views)/rast_tile.lef \
+	  RAST_TILE_OUT=$(top_results)/6_last_tile_inputs.tsv \
+	    openroad -python -no_init -exit scripts/tile_input_metal.py > $(top_results)/6_last_tile_inputs.log 2>&1 || \
+	    { tail -5 $(top_results)/6_last_tile_inputs.log; exit 1; }; \
+	  grep "^TILE INPUT METAL" $(top_results)/6_last_tile_inputs.log; \
+	  for step in select mend judge; do \
+	    RAST_TILE_INPUT_METAL=$(top_results)/6_last_tile_inputs.tsv RAST_LAST_STEP=$$step \
+	      $(top_orfs) RUN_SCRIPT=$(CURDIR)/$(top_last_script) RUN_LOG_NAME_STEM=6_last_$$step run; \
+	  done; \
+	  $(top_orfs) do-6_report do-gds; \
+	  touch $(top_results)/6_last.done; \
+	fi
+
+# Sign-off and the own checks read the top after its last ECO.
+TOP_DONE ?= top-last-eco
 
 top-signoff: $(TOP_DONE)
 	signoff run signoff/rast_top.toml -D variant=$(FLOW_VARIANT) -j $(NUM_CORES) $(SIGNOFF_FLAGS) --out $(top_signoff_out)
