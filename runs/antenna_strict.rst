@@ -354,3 +354,19 @@ nets again to 0 violations, and read 0 gates over 95% of the plain limit after
 one repair. Sign-off's antenna check passed the layout (0 nets), and the top
 signed off (``runs/top_closure.rst``, section "Clean build clean-ba585ad").
 The own row ``antenna_strict`` is gone from ``signoff/pending``.
+
+Run run-bb53fc5
+---------------
+
+On ``run-2262e96``'s final GDS the strict deck found 22 markers on two gates:
+``u_replay/g_walker[1].u_walker/_701_/A1`` (cumulative 200.29, Metal2 197.84,
+a margin diode 3.5 um away joined on Metal3) and the input buffer behind
+``pc_piece[34]`` inside ``g_tile[3]`` (206.19: 204.66 on Metal3, of which
+169.67 is the tile's own wiring, which the tile's abstract does not give).
+The last ECO of bb53fc5 (``flow/scripts/top_last_eco.tcl``) gave both a
+diode, and ``make antenna-check`` on the final GDS of ``run-bb53fc5`` (17:46
+to 18:25 UTC)::
+
+   ANTENNA CHECK PASSED: no markers
+
+Sign-off's antenna check of that layout passed (0 nets).

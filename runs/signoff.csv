@@ -23,16 +23,16 @@ rast_top,bench_slow_bin_rate_pct,99
 rast_top,bench_stride_bin_rate_pct,99
 rast_top,bench_window_end_ns,153190
 rast_top,bench_window_start_ns,5323
-rast_top,cell_area_um2,1.02766e+06
+rast_top,cell_area_um2,1.01501e+06
 rast_top,core_area_um2,8.93846e+06
 rast_top,die_area_um2,9.21552e+06
-rast_top,excepted_endpoints,14388
+rast_top,excepted_endpoints,14420
 rast_top,exceptions,7
-rast_top,hold_slack_ns,0.04683
+rast_top,hold_slack_ns,0.037504
 rast_top,max_delays_ns,28.7
 rast_top,period_ns,8.7
-rast_top,power_mw,162.176
-rast_top,setup_slack_ns,0.206139
-rast_top,synth_cells,39465
-rast_top,timed_endpoints,36130
-rast_top,wire_length_um,5.36285e+06
+rast_top,power_mw,160.891
+rast_top,setup_slack_ns,0.121762
+rast_top,synth_cells,39479
+rast_top,timed_endpoints,36210
+rast_top,wire_length_um,4.98452e+06

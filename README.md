@@ -6,9 +6,9 @@ per 8 x 8 tile, and lets four hardened coverage tiles (`rast_tile`) accumulate e
 the 256 x 128 persistence image and adds the new coverage, and the display controller reads the image between merges.
 The block is `rast_top` on IHP SG13G2 at 115 MHz, with fourteen SRAMs and `NUM_ENGINES` = 4 copies of the tile.
 
-![Routed rast_top, run clean-ba585ad](runs/rast_top_ba585ad_routed.png)
+![Routed rast_top, run run-bb53fc5](runs/rast_top_bb53fc5_routed.png)
 
-The picture is the signed-off top of `clean-ba585ad` after its repair stage and antenna margin step (written with `scripts/layout_picture.tcl`):
+The picture is the signed-off repaired top of `run-bb53fc5` after its repair stage, antenna margin step and last ECO (written with `scripts/layout_picture.tcl`):
 head and piece SRAMs on the west, the four tiles in the middle column, the image banks on the east; the thin dark bands
 between SRAMs back to back are the placement blockages of their gaps. Earlier tops are in `runs/` (`rast_top_*_routed.png`).
 
@@ -21,27 +21,33 @@ between SRAMs back to back are the placement blockages of their gaps. Earlier to
 Release 1.1 has not been cut. Its views carry measured clock-tree arcs and the antenna values of every pin
 (`runs/views_arcs_antenna.rst`); its first clean run `clean-c625ee6` missed the top's sign-off in `shift`.
 
-**Repaired top (commits 3b7f0da and 2262e96).** Three RTL faults of the top are mended (READ_WINDOW is held
-from the cycle a merge becomes due; STATUS no longer reads IDLE in the cycle of a close; a flush's close absorbs
-a request in its own cycle), each with a bench case that fails on the RTL before and passes after, and the flow's
-own mode bounds `scan_en` to every endpoint as sign-off's `shift` does (`runs/rtl_freeze.rst`,
-`runs/top_closure.rst`, section "Repaired top"). The tile is unchanged. Run `run-2262e96` lays out the repaired
-top in one build (a checkout of 3b7f0da with an empty `build/`; the tile `NUM_CORES=8`, the top 10): `rast_tile`
-SIGNOFF PASS (28 checks, identical figures to `clean-ba585ad`); the top's repair stage ended at +0.166 / +0.039 ns
-on its own extraction; the antenna margin step stopped on one gate still over the limit with a diode beside it, and
-was run again from the repair stage's database with the fix of 2262e96 (three repairs, 24 diodes, no net over a
-limit; final top at 12:10 UTC). The top's sign-off of that layout (12:10 to 13:35 UTC) FAILED one check, `clocks`:
-clock-pin slew 223.1 ps at typical against 150 ps, at 5 of 6,879 clock pins (worst
-`u_merge/g_pair[3].decay_pair[2]$_DFFE_PP_/CLK`), in `func` and `shift`; 29 checks passed, `slack` among them
-(30 of 30). The strict antenna deck marked 22 markers on its GDS. The repaired top is therefore not signed off;
-the figures below are still those of `clean-ba585ad`.
+**Repaired top, signed off (run `run-bb53fc5`, commit bb53fc5).** Three RTL faults of the top are mended (READ_WINDOW
+is held from the cycle a merge becomes due; STATUS no longer reads IDLE in the cycle of a close; a flush's close
+absorbs a request in its own cycle), each with a bench case that fails on the RTL before and passes after, and the
+flow's own mode bounds `scan_en` to every endpoint as sign-off's `shift` does (3b7f0da; `runs/rtl_freeze.rst`,
+`runs/top_closure.rst`, section "Repaired top"). The tile is unchanged. One build folder made the layout in steps:
+a checkout of 3b7f0da with an empty `build/` (the tile with `NUM_CORES=8`, the top with 10) ran to the end of the
+top's repair stage (`run-3b7f0da`); the antenna margin step stopped there on a gate with a diode beside it and was run
+again with the guard of 2262e96 (`run-2262e96`); that layout failed sign-off on clock-pin slew (223.1 ps at typical
+on one detoured leaf net in `u_merge`) and its strict antenna deck marked two gates. The last ECO stage of bb53fc5
+(`make top-last-eco`, `flow/scripts/top_last_eco.tcl`) split that clock net with two `sg13g2_buf_8` and put five
+diodes at the two marked gates and one more near the limit (three rounds, no antenna violation, no routing
+violation), with +0.170 / +0.038 ns of setup / hold on its own extraction after it (+0.171 / +0.038 ns before).
+Every stage's inputs in that folder are those of bb53fc5, so the layout is the one that `make` builds from bb53fc5
+with these thread counts; it was not rebuilt in one `make` from an empty folder. On it: `rast_tile` SIGNOFF PASS
+(28 checks, 06:46 UTC, figures identical to `clean-ba585ad`), `rast_top` SIGNOFF PASS (30 checks; not applicable:
+frozen, rebuilt, faults, record; 17:46 to 19:05 UTC, `make top-signoff NUM_CORES=10 SIGNOFF_FLAGS=--record`), and
+every own check of the final layouts passed (strict antenna deck: no marker; TopMetal2 spacing, both floorplan
+checks, keep-out, scan shift on both final netlists, four-state reset check, SBY proofs) except flat timing in
+`shift` at slow, which reads -0.091 ns at 23 endpoints (see Open). The top's rows below come from this run; the
+tile's rows and the hand-off row from `clean-ba585ad`, whose tile layout this build repeats.
 
 **Latest clean run that signed off both levels.** One `make signoff` from a clean checkout of commit ba585ad (run
 `clean-ba585ad`: a fresh clone, empty `build/`, `NUM_CORES=12`, 03:17 to 08:15 UTC, 4 h 58 min) gave SIGNOFF PASS
-for `rast_tile` (28 checks) and for `rast_top` (30 checks), and every one of the project's own checks passed on its
-final layouts, the strict antenna deck (`make antenna-check`) included: no marker. Every figure below comes from that
-run unless its row names another. Its views were written by the flow before release 1.1's changes, with the
-clock-tree arcs and the missing antenna values that 1.1 corrects.
+for `rast_tile` (28 checks) and for `rast_top` (30 checks) on the RTL before the three repairs, and every one of the
+project's own checks passed on its final layouts, the strict antenna deck (`make antenna-check`) included. Its views
+were written by the flow before release 1.1's changes, with the clock-tree arcs and the missing antenna values that
+1.1 corrects.
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the review table in [doc/design_review.rst](doc/design_review.rst), the
@@ -53,36 +59,36 @@ every run.
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
-| sign-off of `rast_tile` | SIGNOFF PASS | SIGNOFF PASS, 28 checks; with `--release`: SIGNOFF PASS (29 checks) in `clean-a98213b` | `clean-ba585ad` | ba585ad |
-| sign-off of `rast_top` | SIGNOFF PASS | SIGNOFF PASS, 30 checks (not applicable: frozen, rebuilt, faults, record); with `--release`: SIGNOFF PASS (31 checks) in `clean-a98213b` | `clean-ba585ad` | ba585ad |
+| sign-off of `rast_tile` | SIGNOFF PASS | SIGNOFF PASS, 28 checks (the same figures in `run-3b7f0da`, the tile of `run-bb53fc5`); with `--release`: SIGNOFF PASS (29 checks) in `clean-a98213b` | `clean-ba585ad` | ba585ad |
+| sign-off of `rast_top` | SIGNOFF PASS | SIGNOFF PASS, 30 checks (not applicable: frozen, rebuilt, faults, record); `clean-ba585ad` too, on the RTL before the repairs; with `--release`: SIGNOFF PASS (31 checks) in `clean-a98213b` | `run-bb53fc5` | bb53fc5 |
 | tile setup, 8.70 ns | at least 0 in `func` and `shift`, slow corner with 5% OCV | +0.272 ns (`func`), +0.478 ns (`shift`); typical +1.014 ns, fast +1.311 ns | `clean-ba585ad` | ba585ad |
 | tile hold | at least 0 at every corner | +0.044 ns at fast, +0.110 ns typical, +0.177 ns slow | `clean-ba585ad` | ba585ad |
 | tile DRC, LVS, antennas | none | DRC and LVS pass, 0 antenna violations; strict antenna deck 0 markers (`tile-r2`) | `clean-ba585ad`; strict deck: `scripts/antenna_strict.sh` | ba585ad, 19c8870 |
 | tile static IR drop | at most 1.5% | VDD 0.08% (0.91 mV), VSS 0.05% (0.58 mV), fed at its Metal5 pins | `clean-ba585ad` | ba585ad |
 | tile power | (recorded) | 15.0 mW on the tile workload | `clean-ba585ad` | ba585ad |
 | tile utilization | 58% at placement | 60.3% of the free core after detailed placement; 65.5% on the final layout (printed, not judged) | `make final-floorplan` in `clean-ba585ad`, `runs/tile_utilization.rst` | ba585ad |
-| top setup, 8.70 ns | at least 0 in `func` and `shift` at every corner | `func`: +0.206 ns slow, +2.559 ns typical, +2.939 ns fast; `shift`: +0.384, +3.851, +5.855 ns (inputs to registers and registers to outputs) | `clean-ba585ad` | ba585ad |
-| top hold | at least 0 at every corner | `func`: +0.182 ns slow, +0.105 ns typical, +0.047 ns fast; `shift`: +0.202, +0.107, +0.048 ns | `clean-ba585ad` | ba585ad |
-| top slew, capacitance and fanout | Liberty's and the SDC's limits | every item met at every corner (19 of 19) | `clean-ba585ad` | ba585ad |
-| top clock-pin slew and port skew | at most 150 ps at typical; port registers within 3% of the period (with macros) of the mean | 80.2 ps; port skew 0.417 ns at slow in `func` (at most 0.5, 126 port registers; latest `u_readout/rd_rsp_data[42]`) and in `shift` (at most 0.6, 6,792 port registers) | `clean-ba585ad` | ba585ad |
-| top DRC, LVS, antennas | none | DRC pass (862 KLayout rules, density not checked), LVS clean (346,401 instances, 61,504 nets, 226 ports), 0 nets over an antenna rule (the tiles' inputs unchecked for want of LEF antenna values); strict antenna deck: no marker (`make antenna-check`) | `clean-ba585ad` | ba585ad |
-| top global and detailed route | no overflow, no violations | global route 0 overflow (18.16% of derated resources); every detailed route ended with 0 violations, the antenna margin step's too; sign-off's routing check passes (0 opens, 0 shorts) | `clean-ba585ad` | ba585ad |
-| top static IR drop | at most 1.5% | VDD 0.44% (5.33 mV), VSS 0.36% (4.30 mV), fed at both ends of each TopMetal1 strap | `clean-ba585ad` | ba585ad |
-| top power | (recorded) | 162.2 mW on the top's workload, each tile counted with the 15.0 mW of its own run | `clean-ba585ad` | ba585ad |
-| flat timing, tiles as gates | at least 0 | slow `func`: tile +0.320 / +0.198 ns, boundary +2.329 / +0.257 ns, top +0.206 / +0.182 ns (setup / hold); fast `func`: hold tile +0.044 ns, boundary +0.044 ns, top +0.047 ns; `shift` met at both corners (top +0.280 / +0.202 ns slow, hold +0.050 ns fast) | `make flat-timing` in `clean-ba585ad` | ba585ad |
-| accumulate loop, each tile instance | at least 0 | setup +1.196 ns at slow and hold +0.352 ns at fast in each of the four instances, 1,024 loop endpoints each; tile clock pins 2.18 to 3.06 ns (slow) and 1.03 to 1.46 ns (fast) after the clock port | `make loop-report` in `clean-ba585ad` | ba585ad |
+| top setup, 8.70 ns | at least 0 in `func` and `shift` at every corner | `func`: +0.599 ns slow, +2.551 ns typical, +2.941 ns fast; `shift`: +0.122, +3.724, +5.752 ns (`scan_en` to the `reg_clk` flops binds at slow) | `run-bb53fc5` | bb53fc5 |
+| top hold | at least 0 at every corner | `func`: +0.167 ns slow, +0.094 ns typical, +0.038 ns fast; `shift`: +0.196, +0.101, +0.046 ns | `run-bb53fc5` | bb53fc5 |
+| top slew, capacitance and fanout | Liberty's and the SDC's limits | every item met at every corner (19 of 19) | `run-bb53fc5` | bb53fc5 |
+| top clock-pin slew and port skew | at most 150 ps at typical; port registers within 3% of the period (with macros) of the mean | 79.5 ps (223.1 ps before the last ECO, `run-2262e96`); port skew 0.242 ns at slow in `func` (at most 0.5, 126 port registers; latest `u_readout/rd_rsp_data[19]`) and 0.581 ns in `shift` (at most 0.6, 6,808 port registers) | `run-bb53fc5` | bb53fc5 |
+| top DRC, LVS, antennas | none | DRC pass (862 KLayout rules, density not checked), LVS clean (345,039 instances, 60,981 nets, 226 ports), 0 nets over an antenna rule; strict antenna deck: no marker (`make antenna-check`; 22 markers on two gates before the last ECO) | `run-bb53fc5` | bb53fc5 |
+| top global and detailed route | no overflow, no violations | global route 0 overflow (16.90% of derated resources); every detailed route ended with 0 violations, the antenna margin step's and the last ECO's too; sign-off's routing check passes (0 opens, 0 shorts) | `run-bb53fc5` | bb53fc5 |
+| top static IR drop | at most 1.5% | VDD 0.50% (5.94 mV), VSS 0.35% (4.23 mV), fed at both ends of each TopMetal1 strap | `run-bb53fc5` | bb53fc5 |
+| top power | (recorded) | 160.9 mW on the top's workload, each tile counted with the 15.0 mW of its own run | `run-bb53fc5` | bb53fc5 |
+| flat timing, tiles as gates | at least 0 | slow `func`: tile +0.319 / +0.198 ns, boundary +2.517 / +0.183 ns, top +0.599 / +0.167 ns (setup / hold); fast `func`: hold tile +0.044 ns, boundary +0.070 ns, top +0.025 ns; `shift`: **missed at slow, top setup -0.091 ns at 23 endpoints** (`scan_en` to `reg_clk` flops, see Open), hold +0.178 ns slow and +0.025 ns fast | `make flat-timing` on `run-bb53fc5` | bb53fc5 |
+| accumulate loop, each tile instance | at least 0 | setup +1.196 ns at slow and hold +0.352 ns at fast in each of the four instances, 1,024 loop endpoints each; tile clock pins 2.42 to 3.07 ns (slow) and 1.15 to 1.46 ns (fast) after the clock port | `make loop-report` on `run-bb53fc5` | bb53fc5 |
 | hand-off views | every view read back; the top's ports within their budgets on its own Liberty | `make handoff`: HANDOFF CHECK PASSED; 212 ports in `func` and 213 in `shift` within their budgets at slow and fast; the integration notes take their figures from the release's `handoff-a98213b` (`runs/loop_report.rst`) | `handoff-ba585ad` (`make handoff NUM_CORES=4` in the clean run's build, after it, 08:15 to 08:22 UTC) | ba585ad |
 | binning rate, full-screen trace | at least 90 entries per 100 cycles | 98 | sign-off's bench in `clean-ba585ad` | ba585ad |
 | binning rate, slow trace in tile 511 | at least 90 | 99 | sign-off's bench in `clean-ba585ad` | ba585ad |
 | tile accept rate | 100 | 100 | sign-off's bench in `clean-ba585ad` | ba585ad |
-| coverage, mutants | 90% of lines and branches, mutant bars | pass on both levels; top: lines 100%, branches 99.37%, 29 of 30 and 20 of 20 caught (survivor 6 remains, proven equivalent by `make formal`) | `clean-ba585ad`, `runs/mutants.rst` | ba585ad |
-| scan chains | at most 2,000 flops | tile 2 x 1,667; top 4 x 1,698 on `clk` and 71 on `reg_clk`; shift simulation passes on both final netlists (2 chains in the tile, 13 at the top) | `make scan-shift` in `clean-ba585ad` | ba585ad |
-| TopMetal2 spacing (TM2.bR), keep-out, floorplan | 5 um beside lines wider than 5 um; no shape in the monitor's keep-out | no TopMetal2 line wider than 5 um; no Metal1 to Metal5 shape in the keep-out; both floorplan and scan checks pass on the final layouts; four-state reset check and SBY proofs pass | `make layout-checks` in `clean-ba585ad` | ba585ad |
+| coverage, mutants | 90% of lines and branches, mutant bars | pass on both levels; top: lines 100%, branches 99.37%, 29 of 30 and 20 of 20 caught (survivor 6 remains, proven equivalent by `make formal`) | `run-bb53fc5`, `runs/mutants.rst` | bb53fc5 |
+| scan chains | at most 2,000 flops | tile 2 x 1,667; top 4 x 1,698 on `clk` and 71 on `reg_clk`; shift simulation passes on both final netlists (2 chains in the tile, 13 at the top) | `make scan-shift` on `run-bb53fc5` | bb53fc5 |
+| TopMetal2 spacing (TM2.bR), keep-out, floorplan | 5 um beside lines wider than 5 um; no shape in the monitor's keep-out | no TopMetal2 line wider than 5 um; no Metal1 to Metal5 shape in the keep-out; both floorplan and scan checks pass on the final layouts; four-state reset check and SBY proofs pass | `make tm2-check final-floorplan scan-shift xcheck formal` on `run-bb53fc5` | bb53fc5 |
 | clock-path slew in the SDC | measured if the SDC limits it | the SDC sets no clock-path limit, so no own measurement; sign-off's clock-pin check is above | | |
-| cells | about 77,500 placed | top 39,465 at synthesis (36,291 logic cells, buffers and ties aside), tiles 4 x 13,743; the plan's estimate and the first count of 93,487 are in `runs/engine_count.rst` | `clean-ba585ad` | ba585ad |
+| cells | about 77,500 placed | top 39,479 at synthesis, tiles 4 x 13,743; the plan's estimate and the first count of 93,487 are in `runs/engine_count.rst` | `run-bb53fc5` | bb53fc5 |
 | die | top about twice as wide as tall; outline goals | tile 1,246.08 x 476.28 um; top 4,196.16 x 2,196.18 um (1.91 to 1), 9,215,523 um2 within the goal of 9,210,000 to 9,221,000 um2 | `clean-ba585ad` | ba585ad |
 
-`runs/signoff.csv` holds the figures that the clean run's sign-off recorded (`--record`).
+`runs/signoff.csv` holds the figures that the sign-off runs recorded (`--record`): the tile's from `clean-ba585ad`, the top's from `run-bb53fc5`.
 
 ## Status
 
@@ -97,9 +103,13 @@ Closed:
   with the locked limits, outline goals included,
 * `rast_tile` and `rast_top` from RTL to GDS and SIGNOFF PASS on both from one clean `make signoff` (`clean-ba585ad`,
   before it `clean-f1cd8e5` and `clean-a98213b`, the release 1.0, with `--release` verdicts in `runs/release.rst`),
+* the repaired top (the three RTL faults and the flow's `scan_en` bound of 3b7f0da): SIGNOFF PASS of `rast_top` and
+  `rast_tile` on one layout, `run-bb53fc5`, built in steps in one build folder with the stages of bb53fc5,
 * the top's closure: the clock tree in one region per channel between SRAM rows (port skew 0.417 ns), each macro pin's
   tie cell beside its pin, the repair stage on its own extraction (three rounds) and its antenna loop, which repeats
-  until no net is over, and the antenna margin step after it (`runs/top_closure.rst`, `runs/antenna_strict.rst`),
+  until no net is over, the antenna margin step after it, and the last ECO (`make top-last-eco`: clock nets over the
+  clock-pin slew bound split, diodes at gates near the antenna limit that the margin step passes, the tiles' own metal
+  behind their inputs counted) (`runs/top_closure.rst`, `runs/antenna_strict.rst`),
 * the hand-off views, their read-back and the accumulate-loop report from the signed-off databases (`make handoff`,
   `runs/loop_report.rst`),
 * clock-tree arcs of every clock pin in the Liberty views of both levels measured from the routed layout on
@@ -119,10 +129,21 @@ Closed:
 
 Open:
 
-* The repaired top (3b7f0da, 2262e96) is not signed off: the sign-off of its layout `run-2262e96` failed
-  `clocks` (clock-pin slew 223.1 ps at typical, 5 pins in `u_merge`, limit 150 ps) and its strict antenna deck
-  marked 22 markers; the cause of either was not read. Until a layout of it passes, the signed-off layout is
-  `clean-ba585ad`, of the RTL before the three repairs.
+* Flat timing of `run-bb53fc5` (`make flat-timing`) misses in `shift` at slow: top setup -0.091 ns at 23 endpoints,
+  `scan_en` to `u_reg_port` flops on `reg_clk`, where sign-off's `shift` reads +0.122 ns on the same paths. The SDC
+  counts the port budget from the register nearest the mean `clk` arrival (`at_mean_arrival`); in the flat session
+  the tiles' own registers count among them, and the reference is a flop inside `g_tile[2]` at 4.297 ns, where
+  sign-off's is `u_merge/lit[45]` at 4.084 ns. The path itself is the same in both. Not mended: it needs another
+  repair of the `scan_en` net to the `reg_clk` flops and another sign-off.
+* `run-bb53fc5` was built in steps (the margin step run again by hand after 2262e96, the last ECO added after the
+  sign-off failure); no single `make signoff` from an empty folder has built bb53fc5 yet.
+* The repair stage's and the margin step's branches for "nothing to repair" (`flow/scripts/top_eco.tcl`,
+  `flow/scripts/top_antenna_margin.tcl`) end with `return` at the top level of a script that the flow runs; OpenROAD
+  rejects that ("invoked return outside of a proc", seen in the first form of the last ECO), so a build that takes
+  either branch would stop there. Neither branch has been taken in a build so far; the last ECO ends its steps in
+  procedures.
+* One gate stays at 95.5% of the plain antenna limit after the last ECO gave it three diodes, each joined by the
+  router above its Metal2 piece (`u_merge/g_pair[0].decayed[48]$_DFF_P_/SCD`); the strict deck passes it.
 * Release 1.1 is not cut. Its first clean run `clean-c625ee6` missed the top's sign-off in `shift` at slow: the flow's
   own mode bounded `scan_en` to the `reg_clk` flops by 17.4 ns from a 3.5 ns budget, while sign-off's `shift`
   applies the 20 ns bound between the clocks to its 10 ns budget against `clk`, and the flow's repair never saw the
@@ -138,7 +159,8 @@ Open:
   of the top had been started beside it: its DRC, IR drop, routing and record checks have no verdict. Two sign-off
   runs of the top do not fit in this machine's memory at once.
 * The abstracts carry no `ANTENNAPARTIALMETALAREA`, so a chip's checker does not see the metal inside the block
-  behind each pin.
+  behind each pin. The top's last ECO adds the tile's metal behind each input from the tile's database
+  (`scripts/tile_input_metal.py`); a chip that takes the tile's views has no such step.
 * The integration and release notes carry the figures of release 1.0 (`clean-a98213b`, `handoff-a98213b`); its views
   have the faulty clock-tree arcs and no antenna values.
 
@@ -166,9 +188,10 @@ layouts (`make scan-shift`, `make flat-timing`, `make loop-report`, `make tm2-ch
 (`make handoff`, `make handoff-check`, into `build/handoff`), and `make signoff`, which rebuilds both levels to GDS,
 runs the tile's sign-off beside the top's flow, the own checks of the final layouts beside the top's sign-off, then
 flat timing and the accumulate-loop report, and fails at the end if any of them failed. The top's sign-off and checks
-read the top after its repair stage (`make top-eco`, rounds of `flow/scripts/top_eco.tcl` with the procedures of
-`flow/scripts/eco_close.tcl`, at most `RAST_ECO_ROUNDS`, default 3 since f1cd8e5; 2 in `clean-a98213b`), which starts from the flow's routed top, and then the antenna margin step (`flow/scripts/top_antenna_margin.tcl`, since
-725381f).
+read the top after its last ECO, which follows the repair stage (`make top-eco`, rounds of `flow/scripts/top_eco.tcl` with the procedures of
+`flow/scripts/eco_close.tcl`, at most `RAST_ECO_ROUNDS`, default 3 since f1cd8e5; 2 in `clean-a98213b`), which starts from the flow's routed top, then the antenna margin step (`flow/scripts/top_antenna_margin.tcl`, since
+725381f), and then the last ECO (`make top-last-eco`, `flow/scripts/top_last_eco.tcl`, since bb53fc5), which runs
+in three sessions (select, mend, judge) on a copy of the database that the margin step leaves.
 The clean run `clean-c625ee6` had its final top 2 h 51 min after its start with `NUM_CORES=12` (17:44 to 20:35 UTC:
 tile views at 18:08, the top's routing done at 18:51, repair stage 18:59 to 19:56 at about 17 minutes a round, antenna
 margin step to 20:25); its top's sign-off then ran from 20:36 until the memory limit stopped it at about 21:02.
