@@ -39,8 +39,8 @@ with these thread counts; it was not rebuilt in one `make` from an empty folder.
 frozen, rebuilt, faults, record; 17:46 to 19:05 UTC, `make top-signoff NUM_CORES=10 SIGNOFF_FLAGS=--record`), and
 every own check of the final layouts passed (strict antenna deck: no marker; TopMetal2 spacing, both floorplan
 checks, keep-out, scan shift on both final netlists, four-state reset check, SBY proofs) except flat timing in
-`shift` at slow, which reads -0.091 ns at 23 endpoints (see Open). The top's rows below come from this run; the
-tile's rows and the hand-off row from `clean-ba585ad`, whose tile layout this build repeats.
+`shift` at slow, which reads -0.091 ns at 23 endpoints (see Open). The top's rows and the hand-off row below come from this
+run; the tile's rows from `clean-ba585ad`, whose tile layout this build repeats.
 
 **Latest clean run that signed off both levels.** One `make signoff` from a clean checkout of commit ba585ad (run
 `clean-ba585ad`: a fresh clone, empty `build/`, `NUM_CORES=12`, 03:17 to 08:15 UTC, 4 h 58 min) gave SIGNOFF PASS
@@ -77,7 +77,7 @@ every run.
 | top power | (recorded) | 160.9 mW on the top's workload, each tile counted with the 15.0 mW of its own run | `run-bb53fc5` | bb53fc5 |
 | flat timing, tiles as gates | at least 0 | slow `func`: tile +0.319 / +0.198 ns, boundary +2.517 / +0.183 ns, top +0.599 / +0.167 ns (setup / hold); fast `func`: hold tile +0.044 ns, boundary +0.070 ns, top +0.025 ns; `shift`: **missed at slow, top setup -0.091 ns at 23 endpoints** (`scan_en` to `reg_clk` flops, see Open), hold +0.178 ns slow and +0.025 ns fast | `make flat-timing` on `run-bb53fc5` | bb53fc5 |
 | accumulate loop, each tile instance | at least 0 | setup +1.196 ns at slow and hold +0.352 ns at fast in each of the four instances, 1,024 loop endpoints each; tile clock pins 2.42 to 3.07 ns (slow) and 1.15 to 1.46 ns (fast) after the clock port | `make loop-report` on `run-bb53fc5` | bb53fc5 |
-| hand-off views | every view read back; the top's ports within their budgets on its own Liberty | `make handoff`: HANDOFF CHECK PASSED; 212 ports in `func` and 213 in `shift` within their budgets at slow and fast; the integration notes take their figures from the release's `handoff-a98213b` (`runs/loop_report.rst`) | `handoff-ba585ad` (`make handoff NUM_CORES=4` in the clean run's build, after it, 08:15 to 08:22 UTC) | ba585ad |
+| hand-off views | every view read back; the top's ports within their budgets on its own Liberty | `make handoff`: HANDOFF CHECK PASSED; 212 ports in `func` and 213 in `shift` within their budgets at slow and fast; the integration notes take their figures from the release's `handoff-a98213b` (`runs/loop_report.rst`) | `handoff-bb53fc5` (`make handoff NUM_CORES=4` in the build of `run-bb53fc5`, after its sign-off, 19:13 to 19:22 UTC); the same in `handoff-ba585ad` | bb53fc5 |
 | binning rate, full-screen trace | at least 90 entries per 100 cycles | 98 | sign-off's bench in `clean-ba585ad` | ba585ad |
 | binning rate, slow trace in tile 511 | at least 90 | 99 | sign-off's bench in `clean-ba585ad` | ba585ad |
 | tile accept rate | 100 | 100 | sign-off's bench in `clean-ba585ad` | ba585ad |
