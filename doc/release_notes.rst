@@ -42,8 +42,10 @@ Release 1.1, in preparation
 ---------------------------
 
 Release 1.1 corrects two faults of the 1.0 views that chip integration would
-send back, and ships from one clean run. Its RTL is that of 1.0. The layout
-changes only where a corrected view feeds the top's flow.
+send back, and three behaviours of ``rast_top`` at its ports, and ships from
+one clean run. Its RTL is that of 1.0 with the three mends of ``rast_top``
+below (3b7f0da); ``rast_tile`` is unchanged. The top's layout was built again
+for them.
 
 What changed since 1.0, and why
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -74,15 +76,30 @@ What changed since 1.0, and why
   now counts; it keeps one beside each gate that a tile output drives (532),
   which the strict antenna deck needs (``runs/views_arcs_antenna.rst``).
 * **The flow's own mode bounds ``scan_en`` as sign-off's shift does.** In
-  ``shift``, ``scan_en``'s budget against ``clk`` also reaches the ``reg_clk``
-  flops under the 20 ns bound between the clocks; the flow's mode now bounds
-  those paths the same way, so that its repair sees them.
+  ``shift``, ``scan_en`` reaches every endpoint with 10 ns after the mean
+  ``clk`` arrival within the 20 ns shift period. The flow's own mode now
+  bounds ``scan_en`` to every endpoint, on ``clk`` and on ``reg_clk``, by
+  20 - (10 - 3.5) ns (3b7f0da), so that its repair sees every shift path.
+* **READ_WINDOW is taken when a merge becomes due.** A write while a merge was
+  due moved that merge's end; the window's length is now held from the cycle
+  the merge becomes due, as *Flageolet-RAST ports and registers* (Registers;
+  Where requests meet, READ_WINDOW written while a merge is due) states.
+* **STATUS is not IDLE in the cycle of a close.** In the cycle of
+  ``batch_close`` no bit of STATUS was set; that cycle now counts as a merge
+  that is due (bit 3 MERGE), so IDLE (bit 4) reads 1 only when none of bits 0
+  to 3 is set, as *Flageolet-RAST ports and registers* (Registers, STATUS)
+  states.
+* **A flush's close absorbs a request in its own cycle.** A flush request in
+  the cycle of a flush's close set the flag again, so a second, empty batch
+  closed and the image was decayed once more; the close now absorbs it, as
+  *Flageolet-RAST ports and registers* (Where requests meet, flush while
+  another flush is pending) and *Flageolet-RAST specification* (Batches)
+  state.
 * **Since 1.0 also** (first built in ``clean-ba585ad``): each macro pin's tie
   cell stands beside its pin (f1cd8e5), which clears the strict antenna deck's
   markers of 1.0, the repair stage allows three rounds (f1cd8e5), and an
   antenna margin step after it puts a diode beside each gate over 95% of the
   plain cumulative limit (725381f).
-* The RTL is as in 1.0.
 
 Views to read again
 ~~~~~~~~~~~~~~~~~~~
