@@ -22,27 +22,29 @@ set_routing_layers -clock Metal4-Metal5
 set route_args [list -output_drc $::env(REPORTS_DIR)/6_margin_drc.rpt -droute_end_iter 64 -verbose 1]
 
 set fraction 0.95
+# Where no gate is near the limit the database stands. The script is not sourced inside a procedure,
+# so it cannot end early by return: OpenROAD stops on a return here.
 set gates [gates_near_antenna_limit $block 200 $fraction 20 40]
 if {[llength $gates] == 0} {
   puts "Antenna margin: no gate near the limit, the database stands"
-  return
-}
-remove_fillers
-set repairs 0
-while {[llength $gates] > 0 && $repairs < 3} {
-  repair_antenna_margin $block $gates $route_args
-  incr repairs
-  set gates [gates_near_antenna_limit $block 200 $fraction 20 40]
-}
-set left [check_antennas -report_file $::env(REPORTS_DIR)/6_margin_antennas.log]
-puts "Antenna margin: $repairs repairs, [llength $gates] gates still near the limit, $left nets over an antenna limit"
-if {$left > 0} {
-  error "antenna margin repair left $left nets over an antenna limit"
-}
-filler_placement $::env(FILL_CELLS)
-global_connect
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
-if {![file exists $::env(RESULTS_DIR)/6_eco.written]} {
-  file copy -force $::env(RESULTS_DIR)/6_final.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
-  close [open $::env(RESULTS_DIR)/6_eco.written w]
+} else {
+  remove_fillers
+  set repairs 0
+  while {[llength $gates] > 0 && $repairs < 3} {
+    repair_antenna_margin $block $gates $route_args
+    incr repairs
+    set gates [gates_near_antenna_limit $block 200 $fraction 20 40]
+  }
+  set left [check_antennas -report_file $::env(REPORTS_DIR)/6_margin_antennas.log]
+  puts "Antenna margin: $repairs repairs, [llength $gates] gates still near the limit, $left nets over an antenna limit"
+  if {$left > 0} {
+    error "antenna margin repair left $left nets over an antenna limit"
+  }
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  write_db $::env(RESULTS_DIR)/6_1_fill.odb
+  if {![file exists $::env(RESULTS_DIR)/6_eco.written]} {
+    file copy -force $::env(RESULTS_DIR)/6_final.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+    close [open $::env(RESULTS_DIR)/6_eco.written w]
+  }
 }

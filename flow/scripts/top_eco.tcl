@@ -52,11 +52,14 @@ proc judge {label} {
   return [expr {[worst_slack -min] >= 0.0 && [worst_slack -max] >= 0.0 && $electrical == 0 && $spread <= 0.5}]
 }
 
+# Where the routed database meets the judgement, no round runs and it stands. The script is not
+# sourced inside a procedure, so it cannot end early by return: OpenROAD stops on a return here.
 extract_corners $spef
-if {[judge before]} {
+set met_before [judge before]
+if {$met_before} {
   puts "ECO: setup, hold, slew and capacitance met on extracted parasitics, the routed database stands"
   close [open $::env(RESULTS_DIR)/6_eco.unchanged w]
-  return
+  set rounds 0
 }
 
 # Global-route settings of flow/scripts/route_layers.tcl and flow/scripts/top_route.tcl (the diodes
@@ -161,5 +164,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
   }
 }
 
-file copy -force $::env(RESULTS_DIR)/6_final.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
-close [open $::env(RESULTS_DIR)/6_eco.written w]
+if {!$met_before} {
+  file copy -force $::env(RESULTS_DIR)/6_final.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+  close [open $::env(RESULTS_DIR)/6_eco.written w]
+}
