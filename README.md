@@ -136,28 +136,14 @@ Open:
   sign-off's is `u_merge/lit[45]` at 4.084 ns. The path itself is the same in both. Not mended: it needs another
   repair of the `scan_en` net to the `reg_clk` flops and another sign-off.
 * `run-bb53fc5` was built in steps (the margin step run again by hand after 2262e96, the last ECO added after the
-  sign-off failure); no single `make signoff` from an empty folder has built bb53fc5 yet.
-* The repair stage's and the margin step's branches for "nothing to repair" (`flow/scripts/top_eco.tcl`,
-  `flow/scripts/top_antenna_margin.tcl`) end with `return` at the top level of a script that the flow runs; OpenROAD
-  rejects that ("invoked return outside of a proc", seen in the first form of the last ECO), so a build that takes
-  either branch would stop there. Neither branch has been taken in a build so far; the last ECO ends its steps in
-  procedures.
+  sign-off failure); no single `make signoff` from an empty folder has built the repaired top yet. Since bb53fc5 the
+  design inputs changed only in the repair stage's and the margin step's branches for "nothing to repair", which
+  ended in a top-level `return` that OpenROAD rejects and now skip the rest of the script (97f50e7); neither branch
+  is taken on this design, and each was run once with its counts forced (`runs/top_closure.rst`).
 * One gate stays at 95.5% of the plain antenna limit after the last ECO gave it three diodes, each joined by the
   router above its Metal2 piece (`u_merge/g_pair[0].decayed[48]$_DFF_P_/SCD`); the strict deck passes it.
-* Release 1.1 is not cut. Its first clean run `clean-c625ee6` missed the top's sign-off in `shift` at slow: the flow's
-  own mode bounded `scan_en` to the `reg_clk` flops by 17.4 ns from a 3.5 ns budget, while sign-off's `shift`
-  applies the 20 ns bound between the clocks to its 10 ns budget against `clk`, and the flow's repair never saw the
-  25 paths (+3.366 ns in the flow's mode, -1.129 ns in `shift` on the same layout). The flow's mode now bounds them
-  as `shift` does (`flow/sdc/rast_top.sdc`); on a copy of that run's final top the repair stage then saw the miss
-  (-1.286 ns on its own extraction) and mended it in two rounds, after which sign-off's slack, clocks, electrical
-  and antenna checks passed (`shift` slow setup +0.179 ns; trial `trial-eco`, `runs/top_closure.rst`). The fixed
-  flow has not been run from a clean checkout.
-* Without stand-in diodes, `clean-c625ee6`'s strict antenna deck marked 101 gates that tile outputs drive (ratios
-  up to 775 against 200), which sign-off's antenna check and the kit's deck pass. The flow keeps the stand-in diode
-  beside each gate that a tile output drives and drops those at the tiles' inputs; that layout has not been built.
-* The top's sign-off of `clean-c625ee6` was stopped by the machine's memory limit during DRC, since a `--release` run
-  of the top had been started beside it: its DRC, IR drop, routing and record checks have no verdict. Two sign-off
-  runs of the top do not fit in this machine's memory at once.
+* Release 1.1 is not cut: it needs one clean `make signoff` of the repaired top with the `--release` bars, and the
+  hand-off of that build.
 * The abstracts carry no `ANTENNAPARTIALMETALAREA`, so a chip's checker does not see the metal inside the block
   behind each pin. The top's last ECO adds the tile's metal behind each input from the tile's database
   (`scripts/tile_input_metal.py`); a chip that takes the tile's views has no such step.
