@@ -59,8 +59,18 @@ $(foreach corner,$(handoff_corners), \
   $(eval $(call handoff_copy,$(handoff_top)/rast_top_$(corner).spef,$(top_signoff_out)/parasitics/$(handoff_extraction_$(corner)).spef)) \
   $(eval $(call handoff_copy,$(handoff_tile)/rast_tile_$(corner).spef,$(tile_signoff_out)/parasitics/$(handoff_extraction_$(corner)).spef)))
 
-# The tile's abstract and timing views are the ones the top was built and signed off with.
-$(foreach view,$(handoff_tile_views),$(eval $(call handoff_copy,$(handoff_tile)/$(notdir $(view)),$(view))))
+# The tile's timing views are the ones the top was built and signed off with. Its abstract is the one
+# the top was built with, plus the partial metal and cut areas behind each pin from the tile's layout.
+$(foreach view,$(filter-out %.lef,$(handoff_tile_views)),$(eval $(call handoff_copy,$(handoff_tile)/$(notdir $(view)),$(view))))
+
+$(handoff_tile)/rast_tile.lef: $(tile_views)/rast_tile.lef $(tile_results)/6_final.odb scripts/handoff/antenna_partial.py \
+  $(handoff_signed)
+	@mkdir -p $(@D)
+	RAST_ANTENNA_DB=$(tile_results)/6_final.odb RAST_ANTENNA_LEF=$< RAST_ANTENNA_OUT=$@.tmp \
+	openroad -python -no_init -exit scripts/handoff/antenna_partial.py \
+	  > $(handoff_logs)/rast_tile_partial.log 2>&1 || { tail -20 $(handoff_logs)/rast_tile_partial.log; exit 1; }
+	grep "^ANTENNA PARTIAL AREAS WRITTEN" $(handoff_logs)/rast_tile_partial.log
+	mv $@.tmp $@
 
 # TOP VIEWS
 # Each mode and corner is an OpenROAD session of its own, on the layout and SPEF that sign-off timed.
@@ -69,19 +79,23 @@ handoff_views = RAST_HANDOFF_RUN=$(top_signoff_out) RAST_HANDOFF_WORK=$(handoff_
   RAST_HANDOFF_TILE_LIB=$(handoff_tile)/rast_tile_$(word 2,$(subst _, ,$*)).lib RAST_HANDOFF_OUT=$@ \
   openroad -no_init -exit -threads $(NUM_CORES) scripts/handoff/write_top_views.tcl
 
-# The abstract then gets each pin's antenna values from the top's layout.
+# The abstract then gets each pin's antenna values and partial areas from the top's layout.
 $(handoff_top)/rast_top.lef: $(top_results)/6_final.odb scripts/handoff/write_top_views.tcl scripts/antenna_lef.py \
-  $(handoff_signed)
+  scripts/handoff/antenna_partial.py $(handoff_signed)
 	@mkdir -p $(@D)
 	RAST_HANDOFF_STEP=lef RAST_HANDOFF_DB=$< RAST_HANDOFF_OUT=$@.carved \
 	openroad -no_init -exit -threads $(NUM_CORES) scripts/handoff/write_top_views.tcl \
 	  > $(handoff_logs)/rast_top_lef.log 2>&1 || { tail -20 $(handoff_logs)/rast_top_lef.log; exit 1; }
 	grep KEEP-OUT $(handoff_logs)/rast_top_lef.log
-	RAST_ANTENNA_DB=$< RAST_ANTENNA_LEF=$@.carved RAST_ANTENNA_OUT=$@.tmp \
+	RAST_ANTENNA_DB=$< RAST_ANTENNA_LEF=$@.carved RAST_ANTENNA_OUT=$@.gates \
 	openroad -python -no_init -exit scripts/antenna_lef.py \
 	  > $(handoff_logs)/rast_top_antenna.log 2>&1 || { tail -20 $(handoff_logs)/rast_top_antenna.log; exit 1; }
 	grep "^ANTENNA VALUES WRITTEN" $(handoff_logs)/rast_top_antenna.log
-	rm -f $@.carved
+	RAST_ANTENNA_DB=$< RAST_ANTENNA_LEF=$@.gates RAST_ANTENNA_OUT=$@.tmp \
+	openroad -python -no_init -exit scripts/handoff/antenna_partial.py \
+	  > $(handoff_logs)/rast_top_partial.log 2>&1 || { tail -20 $(handoff_logs)/rast_top_partial.log; exit 1; }
+	grep "^ANTENNA PARTIAL AREAS WRITTEN" $(handoff_logs)/rast_top_partial.log
+	rm -f $@.carved $@.gates
 	mv $@.tmp $@
 
 $(handoff_top)/rast_top_%.sdc: $(HANDOFF_TOP_SDC) scripts/handoff/write_top_views.tcl $(handoff_signed) \

@@ -125,16 +125,24 @@ for part in $parts; do
       ;;
 
     antenna_tile)
-      # ANTENNA VALUES OF BOTH ABSTRACTS AGAINST THE SIGNED-OFF LAYOUTS
+      # ANTENNA VALUES AND PARTIAL AREAS OF BOTH ABSTRACTS AGAINST THE SIGNED-OFF LAYOUTS
+      tile_db=${RAST_HANDOFF_TILE_RUN:-}/layout/final.odb
       step antenna_tile "ANTENNA VALUES PASSED" env RAST_ANTENNA_CHECK=1 \
-        RAST_ANTENNA_DB="${RAST_HANDOFF_TILE_RUN:-}/layout/final.odb" RAST_ANTENNA_LEF="$tile/rast_tile.lef" \
+        RAST_ANTENNA_DB="$tile_db" RAST_ANTENNA_LEF="$tile/rast_tile.lef" \
         openroad -python -no_init -exit "$root/scripts/antenna_lef.py"
+      step antenna_partial_tile "ANTENNA PARTIAL AREAS PASSED" env RAST_ANTENNA_CHECK=1 \
+        RAST_ANTENNA_DB="$tile_db" RAST_ANTENNA_LEF="$tile/rast_tile.lef" \
+        openroad -python -no_init -exit "$here/antenna_partial.py"
       ;;
 
     antenna_top)
+      top_db=${RAST_HANDOFF_TOP_RUN:-}/layout/final.odb
       step antenna_top "ANTENNA VALUES PASSED" env RAST_ANTENNA_CHECK=1 \
-        RAST_ANTENNA_DB="${RAST_HANDOFF_TOP_RUN:-}/layout/final.odb" RAST_ANTENNA_LEF="$top/rast_top.lef" \
+        RAST_ANTENNA_DB="$top_db" RAST_ANTENNA_LEF="$top/rast_top.lef" \
         openroad -python -no_init -exit "$root/scripts/antenna_lef.py"
+      step antenna_partial_top "ANTENNA PARTIAL AREAS PASSED" env RAST_ANTENNA_CHECK=1 \
+        RAST_ANTENNA_DB="$top_db" RAST_ANTENNA_LEF="$top/rast_top.lef" \
+        openroad -python -no_init -exit "$here/antenna_partial.py"
       ;;
 
     *)

@@ -1,10 +1,11 @@
 #!/usr/bin/env python3
 """Reads back copies of the hand-off with one view damaged: the top's LEF cut off halfway, its GDS with
 the top cell renamed, its slow functional Liberty view with rd_ready 10 ns late, one clock-tree arc of
-clk 20 ps off in the tile's slow view and in the top's fast functional view, and the first gate area of
-each abstract 0.5 um2 too large. Each part must pass on the undamaged copy and fail on the damaged one.
-The clock-tree arcs and antenna values are measured on the sign-off runs named by RAST_HANDOFF_TOP_RUN
-and RAST_HANDOFF_TILE_RUN."""
+clk 20 ps off in the tile's slow view and in the top's fast functional view, the first gate area of
+each abstract 0.5 um2 too large, the first partial metal area of each abstract 10% too large, and the
+tile's abstract without its first partial cut area. Each part must pass on the undamaged copy and fail
+on the damaged one. The clock-tree arcs, antenna values and partial areas are measured on the sign-off
+runs named by RAST_HANDOFF_TOP_RUN and RAST_HANDOFF_TILE_RUN."""
 import os
 import re
 import shutil
@@ -113,6 +114,33 @@ def top_gate_larger(folder):
     larger_gate(os.path.join(folder, "rast_top", "rast_top.lef"))
 
 
+def larger_partial(lef):
+    with open(os.path.realpath(lef)) as stream:
+        text = stream.read()
+    match = re.search(r"ANTENNAPARTIALMETALAREA (\S+)", text)
+    if not match:
+        sys.exit(f"DAMAGED VIEW TEST FAILED: {lef} has no ANTENNAPARTIALMETALAREA to change")
+    replace_file(lef, text[: match.start(1)] + f"{float(match.group(1)) * 1.1:.4f}" + text[match.end(1):])
+
+
+def tile_partial_larger(folder):
+    larger_partial(os.path.join(folder, "rast_tile", "rast_tile.lef"))
+
+
+def top_partial_larger(folder):
+    larger_partial(os.path.join(folder, "rast_top", "rast_top.lef"))
+
+
+def tile_cut_missing(folder):
+    lef = os.path.join(folder, "rast_tile", "rast_tile.lef")
+    with open(os.path.realpath(lef)) as stream:
+        text = stream.read()
+    match = re.search(r"\n[ \t]*ANTENNAPARTIALCUTAREA [^\n]*", text)
+    if not match:
+        sys.exit(f"DAMAGED VIEW TEST FAILED: {lef} has no ANTENNAPARTIALCUTAREA to remove")
+    replace_file(lef, text[: match.start()] + text[match.end():])
+
+
 for name in ("RAST_HANDOFF_TOP_RUN", "RAST_HANDOFF_TILE_RUN"):
     if not os.environ.get(name):
         sys.exit(f"DAMAGED VIEW TEST FAILED: {name} does not name a sign-off run")
@@ -125,6 +153,11 @@ cases = [
     ("top fast functional view with clk's min fall arc 20 ps early", "arcs_top", top_arc_early, "CLOCK ARC CHECK FAILED"),
     ("tile abstract with its first gate area 0.5 um2 larger", "antenna_tile", tile_gate_larger, "ANTENNA VALUES FAILED"),
     ("top abstract with its first gate area 0.5 um2 larger", "antenna_top", top_gate_larger, "ANTENNA VALUES FAILED"),
+    ("tile abstract with its first partial metal area 10% larger", "antenna_tile", tile_partial_larger,
+     "ANTENNA PARTIAL AREAS FAILED"),
+    ("top abstract with its first partial metal area 10% larger", "antenna_top", top_partial_larger,
+     "ANTENNA PARTIAL AREAS FAILED"),
+    ("tile abstract without its first partial cut area", "antenna_tile", tile_cut_missing, "ANTENNA PARTIAL AREAS FAILED"),
 ]
 failed = 0
 for name, part, damage, message in cases:
