@@ -71,6 +71,10 @@ What changed since 1.0, and why
   (``ANTENNADIFFAREA``, the driver of an output and any diode), on the pin's
   layer, from the level's layout. Sign-off's antenna check of the top now sees
   the gates behind the tiles' inputs, and so can a chip's at the block's pins.
+  The hand-off abstracts also carry ``ANTENNAPARTIALMETALAREA`` and
+  ``ANTENNAPARTIALCUTAREA`` on each layer of each pin's net inside the level
+  (44b0cd6), which a chip's checker needs to count the block's own wiring.
+  OpenROAD's ``check_antennas`` ignores them.
 * **Stand-in diodes only where a tile drives.** The top's flow no longer puts
   a diode beside each tile input (212), whose gates the flow's antenna repair
   now counts; it keeps one beside each gate that a tile output drives (532),

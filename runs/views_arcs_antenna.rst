@@ -139,7 +139,7 @@ Antenna values of the abstracts
 sum of the gate areas of the cell pins on the pin's net (``ANTENNAMODEL
 OXIDE1``, ``ANTENNAGATEAREA``) and the sum of their diffusion areas
 (``ANTENNADIFFAREA``: the driver of an output, and any diode), on the layer of
-the pin, in the form of the kit's cell LEF. No partial metal area is written.
+the pin, in the form of the kit's cell LEF. It writes no partial metal area.
 The tile's abstract of ``clean-c625ee6``: 186 signal pins, 53 with gate area
 (7.4867 um2 in all), 134 with diffusion area (100.2702 um2 in all). The
 hand-off check reads both abstracts back against the sign-off runs' layouts
@@ -248,3 +248,53 @@ flow was rebuilt from synthesis with the new tile views, so these figures do
 not separate the views' share from the diodes'. The ``shift`` miss comes from
 the flow's bound on ``scan_en`` (``runs/top_closure.rst``, section "Clean run
 at c625ee6"), not from either change.
+
+Partial metal and cut areas of the hand-off abstracts
+-----------------------------------------------------
+
+The abstracts that the hand-off ships (``make handoff``) also carry, for each
+signal pin, ``ANTENNAPARTIALMETALAREA`` on every routing layer and
+``ANTENNAPARTIALCUTAREA`` on every via layer where the pin's net has shapes
+inside the level (``scripts/handoff/antenna_partial.py``, run on the tile's
+abstract and on the top's after ``scripts/antenna_lef.py``). The tile's views
+in ``build/rast_tile/views``, which the top's flow and sign-off read, stay
+without them. The measure is the merged area of the pin's own shape, the net's
+wire segments with their end extensions, the via boxes and the router's
+minimum-area patches, from the level's final database; metal inside standard
+cells is not counted. The script stops if a port's net reaches a macro pin,
+so no tile metal is counted into the top's values (no top port reaches a tile
+or SRAM pin without a top cell between them).
+
+On the hand-off of ``run-bb53fc5`` (commit 44b0cd6), in um2:
+
+===========  ===========================  ===========================
+layer        ``rast_tile.lef``, 186 pins  ``rast_top.lef``, 224 pins
+===========  ===========================  ===========================
+Metal1       11.5710 (186 pins)           13.3371 (216 pins)
+Metal2       385.1200 (186)               2079.3674 (224)
+Metal3       6099.6198 (186)              4255.3327 (181)
+Metal4       98.2940 (24)                 1342.3339 (45)
+Metal5       none                         649.3340 (33)
+Via1         6.8590                       7.9059
+Via2         14.0790                      12.1296
+Via3         2.2382                       3.3573
+Via4         none                         2.5631
+===========  ===========================  ===========================
+
+The tile's ``pc_piece[34]`` carries 29.0790 um2 of Metal3, 160.9 times its
+gate area (the strict deck read 169.67 for the tile's wiring behind this pin
+in ``run-2262e96``, section "Last ECO" of ``runs/top_closure.rst``). A
+connectivity extraction in KLayout from sign-off's DEF gave the same value on
+every pin and layer of both levels to 0.0001 um2; that comparison was run once
+and is not part of the flow. The hand-off check (parts ``antenna_tile`` and
+``antenna_top``) measures the areas again on the sign-off runs' layouts within
+0.0005 um2 and passed; the damaged-view test has three more cases (the first
+partial metal area of each abstract 10% larger, the first partial cut area of
+the tile removed), each of which fails while the intact copy passes.
+
+OpenROAD's ``check_antennas`` does not use these keywords: a chip-level net of
+500 um of Metal3 into the tile's ``pc_piece[34]`` read a ratio of 553.40 with
+the abstract with and without them, although ``write_lef`` gives the values
+back. The kit's KLayout antenna deck reads the GDS, not the LEF. A chip's
+checker that reads partial areas sees the block's metal; one built on
+OpenROAD does not.

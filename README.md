@@ -144,9 +144,11 @@ Open:
   router above its Metal2 piece (`u_merge/g_pair[0].decayed[48]$_DFF_P_/SCD`); the strict deck passes it.
 * Release 1.1 is not cut: it needs one clean `make signoff` of the repaired top with the `--release` bars, and the
   hand-off of that build.
-* The abstracts carry no `ANTENNAPARTIALMETALAREA`, so a chip's checker does not see the metal inside the block
-  behind each pin. The top's last ECO adds the tile's metal behind each input from the tile's database
-  (`scripts/tile_input_metal.py`); a chip that takes the tile's views has no such step.
+* The tile's abstract that the top's flow and sign-off read carries no partial metal area, so the top's
+  `check_antennas` does not see the tile's wiring behind its inputs; the last ECO adds it from the tile's database
+  (`scripts/tile_input_metal.py`). The hand-off abstracts of both levels carry `ANTENNAPARTIALMETALAREA` and
+  `ANTENNAPARTIALCUTAREA` on every pin (44b0cd6, `runs/views_arcs_antenna.rst`), but OpenROAD's `check_antennas`
+  ignores them, so a chip built with OpenROAD still does not see the block's metal.
 * The integration and release notes carry the figures of release 1.0 (`clean-a98213b`, `handoff-a98213b`); its views
   have the faulty clock-tree arcs and no antenna values.
 
