@@ -102,3 +102,4 @@ run-3b7f0da,rast_top,"make in the checkout of 3b7f0da, empty build/ (tile NUM_CO
 run-2262e96,rast_top,"antenna margin step of 2262e96 run again on run-3b7f0da's repair-stage database (10:51 to 12:10 UTC, 10 threads): three repairs (20, 3 and 1 gates; 24 diodes), 0 nets over a limit; report and GDS rebuilt; sign-off 12:10 to 13:35 UTC: SIGNOFF FAIL, clocks (clock-pin slew 223.1 ps at typ, 5 pins, limit 150), 29 passed incl. slack 30 of 30; strict antenna deck 22 markers",,,,,,9215523,2262e96
 run-bb53fc5,rast_top,"make top-last-eco of bb53fc5 (10 threads, 16:47 to 17:41 UTC) on run-2262e96's database: clknet_3_1_0_u_merge/_08714_ split by two sg13g2_buf_8, five diodes in three rounds, 0 routing and 0 antenna violations, +0.171/+0.038 -> +0.170/+0.038 ns on its own extraction; sign-off 17:46 to 19:05 UTC: SIGNOFF PASS (30 checks), clock-pin slew 79.5 ps; strict antenna deck no marker; flat timing shift slow top -0.091 ns at 23 endpoints (reference register inside a tile)",0.122,,0.038,0,0,9215523,bb53fc5
 handoff-bb53fc5,rast_top,"make handoff NUM_CORES=4 in run-bb53fc5's build after its sign-off (19:13 to 19:22 UTC): HANDOFF CHECK PASSED; 212 ports in func and 213 in shift within their budgets at slow and fast; antenna values of both abstracts read back",,,,,,,bb53fc5
+handoff-44b0cd6,rast_top,"make handoff NUM_CORES=3 in run-bb53fc5's build with the partial areas of 44b0cd6: HANDOFF CHECK PASSED (32 steps); partial metal and cut areas on 186 tile and 224 top pins read back within 0.0005 um2; tests/cases/handoff_damaged_views.py passed (10 cases)",,,,,,,44b0cd6
