@@ -1,6 +1,64 @@
 Release bars (``signoff run --release``)
 ========================================
 
+Release 1.1: ``clean-97f50e7``
+------------------------------
+
+A fresh clone of commit 97f50e7 at ``/work/rast-clean-97f50e7``, beside the
+working checkout so that sign-off compares the lock, with ``build/`` a link to
+an empty folder under ``/var/cache``. The first ``make signoff NUM_CORES=10
+SIGNOFF_FLAGS="--record --release"`` (20:49 UTC) built the tile and its views,
+but the tile's sign-off stopped at once::
+
+   SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
+
+``--record`` and ``--release`` do not go together, so the build records in
+its own sign-off and the release bars follow in runs of their own, as for
+1.0. The make was stopped at 22:02 UTC during the top's detailed routing and
+started again in the same folder as ``make signoff NUM_CORES=10
+SIGNOFF_FLAGS=--record``; every finished stage was kept (the content stamps
+were unchanged) and the top's global and detailed routing ran again.
+
+``rast_tile``
+~~~~~~~~~~~~~
+
+The build's own sign-off (``-j 10 --record``, 22:03 to 22:11 UTC): SIGNOFF PASS,
+28 checks, the lock check among them (2 of 2 items); not applicable: frozen,
+macros, rebuilt, levels, faults, record. Setup +0.272 ns, hold +0.044 ns,
+15.0 mW, 17,167 timed endpoints, as in ``clean-ba585ad``; the record in
+``runs/signoff.csv`` did not change. The tile's views (``rast_tile.lef`` and
+the three Liberty views) and its final DEF are byte-identical to those of
+``run-3b7f0da``, which was built with ``NUM_CORES=8``.
+
+``signoff run signoff/rast_tile.toml -D variant=base -j 3 --release --out
+build/signoff/rast_tile-release``, 22:25 to 22:32 UTC, beside the top's flow::
+
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS rast_tile: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+
+``rast_top``
+~~~~~~~~~~~~
+
+The top's flow repeats ``run-3b7f0da`` and ``run-2262e96``: the results of
+global placement (``3_3_place_gp``) and detailed routing (``5_2_route``) carry
+the same content hashes in the flow's logs, the repair stage printed the same
+lines (three rounds, ending at +0.166 ns setup and +0.039 ns hold on its own
+extraction, 22:34 to 23:41 UTC), and the antenna margin step the same gates
+and diodes (three repairs, 0 nets over a limit, 23:41 to 00:44 UTC). The
+last ECO (00:44 to about 01:37 UTC) printed the same lines as in
+``run-bb53fc5``: the same two ``sg13g2_buf_8`` splitting
+``clknet_3_1_0_u_merge/_08714_``, the same five diodes in three rounds, 0
+nets over an antenna limit, and +0.170 / +0.038 ns of setup and hold on its
+own extraction after the mend.
+
+The top's sign-off (``make top-signoff`` within the make, ``-j 10
+--record``) started after the flow's report and GDS of the last ECO. This
+record was written while it ran; its verdict, the own checks of the final
+layouts, the top's release run and the hand-off are not in yet, so no release
+has been cut from this build.
+
 Release 1.1: ``clean-c625ee6``
 ------------------------------
 

@@ -19,7 +19,11 @@ between SRAMs back to back are the placement blockages of their gaps. Earlier to
 | 1.0 | 2fd905a (design inputs of a98213b) | `clean-a98213b` | SIGNOFF PASS (28 checks), SIGNOFF PASS (30 checks) | SIGNOFF PASS (29), SIGNOFF PASS (31), `runs/release.rst` | `handoff-a98213b` | strict antenna deck: 10 markers at the tied-off SRAM input `A_BIST_DIN[53]`, whose tie cell stood 138 um away (cleared since by the tie-cell step of f1cd8e5) |
 
 Release 1.1 has not been cut. Its views carry measured clock-tree arcs and the antenna values of every pin
-(`runs/views_arcs_antenna.rst`); its first clean run `clean-c625ee6` missed the top's sign-off in `shift`.
+(`runs/views_arcs_antenna.rst`); its first clean run `clean-c625ee6` missed the top's sign-off in `shift`. Its second,
+`clean-97f50e7` (one build folder from empty, `make signoff NUM_CORES=10 SIGNOFF_FLAGS=--record`, `runs/release.rst`),
+gave `rast_tile` SIGNOFF PASS (28 checks; 29 with `--release`) and repeated `run-bb53fc5`'s top stage by stage through
+the last ECO (same placement and routing hashes, same repair, margin and last-ECO lines); its top sign-off had not
+ended when these figures were written.
 
 **Repaired top, signed off (run `run-bb53fc5`, commit bb53fc5).** Three RTL faults of the top are mended (READ_WINDOW
 is held from the cycle a merge becomes due; STATUS no longer reads IDLE in the cycle of a close; a flush's close
@@ -136,14 +140,16 @@ Open:
   sign-off's is `u_merge/lit[45]` at 4.084 ns. The path itself is the same in both. Not mended: it needs another
   repair of the `scan_en` net to the `reg_clk` flops and another sign-off.
 * `run-bb53fc5` was built in steps (the margin step run again by hand after 2262e96, the last ECO added after the
-  sign-off failure); no single `make signoff` from an empty folder has built the repaired top yet. Since bb53fc5 the
+  sign-off failure). The clean run `clean-97f50e7` rebuilt the same top from an empty folder up to the last ECO; the
+  top's sign-off of that build, its own checks and the release runs are still to run. Since bb53fc5 the
   design inputs changed only in the repair stage's and the margin step's branches for "nothing to repair", which
   ended in a top-level `return` that OpenROAD rejects and now skip the rest of the script (97f50e7); neither branch
   is taken on this design, and each was run once with its counts forced (`runs/top_closure.rst`).
 * One gate stays at 95.5% of the plain antenna limit after the last ECO gave it three diodes, each joined by the
   router above its Metal2 piece (`u_merge/g_pair[0].decayed[48]$_DFF_P_/SCD`); the strict deck passes it.
-* Release 1.1 is not cut: it needs one clean `make signoff` of the repaired top with the `--release` bars, and the
-  hand-off of that build.
+* Release 1.1 is not cut: it needs the top's sign-off of `clean-97f50e7`, the top's `--release` run (after it, since
+  two top sign-offs do not fit in memory) and the hand-off of that build. `--record` and `--release` cannot share a
+  run, so the release bars always take runs of their own.
 * The tile's abstract that the top's flow and sign-off read carries no partial metal area, so the top's
   `check_antennas` does not see the tile's wiring behind its inputs; the last ECO adds it from the tile's database
   (`scripts/tile_input_metal.py`). The hand-off abstracts of both levels carry `ANTENNAPARTIALMETALAREA` and
