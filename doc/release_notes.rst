@@ -36,7 +36,10 @@ release is recorded here and in the README; the repository holds no tags.
      - the strict antenna deck's 10 markers at one SRAM gate (below)
 
 Release 1.1 has not been cut yet: its first clean run ``clean-c625ee6``
-missed sign-off of the top (below).
+missed sign-off of the top (below). Its second, ``clean-97f50e7``, signed off
+the tile with and without the release bars and rebuilt the repaired top up to
+its last ECO; the top's sign-off, release run and hand-off of that build are
+still to come (``runs/release.rst``).
 
 Release 1.1, in preparation
 ---------------------------
