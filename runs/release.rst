@@ -53,8 +53,10 @@ last ECO (00:44 to about 01:37 UTC) printed the same lines as in
 nets over an antenna limit, and +0.170 / +0.038 ns of setup and hold on its
 own extraction after the mend.
 
-The top's sign-off (``make top-signoff`` within the make, ``-j 10
---record``) started after the flow's report and GDS of the last ECO. This
+The final DEF and netlist (``6_final.def`` without its header lines,
+``6_final.v``) equal those of ``run-bb53fc5`` byte for byte; the GDS differs
+in its header's date. The top's sign-off (``make top-signoff`` within the
+make, ``-j 10 --record``) started at 01:37 UTC. This
 record was written while it ran; its verdict, the own checks of the final
 layouts, the top's release run and the hand-off are not in yet, so no release
 has been cut from this build.
