@@ -56,10 +56,17 @@ own extraction after the mend.
 The final DEF and netlist (``6_final.def`` without its header lines,
 ``6_final.v``) equal those of ``run-bb53fc5`` byte for byte; the GDS differs
 in its header's date. The top's sign-off (``make top-signoff`` within the
-make, ``-j 10 --record``) started at 01:37 UTC. This
-record was written while it ran; its verdict, the own checks of the final
-layouts, the top's release run and the hand-off are not in yet, so no release
-has been cut from this build.
+make, ``-j 10 --record``) started at 01:37 UTC. By 02:16 UTC these 23
+checks had passed and none had failed: lock, design, size, structure, equiv,
+crossings, antenna, bench, coverage, parasitics, electrical, slack (30 of 30),
+corners, grid, lvs, placement, rtl, constrained, exceptions, clocks (16 of
+16), sdc, power and macros; DRC, IR drop, routing, gate-level simulation,
+mutants, goals and record were still running or waiting. The build was
+stopped there, before its verdict, the own checks of the final layouts, the
+top's release run and the hand-off, so no release has been cut from it. The
+build folder stays, and ``make signoff NUM_CORES=10 SIGNOFF_FLAGS=--record``
+in a checkout of 97f50e7 whose ``build/`` links to it goes on from the top's
+sign-off, since every stage before it is stamped as done.
 
 Release 1.1: ``clean-c625ee6``
 ------------------------------

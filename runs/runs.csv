@@ -104,4 +104,4 @@ run-bb53fc5,rast_top,"make top-last-eco of bb53fc5 (10 threads, 16:47 to 17:41 U
 handoff-bb53fc5,rast_top,"make handoff NUM_CORES=4 in run-bb53fc5's build after its sign-off (19:13 to 19:22 UTC): HANDOFF CHECK PASSED; 212 ports in func and 213 in shift within their budgets at slow and fast; antenna values of both abstracts read back",,,,,,,bb53fc5
 handoff-44b0cd6,rast_top,"make handoff NUM_CORES=3 in run-bb53fc5's build with the partial areas of 44b0cd6: HANDOFF CHECK PASSED (32 steps); partial metal and cut areas on 186 tile and 224 top pins read back within 0.0005 um2; tests/cases/handoff_damaged_views.py passed (10 cases)",,,,,,,44b0cd6
 clean-97f50e7-tile,rast_tile,"make signoff NUM_CORES=10 SIGNOFF_FLAGS=--record in a fresh clone of 97f50e7 with build/ empty (first started with --record --release, which sign-off refuses; started again in the same folder at 22:02 UTC): SIGNOFF PASS (28 checks, lock passed, 22:03 to 22:11 UTC); --release SIGNOFF PASS (29 checks, 22:25 to 22:32 UTC); views and final DEF byte-identical to run-3b7f0da's",0.272,0,0.044,0,0,593483,97f50e7
-clean-97f50e7-top,rast_top,"the same build's top: placement and detailed routing with the same content hashes as run-3b7f0da; repair stage (22:34 to 23:41 UTC) +0.166/+0.039 ns with the same log lines; margin step (to 00:44) and last ECO (to 01:37) with the same lines as run-2262e96 and run-bb53fc5 (+0.170/+0.038 ns on their own extraction); top sign-off started after it, verdict not reached when recorded",0.170,,0.038,0,0,,97f50e7
+clean-97f50e7-top,rast_top,"the same build's top: placement and detailed routing with the same content hashes as run-3b7f0da; repair stage (22:34 to 23:41 UTC) +0.166/+0.039 ns with the same log lines; margin step (to 00:44) and last ECO (to 01:37) with the same lines as run-2262e96 and run-bb53fc5 (+0.170/+0.038 ns on their own extraction); top sign-off from 01:37 UTC: 23 checks passed and none failed by 02:16 (slack 30 of 30, clocks 16 of 16, lvs, electrical, antenna), stopped before DRC, IR drop, routing, gatesim and mutants ended",0.170,,0.038,0,0,,97f50e7

@@ -23,7 +23,8 @@ Release 1.1 has not been cut. Its views carry measured clock-tree arcs and the a
 `clean-97f50e7` (one build folder from empty, `make signoff NUM_CORES=10 SIGNOFF_FLAGS=--record`, `runs/release.rst`),
 gave `rast_tile` SIGNOFF PASS (28 checks; 29 with `--release`) and repeated `run-bb53fc5`'s top stage by stage through
 the last ECO (same placement and routing hashes, same repair, margin and last-ECO lines, and a final DEF and netlist
-equal to `run-bb53fc5`'s); its top sign-off had not ended when these figures were written.
+equal to `run-bb53fc5`'s); its top sign-off had passed 23 checks, none failed, when the build was stopped
+before the verdict (DRC, IR drop, routing, gate-level simulation and mutants still running).
 
 **Repaired top, signed off (run `run-bb53fc5`, commit bb53fc5).** Three RTL faults of the top are mended (READ_WINDOW
 is held from the cycle a merge becomes due; STATUS no longer reads IDLE in the cycle of a close; a flush's close
